@@ -87,7 +87,9 @@
       "+test=groups",
       "+test=malformed",
       "+test=backpressure",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=reset_short",
+      "+test=idle_plan"
     ]
   },
   "spec": "doc/spec.rst",

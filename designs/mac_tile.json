@@ -75,7 +75,9 @@
       "+test=groups",
       "+test=malformed",
       "+test=backpressure",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=reset_short",
+      "+test=idle_plan"
     ],
     "instance": "dut.gen_tile[0].u_tile"
   },

@@ -594,6 +594,11 @@ one for each phase of ``clk_reg``.
      - First update at the first ``clk_reg`` edge after edge 4 (edge 5 or
        6). The first transfer can be taken one ``clk_reg`` edge later.
 
+A pulse on ``rst_n`` shorter than 5 core cycles acts as a pulse of 5 cycles.
+The figures for a rising pin then count as if the pin had risen 5 cycles
+after it fell, so the core logic of the top makes its first update at edge 9
+after the fall and the first stream beat can be taken at edge 10.
+
 After a reset of both domains the core figures are unchanged. The divider is
 held from edge 4 after the later of the two pins falls and restarts at edge 4
 after the first of them rises. The register reset then stays asserted for 8

@@ -168,9 +168,12 @@ reset.
 The tiles receive the core domain's third stage pipelined by one register at
 each tile pair, in step with the load bus, so a tile sees its reset and the
 load beats in the order in which the top produced them. Each reset pin must be
-held low for at least 3 core-clock cycles with the clock running. The
-latencies from the pins are given in the Miltenberg-MAC Interface,
-section 7.1.
+held low for at least 3 core-clock cycles with the clock running. The top
+holds both taps of the core reset asserted for at least 5 core cycles,
+because result beats already on the spine reach the east end up to 4 edges
+after the core logic of the top enters reset. A shorter pulse on ``rst_n``
+therefore acts as a pulse of exactly 5 cycles. The latencies from the pins
+are given in the Miltenberg-MAC Interface, section 7.1.
 
 3.2 Reset of the core domain alone
 ----------------------------------

@@ -2336,6 +2336,215 @@ module mac_array_tb;
   endtask
 
   // ==========================================================================
+  // Test: reset_short
+  // ==========================================================================
+
+  // After a fault the next width starts from a long core reset, with only
+  // the beat on the pins left in the source and a closing beat behind it
+  task automatic restart_core();
+    wait_negedge();
+    rst_n = 1'b0;
+    wait_cycles(8);
+    wait_negedge();
+    scoreboard_abort();
+    while (source_data.size() > (s_axis_tvalid ? 1 : 0)) begin
+      void'(source_data.pop_back());
+      void'(source_last.pop_back());
+      void'(source_tag.pop_back());
+    end
+    rst_n = 1'b1;
+    source_push(256'h0, 1'b1, 0);
+    wait_source_empty(200);
+    wait_cycles(30);
+    reg_write(REG_ERROR, 32'hFFFFFFFF);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  // A core reset of the given width in core cycles, while results stream
+  // out and a vector packet streams in. Edges count from the fall of
+  // rst_n. The sink takes every beat, and the scoreboard drops the aborted
+  // job just after edge 4, the last edge at which a beat of it may be
+  // taken, so any later beat of it is a stray.
+  task automatic reset_in_results(input int width);
+    logic [31:0] jobs_done;
+    int          errors;
+    bit          ready_seen;
+    bit          valid_seen;
+    longint      beats;
+    longint      start;
+
+    errors = error_count;
+    reg_read(REG_JOBS_DONE, jobs_done);
+    job_new(4, 256, 14);
+    job.rows_random(40);
+    job_send();
+
+    // The reset falls after an edge that took a stream beat and the second
+    // beat of a result packet. Vector beats are taken one in four cycles,
+    // so s_axis_tready would be high again after edge 3, where it must
+    // already be low.
+    start = cycle;
+    beats = source_beats;
+    forever begin
+      wait_negedge();
+      if (packet_count == 2 && source_beats != beats && source_inside_packet) begin
+        break;
+      end
+      beats = source_beats;
+      if (cycle - start > 20000) begin
+        fail("never saw a stream beat taken with a result packet half out");
+        break;
+      end
+    end
+
+    // reset, then 40 cycles with no job
+    ready_seen = 1'b0;
+    valid_seen = 1'b0;
+    rst_n = 1'b0;
+    for (int edges = 1; edges <= width + 40; edges++) begin
+      wait_negedge();
+      if (edges == width) begin
+        rst_n = 1'b1;
+        source_keep_packets(1);
+      end
+      if (edges == 4) begin
+        scoreboard_abort();
+      end
+      if (edges >= 3 && edges <= width + 3 && s_axis_tready && !ready_seen) begin
+        ready_seen = 1'b1;
+        fail($sformatf("s_axis_tready high after edge %0d of a %0d-cycle core reset", edges, width));
+      end
+      if (edges >= 4 && m_axis_tvalid && !valid_seen) begin
+        valid_seen = 1'b1;
+        fail($sformatf("m_axis_tvalid high after edge %0d of a %0d-cycle core reset, with no job since",
+                       edges, width));
+      end
+    end
+
+    // next job, then an idle stream
+    job_new(3, 100, 4);
+    job.rows_random(30);
+    job_send();
+    wait_jobs(5000);
+    beats = result_beats;
+    valid_seen = 1'b0;
+    repeat (100) begin
+      wait_negedge();
+      if (m_axis_tvalid && !valid_seen) begin
+        valid_seen = 1'b1;
+        fail($sformatf("m_axis_tvalid high after the job that followed a %0d-cycle core reset", width));
+      end
+    end
+    if (result_beats != beats) begin
+      fail($sformatf("%0d result beats after the job that followed a %0d-cycle core reset", result_beats - beats,
+                     width));
+    end
+
+    if (jobs_open()) begin
+      restart_core();
+    end else begin
+      check_register(REG_IRQ_STATUS, IRQ_ABORT | IRQ_DONE, 32'hFFFFFFFF,
+                     $sformatf("IRQ_STATUS after a %0d-cycle core reset and a job", width));
+      check_register(REG_ERROR, 0, 32'hFFFFFFFF, $sformatf("ERROR after a %0d-cycle core reset", width));
+      check_register(REG_JOBS_DONE, jobs_done + 1, 32'hFFFFFFFF,
+                     $sformatf("JOBS_DONE after a %0d-cycle core reset and a job", width));
+      check_register(REG_STATUS, 32'h0000FF00, 32'h0000FF03,
+                     $sformatf("STATUS after a %0d-cycle core reset and a job", width));
+      reg_write(REG_IRQ_STATUS, IRQ_ABORT | IRQ_DONE);
+    end
+    check_idle_stream($sformatf("%0d-cycle core reset", width));
+    $display("reset_short: %0d-cycle core reset, %0d errors", width, error_count - errors);
+  endtask
+
+  task automatic test_reset_short();
+    watchdog_cycles = 80000;
+    reg_write(REG_SCRATCH, 32'h0BADCAFE);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    for (int width = 1; width <= 8; width++) begin
+      reset_in_results(width);
+    end
+    check_register(REG_SCRATCH, 32'h0BADCAFE, 32'hFFFFFFFF, "SCRATCH after the core resets");
+  endtask
+
+  // ==========================================================================
+  // Test: idle_plan
+  // ==========================================================================
+
+  // A job, the array idle for the given time, then a job of one group.
+  // Every tile has drained, so none has work left and the plan puts the
+  // group on tile 0. The sink holds the results back, so the tile still
+  // owes them while STATUS shows where the group went.
+  task automatic plan_after_idle(input int groups, input int idle_cycles);
+    logic [31:0] value;
+    logic [31:0] steals;
+    longint      work[8];
+    int          tile_of[MAX_GROUPS];
+    logic [7:0]  mask;
+    bit          busy_seen;
+    real         start;
+    longint      wait_start;
+
+    job_new(groups, 128, 3);
+    job.rows_random(30);
+    job_send();
+    wait_jobs(20000);
+    wait_cycles(10);
+
+    // idle array
+    busy_seen = 1'b0;
+    start = $realtime;
+    while ($realtime < start + real'(idle_cycles) * period_ns) begin
+      reg_read(REG_STATUS, value);
+      if ((value[15:0] != 16'hFF00 || m_axis_tvalid || s_axis_tvalid) && !busy_seen) begin
+        busy_seen = 1'b1;
+        fail($sformatf("STATUS %h or stream traffic while idle after a %0d-group job", value, groups));
+      end
+    end
+
+    // one group, planned with no work left anywhere
+    for (int t = 0; t < 8; t++) begin
+      work[t] = 0;
+    end
+    job_new(1, 64, 6);
+    job.rows_random(30);
+    job_encode();
+    plan_job(job, work, tile_of);
+    mask = 8'd0;
+    mask[tile_of[0]] = 1'b1;
+    reg_read(REG_STEALS, steals);
+    sink_pause = 1'b1;
+    job_send();
+    wait_start = cycle;
+    while (!m_axis_tvalid && cycle - wait_start < 5000) begin
+      @(posedge clk);
+    end
+    if (!m_axis_tvalid) begin
+      fail($sformatf("no result of a one-group job after %0d idle cycles", idle_cycles));
+    end
+    wait_cycles(20);
+    reg_read(REG_STATUS, value);
+    $display("idle_plan: one group after a %0d-group job and %0d idle cycles, tiles not drained %b, planned %b",
+             groups, idle_cycles, ~value[15:8], mask);
+    if (value[15:8] != ~mask) begin
+      fail($sformatf("one group after a %0d-group job and %0d idle cycles: tiles not drained %b, planned %b",
+                     groups, idle_cycles, ~value[15:8], mask));
+    end
+    sink_pause = 1'b0;
+    wait_jobs(5000);
+    check_register(REG_STEALS, steals, 32'hFFFFFFFF, "STEALS after a job on an idle array");
+  endtask
+
+  task automatic test_idle_plan();
+    watchdog_cycles = 40000;
+    plan_after_idle(1, 200);
+    plan_after_idle(5, 400);
+    plan_after_idle(16, 600);
+    check_register(REG_JOBS_DONE, 6, 32'hFFFFFFFF, "JOBS_DONE after the idle jobs");
+    check_register(REG_ERROR, 0, 32'hFFFFFFFF, "ERROR after the idle jobs");
+    check_idle_stream("idle_plan");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2366,6 +2575,8 @@ module mac_array_tb;
       "malformed":    test_malformed();
       "backpressure": test_backpressure();
       "mbist":        test_mbist();
+      "reset_short":  test_reset_short();
+      "idle_plan":    test_idle_plan();
       default:        fail({"unknown test ", test_name});
     endcase
     wait_cycles(50);

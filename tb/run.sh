@@ -6,7 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests="smoke workload virus idle core_reset reg_reset both_reset steal groups malformed backpressure mbist"
+tests="smoke workload virus idle core_reset reg_reset both_reset steal groups malformed backpressure mbist
+       reset_short idle_plan"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
@@ -36,7 +37,7 @@ for test in $tests; do
     printf "%-14s pass  %6.2f s\n" $test $seconds
   else
     failed=$((failed + 1))
-    printf "%-14s FAIL  %6.2f s  %s\n" $test $seconds "$(grep -m 1 "BENCH FAIL" $log)"
+    printf "%-14s FAIL  %6.2f s  %s\n" $test $seconds "$(grep -m 1 -E "BENCH FAIL|%Error" $log)"
   fi
   grep "^FIGURE" $log | sed "s/^/  /"
 done

@@ -17,6 +17,8 @@ module clock_reset (
   output logic reg_logic_rst_n
 );
 
+  logic       core_sync_early_n;
+  logic [4:0] core_history;
   logic       reg_sync_rst_n;
   logic       divider_hold;
   logic       divider;
@@ -35,8 +37,8 @@ module clock_reset (
   reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .async_rst_n (rst_n),
-    .early_rst_n (core_early_rst_n),
-    .rst_n       (core_rst_n)
+    .early_rst_n (core_sync_early_n),
+    .rst_n       ()
   );
 
   reset_sync u_reg_reset_sync (
@@ -45,6 +47,21 @@ module clock_reset (
     .early_rst_n (reg_early_rst_n),
     .rst_n       (reg_sync_rst_n)
   );
+
+  // Core reset stretch
+  // Both core taps stay low for at least 5 cycles. Result beats and requests
+  // on the spine run east ahead of the pipelined tile resets and reach the
+  // east end up to 4 edges after its logic enters reset, and the gated
+  // stream logic can miss the first reset edge, so a shorter reset lets a
+  // stale beat into the output FIFO. The newest history flop takes the place
+  // of the third synchronizer stage.
+  assign core_early_rst_n = core_sync_early_n && (core_history[0] || (core_history == 5'd0));
+
+  always_ff @(posedge core_clk) begin
+    core_history <= {core_history[3:0], core_early_rst_n};
+  end
+
+  assign core_rst_n = core_history[0];
 
   // Register clock divider
   assign divider_hold = !core_rst_n && !reg_sync_rst_n;

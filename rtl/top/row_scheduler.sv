@@ -274,6 +274,10 @@ module row_scheduler
   end
 
   // One-hot tile select
+  //
+  // A drained tile counts no work whatever its figure holds. The engine
+  // visits a tile once in 136 cycles and stops with the stream clock, so a
+  // finished job can leave its last figure behind for the next plan.
   logic [7:0]      issue_select;
   logic [17:0]     select_entries;
   logic [33:0]     select_work;
@@ -288,7 +292,7 @@ module row_scheduler
     for (int t = 0; t < TILES; t++) begin
       issue_select[t] = (issue[2:0] == 3'(t));
       select_entries  = select_entries  | ({18{issue_select[t] && context_valid[t]}} & job_entries[t]);
-      select_work     = select_work     | ({34{issue_select[t] && work_valid[t] && !tile_in_job[t]}} & work[t]);
+      select_work     = select_work     | ({34{issue_select[t] && work_valid[t] && !tile_in_job[t] && !drained[t]}} & work[t]);
       select_reserved = select_reserved | ({36{issue_select[t] && context_valid[t]}} & reserved_words[t]);
       select_groups   = select_groups   | ({3{issue_select[t] && context_valid[t]}} & reserved_groups[t]);
     end

@@ -28,15 +28,19 @@ module stream_out_port (
   logic [16:0]  skid_control;
   logic         out_free;
   logic         out_load;
-  logic         skid_load;
+  logic         out_fill;
+  logic         skid_fill;
   logic         out_clk;
   logic         skid_clk;
 
-  // The ready pin drives only this buffer and the sent flag beside it
+  // The ready pin drives only this buffer and the sent flag beside it. The
+  // gates open on held and offered beats alone and the pin steers only the
+  // hold multiplexers, because the port budget leaves no time for an enable.
   assign in_ready  = !skid_valid;
   assign out_free  = !m_axis_tvalid || m_axis_tready;
-  assign out_load  = out_free && (skid_valid || in_valid);
-  assign skid_load = !out_free && in_valid && in_ready;
+  assign out_fill  = skid_valid || in_valid;
+  assign out_load  = out_free && out_fill;
+  assign skid_fill = m_axis_tvalid && in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,20 +67,22 @@ module stream_out_port (
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load || !rst_n || bist_active),
+    .enable      (out_fill || !rst_n || bist_active),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    m_axis_tdata <= skid_valid ? skid_data[127:0] : in_data[127:0];
-    out_tag      <= skid_valid ? skid_data[128] : in_data[145];
+    if (out_load) begin
+      m_axis_tdata <= skid_valid ? skid_data[127:0] : in_data[127:0];
+      out_tag      <= skid_valid ? skid_data[128] : in_data[145];
+    end
   end
 
   // Skid entry
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load || !rst_n || bist_active),
+    .enable      (skid_fill || !rst_n || bist_active),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
