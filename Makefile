@@ -27,8 +27,12 @@ TILE_SDC   ?= constraints/mac_tile_func.sdc
 TOP_SDC    ?= flow/mac_array/flow.sdc
 
 LIBRARY    := flow/lib/kit.tcl flow/lib/common.tcl
-TILE_VIEWS := $(BUILD)/mac_tile/mac_tile.lef $(BUILD)/mac_tile/mac_tile_ss.lib \
-              $(BUILD)/mac_tile/mac_tile_ff.lib
+# The top is built on the routed tile's views. CI, which stops at the tile's
+# placement, synthesizes the top on the placed tile's views instead.
+TILE_VIEW_DIR ?= $(BUILD)/mac_tile/final
+TILE_VIEWS    := $(TILE_VIEW_DIR)/mac_tile.lef $(TILE_VIEW_DIR)/mac_tile_ss.lib \
+                 $(TILE_VIEW_DIR)/mac_tile_ff.lib
+export TILE_VIEW_DIR
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -205,10 +209,11 @@ bench:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Function at both levels, the tile through placement and its views, the
-# top's netlist, the early sign-off of both levels and the floorplan checks.
+# Function at both levels with coverage from RTL freeze on, the tile through
+# placement and its views, the top's netlist, the early sign-off of both
+# levels and the floorplan checks.
 # The three parts run side by side.
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function-tile ci-function-top ci-flow
 ci:
@@ -222,10 +227,11 @@ ci-function-top:
 
 ci-flow: $(tile_DIR)/3_1_global_place.odb
 	$(MAKE) check-design-bad
-	$(MAKE) place-tile abstract-tile synth-top
+	$(MAKE) place-tile abstract-tile
+	$(MAKE) synth-top TILE_VIEW_DIR=$(tile_DIR)
 	$(MAKE) check-floorplan check-floorplan-bad
 	signoff run signoff/mac_tile.toml --early $(tile_DIR)/3_place.odb --out $(BUILD)/signoff/ci_tile_early
-	signoff run signoff/mac_array.toml --early $(top_DIR)/1_synth.v --out $(BUILD)/signoff/ci_top_early
+	signoff run signoff/mac_array.toml -D tile_views=$(tile_DIR) --early $(top_DIR)/1_synth.v --out $(BUILD)/signoff/ci_top_early
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final stages
@@ -259,8 +265,9 @@ $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.gds $$($(
 
 $$($(1)_DIR)/stamps/final_abstract: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef flow/lib/abstract.tcl $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)
-$$($(1)_DIR)/final/$(2).lef $$($(1)_DIR)/final/$(2)_ss.lib $$($(1)_DIR)/final/$(2)_ff.lib &: $$($(1)_DIR)/stamps/final_abstract
+$$($(1)_DIR)/final/$(2).lef $$($(1)_DIR)/final/$(2)_ss.lib $$($(1)_DIR)/final/$(2)_tt.lib $$($(1)_DIR)/final/$(2)_ff.lib &: $$($(1)_DIR)/stamps/final_abstract
 	$$(call run_openroad,$$($(1)_ENV) VIEW_STAGE=6_final VIEW_DIR=$$($(1)_DIR)/final VIEW_CORNER=ss,flow/lib/abstract.tcl,7_abstract_ss)
+	$$(call run_openroad,$$($(1)_ENV) VIEW_STAGE=6_final VIEW_DIR=$$($(1)_DIR)/final VIEW_CORNER=tt,flow/lib/abstract.tcl,7_abstract_tt)
 	$$(call run_openroad,$$($(1)_ENV) VIEW_STAGE=6_final VIEW_DIR=$$($(1)_DIR)/final VIEW_CORNER=ff,flow/lib/abstract.tcl,7_abstract_ff)
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-abstract-$(1)
@@ -273,3 +280,48 @@ endef
 
 $(eval $(call closure_rules,tile,mac_tile,))
 $(eval $(call closure_rules,top,mac_array,$(tile_DIR)/6_final.gds))
+
+# ----------------------------------------------------------------------------
+# Checks of the project's own
+# ----------------------------------------------------------------------------
+include $(sort $(wildcard mk/*.mk))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels are built to GDS and their views, the sign-off command runs on
+# the tile and then on the array, and the project's own checks run on the
+# final netlists, each beside the bad case that it must reject. Every part
+# runs however the one before it ended, and the summary lists each verdict.
+OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
+              check-scan-tile check-scan-top check-scan-bad check-xprop check-xprop-bad \
+              check-flat-timing check-flat-timing-bad check-skew check-skew-bad \
+              check-vt check-vt-bad check-idle-power check-idle-power-bad
+SIGNOFF_LOG := $(BUILD)/signoff/summary.txt
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_LOG)
+	-$(MAKE) signoff-tile
+	-$(MAKE) signoff-top
+	-$(MAKE) own-checks
+	@cat $(SIGNOFF_LOG)
+	@! grep -qv "PASS$$" $(SIGNOFF_LOG)
+
+signoff-tile: $(tile_DIR)/6_final.odb $(tile_DIR)/6_final.gds $(tile_DIR)/final/mac_tile_tt.lib
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/mac_tile.toml -j 4 | tee $(BUILD)/signoff/mac_tile.out
+	@echo "mac_tile $$(tail -n 1 $(BUILD)/signoff/mac_tile.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG)
+
+signoff-top: $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/mac_array.toml -j 4 | tee $(BUILD)/signoff/mac_array.out
+	@echo "mac_array $$(tail -n 1 $(BUILD)/signoff/mac_array.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG)
+
+own-checks: $(tile_DIR)/6_final.odb $(top_DIR)/6_final.odb
+	@mkdir -p $(BUILD)/signoff
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check > $(BUILD)/signoff/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$check $$verdict" | tee -a $(SIGNOFF_LOG); \
+	done

@@ -930,7 +930,17 @@ decode stage, the activation fill of the window and the BIST paths) and the
 MBIST clock rate. The cycle counts of the reference model are estimates as
 well.
 
-11.3 Measured results
+11.3 RTL freeze
+---------------
+
+The RTL of both levels is frozen at commit a507a35. From there on an RTL
+change needs a reason from a report, a review or a failing test, which its
+commit message gives. The testbench covers 98.8% of the tile's lines and
+98.5% of its branches, and 97.7% of the array's lines and 96.5% of its
+branches (``signoff --only coverage`` at both levels, commit a507a35),
+with no exclusion. Coverage has run in CI since the freeze.
+
+11.4 Measured results
 ---------------------
 
 This specification defines each measured figure and its target. The measured

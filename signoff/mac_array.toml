@@ -4,6 +4,10 @@
 include = ["signoff/mac_array.limits.toml", "flow/mac_array/power_sources.toml"]
 design  = "design.json"
 
+# Views of the routed tile. The early check in CI reads the placed tile's.
+[vars]
+tile_views = "build/mac_tile/final"
+
 [files]
 synth = "build/mac_array/1_synth.v"
 odb   = "build/mac_array/6_final.odb"
@@ -28,9 +32,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "mac_tile"
-lef  = "build/mac_tile/mac_tile.lef"
+lef  = "$tile_views/mac_tile.lef"
 gds  = "build/mac_tile/6_final.gds"
-lib  = { slow = "build/mac_tile/mac_tile_ss.lib", typical = "build/mac_tile/mac_tile_tt.lib", fast = "build/mac_tile/mac_tile_ff.lib" }
+lib  = { slow = "$tile_views/mac_tile_ss.lib", typical = "$tile_views/mac_tile_tt.lib", fast = "$tile_views/mac_tile_ff.lib" }
 
 # Test ports carry nothing in operation and get a token budget there
 [[timing.port]]

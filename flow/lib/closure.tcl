@@ -64,9 +64,10 @@ proc iterm_xy {iterm} {
 # The tree builder puts macros on a tree of their own, clocked well ahead of
 # the registers, which costs hold buffers at every macro input. Their clock
 # pins leave the clock nets while the tree is built. Each then gets a buffer
-# of its own beside the pin, fed from the same net's tree one level above
-# the leaf net nearest to the pin, which may be one that feeds clock gates.
-# The leaf balance then levels it with the registers.
+# of its own beside the pin, fed from the net on the path from the root to
+# the leaf net nearest to the pin whose arrival, plus feed_delay_ps for the
+# buffer and its wire, comes closest to the registers' median arrival. The
+# leaf balance then levels what is left.
 proc detach_macro_clocks {master_name} {
   set detached {}
   foreach inst [find_macros $master_name] {
@@ -139,7 +140,18 @@ proc nearest_leaf_net {root x y} {
   return $best
 }
 
-proc attach_macro_clocks {detached buffer_master halo {levels_up 1}} {
+proc median_register_arrival {root} {
+  set times {}
+  foreach net [register_leaf_nets [list $root]] {
+    foreach pin [leaf_sink_pins $net] {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  set times [lsort -real $times]
+  return [lindex $times [expr {[llength $times] / 2}]]
+}
+
+proc attach_macro_clocks {detached buffer_master halo feed_delay_ps} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set keep_out [expr {round($halo * [$block getDbUnitsPerMicron])}]
@@ -153,15 +165,25 @@ proc attach_macro_clocks {detached buffer_master halo {levels_up 1}} {
       utl::error FLW 41 "no leaf net below [$root getName] for [$macro getName]"
     }
 
-    # The feed is levels_up nets above the leaf net. The buffer stands
-    # beside the pin, just outside the macro's keep-out.
+    # Candidates run from the leaf net up through the tree's buffers. The
+    # buffer stands beside the pin, just outside the macro's keep-out.
+    estimate_parasitics -placement
+    set target [median_register_arrival $root]
     set feed_net $leaf
-    for {set level 0} {$level < $levels_up} {incr level} {
-      set driver [$feed_net getFirstOutput]
+    set best_error {}
+    set net $leaf
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
         break
       }
-      set feed_net [[[$driver getInst] findITerm A] getNet]
+      set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      set error [expr {abs([get_property $pin arrival_max_rise] + $feed_delay_ps - $target)}]
+      if {$best_error eq {} || $error < $best_error} {
+        set best_error $error
+        set feed_net $net
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
     }
     set name macro_clock_$index
     set buffer [odb::dbInst_create $block $master $name]
@@ -192,11 +214,11 @@ proc attach_macro_clocks {detached buffer_master halo {levels_up 1}} {
 # pin of instance NAME where one exists, so the parasitics of a net named
 # like an instance are lost when the file is read back.
 
-# Leaf nets of the whole clock network below net, through buffers and gates,
+# Leaf nets of the whole clock network below the root nets, through buffers and gates,
 # that drive registers or macros and no gate
-proc register_leaf_nets {net} {
+proc register_leaf_nets {roots} {
   set leaves {}
-  set queue [list $net]
+  set queue $roots
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -224,10 +246,14 @@ proc register_leaf_nets {net} {
   return $leaves
 }
 
+# Register and macro clock pins of a net, without the buffers and gates of
+# the tree that it also drives
 proc leaf_sink_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![is_clock_buffer $inst]
+        && ![string match ICG* [[$inst getMaster] getName]]} {
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
@@ -241,14 +267,14 @@ proc leaf_sink_pins {net} {
 # once, before the first round, at the given share of the leaves in arrival
 # order, so that a few outliers need not pull the whole tree up. Arrivals
 # are the slow corner's.
-proc balance_leaves {root buffer_master spread_ps step_ps {share 1.0}} {
+proc balance_leaves {roots buffer_master spread_ps step_ps {share 1.0}} {
   set inserted 0
   set latest {}
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set arrivals {}
     set lasts {}
-    foreach net [register_leaf_nets $root] {
+    foreach net [register_leaf_nets $roots] {
       set times {}
       foreach pin [leaf_sink_pins $net] {
         lappend times [get_property $pin arrival_max_rise]
@@ -293,17 +319,6 @@ proc repair_corners {parasitics} {
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_ps
   estimate_parasitics $parasitics
-}
-
-# Test inputs that the flow's constraints hold by case analysis
-proc held_inputs {} {
-  set held {}
-  foreach port [all_inputs] {
-    if {[sta::pin_case_logic_value [sta::find_pin [get_full_name $port]]] in {0 1}} {
-      lappend held [get_full_name $port]
-    }
-  }
-  return $held
 }
 
 # The flow's constraints are those of the functional mode, where case

@@ -112,6 +112,17 @@ proc cell_area_um2 {} {
   return $area
 }
 
+# Test inputs that the flow's constraints hold by case analysis
+proc held_inputs {} {
+  set held {}
+  foreach port [all_inputs] {
+    if {[sta::pin_case_logic_value [sta::find_pin [get_full_name $port]]] in {0 1}} {
+      lappend held [get_full_name $port]
+    }
+  }
+  return $held
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

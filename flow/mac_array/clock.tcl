@@ -113,19 +113,66 @@ foreach gate [get_cells -of_objects [get_pins -of_objects [get_nets $root_net] \
 # Pair taps
 # ----------------------------------------------------------------------------
 # One buffer at the spine centre under each pair drives the clock pins of
-# its two tiles, 20 um up and down, and one leaf buffer for the top's
-# registers and gate clones nearest to that pair. insert_buffer appends a
+# its two tiles, 20 um up and down, and one leaf buffer the top's registers
+# and gate clones nearest to that pair. Both hang on the branch buffer of
+# their half, because the leaf trees below the leaf buffers are deeper than
+# the path from a tile pin to its port registers. insert_buffer appends a
 # number to the names it is given, so each buffer is kept by its handle.
 proc clock_buffer {master net loads x y name} {
   set buffer [get_full_name [insert_buffer -buffer_cell $master -net $net -load_pins $loads \
-    -location [list $x $y] -buffer_name $name -net_name $name]]
-  [[ord::get_db_block] findInst $buffer] setPlacementStatus FIRM
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
+  [[ord::get_db_block] findInst $buffer] setPlacementStatus PLACED
   return $buffer
 }
 
 proc buffer_output_net {buffer} {
   return [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
 }
+
+# insert_buffer stops on parasitics older than the netlist edits above.
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register clock divider
+# ----------------------------------------------------------------------------
+# The register clock leaves the divider flop through an inverter, the
+# register clock mux and its own tree, several hundred ps after the flop's clock pin. The
+# flop therefore takes its clock from the west branch, ahead of the leaf
+# trees, through a buffer of its own, which the balance below delays until
+# the register domain meets the core registers.
+set register_clock_source [get_cells -of_objects [port_clock_source clk_reg_out]]
+set divider NULL
+foreach input [get_pins -of_objects $register_clock_source -filter "direction == input"] {
+  while {[llength $input] == 1} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
+      -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match SDFH* $master]} {
+      set divider [sta::sta_to_db_inst $cell]
+      break
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+if {$divider eq "NULL"} {
+  utl::error FLW 63 "no divider flop ahead of the register clock mux"
+}
+set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clock_divider]
+set divider_net [odb::dbNet_create $block clock_divider_net]
+$divider_net setSigType CLOCK
+[$divider findITerm CLK] disconnect
+[$divider findITerm CLK] connect $divider_net
+[$divider_buffer findITerm Y] connect $divider_net
+set divider_box [$divider getBBox]
+$divider_buffer setPlacementStatus PLACED
+estimate_parasitics -placement
 
 set pair_buffers {}
 set leaf_buffers_by_pair {}
@@ -145,8 +192,7 @@ for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
   }
   set x [dict get $pair_x $pair]
   set leaf [clock_buffer $trunk_cell $root_net $leaf_pins $x $spine_y clock_leaf_$pair]
-  set tap [clock_buffer $trunk_cell $root_net [concat $tile_pins [get_pins $leaf/A]] \
-    $x $spine_y clock_pair_$pair]
+  set tap [clock_buffer $trunk_cell $root_net $tile_pins $x $spine_y clock_pair_$pair]
   dict set leaf_buffers_by_pair $pair $leaf
   dict set pair_buffers $pair $tap
   lappend leaf_nets [buffer_output_net $leaf]
@@ -160,20 +206,31 @@ for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
 # halfway up the central channel carries the root from the mux to it.
 set half_pairs [expr {$tiles_per_row / 2}]
 set branches {}
+set branch_buffers {}
 foreach {half first} [list west 0 east $half_pairs] {
   set taps {}
   set xs {}
   for {set pair $first} {$pair < $first + $half_pairs} {incr pair} {
-    lappend taps [dict get $pair_buffers $pair]/A
+    lappend taps [dict get $pair_buffers $pair]/A [dict get $leaf_buffers_by_pair $pair]/A
     lappend xs [dict get $pair_x $pair]
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  lappend branches [clock_buffer $trunk_cell $root_net [get_pins $taps] $x $spine_y clock_$half]/A
+  set branch [clock_buffer $trunk_cell $root_net [get_pins $taps] $x $spine_y clock_$half]
+  dict set branch_buffers $half $branch
+  lappend branches $branch/A
 }
+
 set spine_buffer [clock_buffer $trunk_cell $root_net [get_pins $branches] \
   $centre_x $spine_y clock_spine]
 clock_buffer $trunk_cell $root_net [get_pins $spine_buffer/A] \
   $centre_x [expr {[tcl::mathfunc::max {*}$south_high] / 2.0}] clock_trunk
+
+# The divider's buffer stands halfway between the spine buffer and the
+# divider flop, and drives the rest of the way.
+[$divider_buffer findITerm A] connect [[ord::get_db_block] findNet [buffer_output_net $spine_buffer]]
+set spine_box [[$block findInst $spine_buffer] getBBox]
+$divider_buffer setLocation [expr {([$spine_box xMin] + [$divider_box xMin]) / 2}] \
+  [expr {([$spine_box yMin] + [$divider_box yMin]) / 2}]
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -194,37 +251,113 @@ while {[regexp {^BUF} [get_property [get_cells -of_objects [get_pins -of_objects
 }
 lappend leaf_nets $register_clock_net
 
+# Gates can stand behind other gates, so the gated nets are collected level
+# by level.
 set gated_nets {}
-foreach gate [get_cells -of_objects [get_pins -of_objects [get_nets $leaf_nets] \
-                -filter "direction == input"]] {
-  if {[string match ICG* [get_property $gate ref_name]]} {
-    lappend gated_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+set level_nets $leaf_nets
+while {[llength $level_nets] > 0} {
+  set next_nets {}
+  foreach gate [get_cells -quiet -of_objects [get_pins -of_objects [get_nets $level_nets] \
+                  -filter "direction == input"]] {
+    if {[string match ICG* [get_property $gate ref_name]]} {
+      lappend next_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+    }
   }
+  lappend gated_nets {*}$next_nets
+  set level_nets $next_nets
 }
-clock_tree_synthesis -clk_nets [concat $leaf_nets $gated_nets] -buf_list $leaf_cells \
+# The tree builder looks the nets up by their database names, which carry
+# no escapes.
+set tree_nets {}
+foreach net [concat $leaf_nets $gated_nets] {
+  lappend tree_nets [[sta::sta_to_db_net [get_nets $net]] getName]
+}
+utl::info FLW 62 "leaf trees on [llength $tree_nets] nets"
+clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $leaf_cells \
   -root_buf [lindex $leaf_cells end] -sink_clustering_enable -apply_ndr none
 
 # ----------------------------------------------------------------------------
-# Balance against the tiles
+# Balance
 # ----------------------------------------------------------------------------
-# A tile's registers sit behind its own tree and root gate, tile_insertion_ps
-# after its clock pin by the tile's timing view, while the top's leaf trees
-# are about leaf_tree_ps deep. Delay buffers ahead of each leaf buffer make
-# up the difference, one for each delay_step_ps. The skew reports below
-# show what is left for the repair stages.
-set shortfall [expr {$tile_insertion_ps - $leaf_tree_ps}]
-for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
-  set leaf [dict get $leaf_buffers_by_pair $pair]
-  for {set step 0} {$step < int($shortfall / $delay_step_ps)} {incr step} {
-    set feed [get_full_name [get_nets -of_objects [get_pins $leaf/A]]]
-    insert_buffer -buffer_cell $delay_cell -net $feed -load_pins [get_pins $leaf/A] \
-      -buffer_name clock_delay_$pair -net_name clock_delay_$pair
+# The leaf trees below a gate are not balanced against the free ones, so
+# first the early leaf nets of the top's registers are brought level with
+# the latest, as in the tile. Then the top's registers and the tiles' port
+# registers, which are clocked clock_insertion_ps after the tile's clock pin
+# by the routed tile's own timing run at ss, are aligned by delay buffers
+# ahead of the leaf buffers or of the pair taps, the same number at each
+# pair, one a round while the two means differ by more than half a buffer.
+# Arrivals are the slow corner's, without the OCV derate.
+set_propagated_clock [all_clocks]
+set leaf_roots {}
+dict for {pair leaf} $leaf_buffers_by_pair {
+  lappend leaf_roots [[ord::get_db_block] findNet [buffer_output_net $leaf]]
+}
+balance_leaves $leaf_roots $delay_cell 40.0 25.0 0.95
+
+source $tile_view_dir/${tile_master}_ss_insertion.tcl
+set tile_insertion_ps $clock_insertion_ps(clk,ss)
+
+proc mean_arrival_ps {pins} {
+  global derate_ocv
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins] / (1.0 + $derate_ocv)}]
+}
+
+proc register_pins_below {roots} {
+  set pins {}
+  foreach net [register_leaf_nets $roots] {
+    lappend pins {*}[leaf_sink_pins $net]
+  }
+  return $pins
+}
+
+proc delay_ahead_of {buffer name} {
+  global delay_cell
+  set feed [get_full_name [get_nets -of_objects [get_pins $buffer/A]]]
+  set delay [insert_buffer -buffer_cell $delay_cell -net $feed -load_pins [get_pins $buffer/A] \
+    -buffer_name $name -net_name ${name}_net]
+  set box [[[ord::get_db_block] findInst $buffer] getBBox]
+  [[ord::get_db_block] findInst [get_full_name $delay]] setLocation [$box xMin] [$box yMin]
+}
+
+set tile_clock_pins {}
+foreach tile [find_macros $tile_master] {
+  lappend tile_clock_pins [get_pins [$tile getName]/clk]
+}
+for {set round 0} {$round < 30} {incr round} {
+  estimate_parasitics -placement
+  set top_mean [mean_arrival_ps [register_pins_below $leaf_roots]]
+  set tile_mean [expr {[mean_arrival_ps $tile_clock_pins] + $tile_insertion_ps}]
+  utl::info FLW 61 [format "round %d: top registers %.1f ps, tile port registers %.1f ps" \
+    $round $top_mean $tile_mean]
+  if {abs($top_mean - $tile_mean) <= $delay_step_ps / 2.0} {
+    break
+  }
+  if {$top_mean < $tile_mean} {
+    set buffers [dict values $leaf_buffers_by_pair]
+  } else {
+    set buffers [dict values $pair_buffers]
+  }
+  foreach buffer $buffers {
+    delay_ahead_of $buffer clock_delay_[regsub -all {[^a-z0-9]+} $buffer _]
   }
 }
-detailed_placement
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_latency
-report_clock_skew -setup
-report_clock_skew -hold
+# The register domain's registers are brought to the core registers' mean
+# by delay buffers ahead of the divider's own buffer.
+set register_root [[ord::get_db_block] findNet [[sta::sta_to_db_net [get_nets $register_clock_net]] getName]]
+for {set round 0} {$round < 40} {incr round} {
+  estimate_parasitics -placement
+  set top_mean [mean_arrival_ps [register_pins_below $leaf_roots]]
+  set register_mean [mean_arrival_ps [register_pins_below [list $register_root]]]
+  utl::info FLW 64 [format "round %d: register domain %.1f ps, core registers %.1f ps" \
+    $round $register_mean $top_mean]
+  if {$register_mean > $top_mean - $delay_step_ps / 2.0} {
+    break
+  }
+  delay_ahead_of clock_divider clock_delay_divider
+}
+detailed_placement

@@ -13,9 +13,14 @@ set clock_period_ps      1000
 set tile_master          mac_tile
 set blackbox_modules     [list $tile_master]
 set tile_dir             [file join [file dirname $build_dir] $tile_master]
-set macro_lefs           [list $tile_dir/$tile_master.lef]
-set macro_liberty(ss)    [list $tile_dir/${tile_master}_ss.lib]
-set macro_liberty(ff)    [list $tile_dir/${tile_master}_ff.lib]
+set tile_view_dir        [file join $tile_dir final]
+if {[info exists ::env(TILE_VIEW_DIR)]} {
+  set tile_view_dir      $::env(TILE_VIEW_DIR)
+}
+set macro_lefs           [list $tile_view_dir/$tile_master.lef]
+set macro_liberty(ss)    [list $tile_view_dir/${tile_master}_ss.lib]
+set macro_liberty(ff)    [list $tile_view_dir/${tile_master}_ff.lib]
+set macro_gds            [list $tile_dir/6_final.gds]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -74,9 +79,6 @@ set hold_margin_ps       0
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Estimates until the tile's timing view and the top's first tree give
-# figures: the tile's clock insertion, the depth of one top leaf tree and
-# the delay of one BUFx4 on the spine.
-set tile_insertion_ps    300
-set leaf_tree_ps         120
+# The tile's clock insertion comes from its routed timing view. One BUFx4
+# delay buffer on the spine adds about delay_step_ps.
 set delay_step_ps        25

@@ -9,6 +9,7 @@ set clock_port        clk
 set tree_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set root_buffer       BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set balance_buffer    BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock gates
@@ -95,16 +96,16 @@ set sram_clocks [detach_macro_clocks $sram_master]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -apply_ndr none
-attach_macro_clocks $sram_clocks $sram_clock_buffer $macro_halo
+set_propagated_clock [all_clocks]
+attach_macro_clocks $sram_clocks $sram_clock_buffer $macro_halo 60.0
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
-# Leaves more than 60 ps ahead of the latest get a buffer of about 35 ps,
-# in up to four rounds. This brings the gated branches level with the
-# root gate's own registers, which are few and far apart.
-set_propagated_clock [all_clocks]
-balance_leaves $port_net $root_buffer 60.0 35.0
+# The tree builder levels the gated branches only roughly. Leaf nets whose
+# first register is clocked more than 30 ps ahead of the latest get a BUFx4,
+# about 35 ps, in up to four rounds.
+balance_leaves $port_net $balance_buffer 30.0 35.0
 
 detailed_placement
 check_placement -verbose
