@@ -87,9 +87,7 @@
       "+test=groups",
       "+test=malformed",
       "+test=backpressure",
-      "+test=mbist",
-      "+test=reset_short",
-      "+test=idle_plan"
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",

@@ -75,9 +75,7 @@
       "+test=groups",
       "+test=malformed",
       "+test=backpressure",
-      "+test=mbist",
-      "+test=reset_short",
-      "+test=idle_plan"
+      "+test=mbist"
     ],
     "instance": "dut.gen_tile[0].u_tile"
   },

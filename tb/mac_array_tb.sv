@@ -2535,11 +2535,13 @@ module mac_array_tb;
   endtask
 
   task automatic test_idle_plan();
+    logic [31:0] jobs_before;
     watchdog_cycles = 40000;
+    reg_read(REG_JOBS_DONE, jobs_before);
     plan_after_idle(1, 200);
     plan_after_idle(5, 400);
     plan_after_idle(16, 600);
-    check_register(REG_JOBS_DONE, 6, 32'hFFFFFFFF, "JOBS_DONE after the idle jobs");
+    check_register(REG_JOBS_DONE, jobs_before + 6, 32'hFFFFFFFF, "JOBS_DONE after the idle jobs");
     check_register(REG_ERROR, 0, 32'hFFFFFFFF, "ERROR after the idle jobs");
     check_idle_stream("idle_plan");
   endtask
@@ -2566,8 +2568,14 @@ module mac_array_tb;
       "smoke":        test_smoke();
       "workload":     run_case("benchmark");
       "virus":        run_case("virus");
-      "idle":         test_idle();
-      "core_reset":   test_core_reset();
+      "idle":         begin
+                        test_idle();
+                        test_idle_plan();
+                      end
+      "core_reset":   begin
+                        test_core_reset();
+                        test_reset_short();
+                      end
       "reg_reset":    test_reg_reset();
       "both_reset":   test_both_reset();
       "steal":        test_steal();
@@ -2575,8 +2583,6 @@ module mac_array_tb;
       "malformed":    test_malformed();
       "backpressure": test_backpressure();
       "mbist":        test_mbist();
-      "reset_short":  test_reset_short();
-      "idle_plan":    test_idle_plan();
       default:        fail({"unknown test ", test_name});
     endcase
     wait_cycles(50);

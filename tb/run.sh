@@ -6,8 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests="smoke workload virus idle core_reset reg_reset both_reset steal groups malformed backpressure mbist
-       reset_short idle_plan"
+tests="smoke workload virus idle core_reset reg_reset both_reset steal groups malformed backpressure mbist"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
