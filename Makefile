@@ -186,13 +186,29 @@ check-floorplan-top-bad: $(top_DIR)/3_place.odb $(foreach case,$(TOP_BAD_CASES),
 # ----------------------------------------------------------------------------
 # Picture and bench
 # ----------------------------------------------------------------------------
-.PHONY: picture-tile picture-top bench
+.PHONY: picture-tile picture-top picture-tile-route picture-top-route bench
 picture-tile: doc/figures/mac_tile_place.png
 doc/figures/mac_tile_place.png: $(tile_DIR)/3_place.odb flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	$(tile_ENV) PICTURE_STAGE=3_place PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -gui flow/lib/picture.tcl \
 	  > $(tile_DIR)/logs/picture.log 2>&1
+	@test -s $@
+
+picture-tile-route: doc/figures/mac_tile_route.png
+doc/figures/mac_tile_route.png: $(tile_DIR)/6_final.odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	$(tile_ENV) PICTURE_STAGE=6_final PICTURE_WIRES=1 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -gui flow/lib/picture.tcl \
+	  > $(tile_DIR)/logs/picture_route.log 2>&1
+	@test -s $@
+
+picture-top-route: doc/figures/mac_array_route.png
+doc/figures/mac_array_route.png: $(top_DIR)/6_final.odb flow/mac_array/picture.tcl
+	@mkdir -p $(@D)
+	$(top_ENV) PICTURE_STAGE=6_final PICTURE_WIRES=1 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -gui flow/mac_array/picture.tcl \
+	  > $(top_DIR)/logs/picture_route.log 2>&1
 	@test -s $@
 
 picture-top: doc/figures/mac_array_place.png

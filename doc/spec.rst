@@ -773,6 +773,25 @@ and 731.5 um, where it splits north and south to the tile clock pins at the
 middle of each tile's spine-facing edge. Every branch from the spine centre to
 a tile pin is about 332 um long, so the eight arrivals match by construction.
 
+The top's own registers and clock gates get a tree of their own from the same
+root, built while the tile clock pins are off the root. A gate on the root
+whose registers spread over several pairs is cloned once for each pair. The
+tree builder levels the gated branches only roughly, so leaves that are early
+by more than 30 ps get delay buffers against the latest 97% of the leaves;
+the rest are the stream port registers at the two ends of the die. The tile
+port registers are clocked one tile insertion delay after the tile pin (the
+mean arrival at the tile's port registers, from its routed timing view at
+SS), and delay buffers ahead of the trunk or of the top's tree bring the two
+means within half a buffer. The divider flop takes its clock from the root
+through a buffer of its own, delayed until the register domain's mean meets
+the core registers'.
+
+Inside the tile the root gate sits at the clock pin and the tree builder
+clocks every register and gate below it. Each SRAM clock pin gets a buffer
+of its own, fed from the tree level whose arrival fits the registers' median,
+and leaves early by more than 30 ps get a BUFx4 of about 35 ps, so that the
+registers and SRAMs of a tile lie within the 80 ps limit.
+
 
 =======
 9 Power

@@ -71,8 +71,8 @@ proc nearest_pair {x} {
 # Gated branches
 # ----------------------------------------------------------------------------
 # A clock gate on the root whose registers spread over several pairs is
-# cloned, one copy for each pair with the same enables, so that every gated
-# branch starts at its own pair tap, level with the tiles.
+# cloned, one copy for each pair with the same enables and in the middle of
+# that pair's registers, so that no gated branch spans the whole spine.
 set gate_count 0
 foreach gate [get_cells -of_objects [get_pins -of_objects [get_nets $root_net] \
                 -filter "direction == input"]] {
@@ -103,43 +103,28 @@ foreach gate [get_cells -of_objects [get_pins -of_objects [get_nets $root_net] \
       disconnect_pin $gated_net $sink
       connect_pin ${clone}_clk $sink
     }
-    place_inst -name $clone -location [list [dict get $pair_x $pair] $spine_y] -status PLACED
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getBBox]
+      set sum_x [expr {$sum_x + [$box xMin] / double($dbu)}]
+      set sum_y [expr {$sum_y + [$box yMin] / double($dbu)}]
+    }
+    place_inst -name $clone -location [list [expr {$sum_x / [llength $sinks]}] \
+      [expr {$sum_y / [llength $sinks]}]] -status PLACED
   }
   delete_instance $gate_name
   delete_net $gated_net
 }
 
 # ----------------------------------------------------------------------------
-# Pair taps
-# ----------------------------------------------------------------------------
-# One buffer at the spine centre under each pair drives the clock pins of
-# its two tiles, 20 um up and down, and one leaf buffer the top's registers
-# and gate clones nearest to that pair. Both hang on the branch buffer of
-# their half, because the leaf trees below the leaf buffers are deeper than
-# the path from a tile pin to its port registers. insert_buffer appends a
-# number to the names it is given, so each buffer is kept by its handle.
-proc clock_buffer {master net loads x y name} {
-  set buffer [get_full_name [insert_buffer -buffer_cell $master -net $net -load_pins $loads \
-    -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
-  [[ord::get_db_block] findInst $buffer] setPlacementStatus PLACED
-  return $buffer
-}
-
-proc buffer_output_net {buffer} {
-  return [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
-}
-
-# insert_buffer stops on parasitics older than the netlist edits above.
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
 # Register clock divider
 # ----------------------------------------------------------------------------
 # The register clock leaves the divider flop through an inverter, the
-# register clock mux and its own tree, several hundred ps after the flop's clock pin. The
-# flop therefore takes its clock from the west branch, ahead of the leaf
-# trees, through a buffer of its own, which the balance below delays until
-# the register domain meets the core registers.
+# register clock mux and its own tree, several hundred ps after the flop's
+# clock pin. The flop leaves the core tree and takes its clock from the root
+# through a buffer of its own, which the balance below delays until the
+# register domain meets the core registers.
 set register_clock_source [get_cells -of_objects [port_clock_source clk_reg_out]]
 set divider NULL
 foreach input [get_pins -of_objects $register_clock_source -filter "direction == input"] {
@@ -164,136 +149,101 @@ foreach input [get_pins -of_objects $register_clock_source -filter "direction ==
 if {$divider eq "NULL"} {
   utl::error FLW 63 "no divider flop ahead of the register clock mux"
 }
-set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clock_divider]
-set divider_net [odb::dbNet_create $block clock_divider_net]
-$divider_net setSigType CLOCK
+set root_db_net [sta::sta_to_db_net [get_nets $root_net]]
 [$divider findITerm CLK] disconnect
-[$divider findITerm CLK] connect $divider_net
-[$divider_buffer findITerm Y] connect $divider_net
-set divider_box [$divider getBBox]
-$divider_buffer setPlacementStatus PLACED
-estimate_parasitics -placement
 
-set pair_buffers {}
-set leaf_buffers_by_pair {}
-set leaf_nets {}
-for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
-  set tile_pins {}
-  set leaf_pins {}
-  foreach sink [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
-    if {[nearest_pair [pin_x $sink]] != $pair} {
-      continue
-    }
-    if {[get_property [get_cells -of_objects $sink] ref_name] eq $tile_master} {
-      lappend tile_pins $sink
-    } else {
-      lappend leaf_pins $sink
-    }
-  }
-  set x [dict get $pair_x $pair]
-  set leaf [clock_buffer $trunk_cell $root_net $leaf_pins $x $spine_y clock_leaf_$pair]
-  set tap [clock_buffer $trunk_cell $root_net $tile_pins $x $spine_y clock_pair_$pair]
-  dict set leaf_buffers_by_pair $pair $leaf
-  dict set pair_buffers $pair $tap
-  lappend leaf_nets [buffer_output_net $leaf]
+# ----------------------------------------------------------------------------
+# Tiles off the root
+# ----------------------------------------------------------------------------
+# The tiles' clock pins leave the root while the tree builder clocks the
+# top's own registers and gates. Left on, they would get a macro tree of
+# their own. They are joined again through the spine H-tree below.
+set tile_pins_by_pair {}
+foreach tile [find_macros $tile_master] {
+  set iterm [$tile findITerm clk]
+  set pin [get_pins [$tile getName]/clk]
+  dict lappend tile_pins_by_pair [nearest_pair [pin_x $pin]] $iterm
+  $iterm disconnect
 }
 
 # ----------------------------------------------------------------------------
-# H-tree and trunk
+# Tree of the top's registers
 # ----------------------------------------------------------------------------
-# Each half of the spine gets a branch buffer midway between its two pair
-# taps, and the spine buffer sits at the die centre. The trunk buffer
-# halfway up the central channel carries the root from the mux to it.
+# The tree builder clocks the top's registers, its gates and the gates
+# behind them, and the register clock, as in the tile. The leaf balance
+# then levels the leaves against the latest but the last 3%, which are the
+# stream port registers at the far ends of the die.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $leaf_cells -root_buf [lindex $leaf_cells end] \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+set core_roots [list $root_db_net]
+balance_leaves $core_roots $delay_cell 30.0 35.0 0.97
+
+# ----------------------------------------------------------------------------
+# Spine H-tree to the tiles
+# ----------------------------------------------------------------------------
+# One buffer at the spine centre under each pair drives the clock pins of
+# its two tiles, 20 um up and down. Each half of the spine gets a branch
+# buffer midway between its two pair taps, the spine buffer sits at the die
+# centre, and the trunk buffer halfway up the central channel carries the
+# root from the mux to it. Every branch from the spine centre to a tile pin
+# has the same length.
+proc clock_buffer {master input_net x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set trunk [clock_buffer $trunk_cell $root_db_net $centre_x \
+  [expr {[tcl::mathfunc::max {*}$south_high] / 2.0}] clock_trunk]
+set spine [clock_buffer $trunk_cell [[$trunk findITerm Y] getNet] $centre_x $spine_y clock_spine]
 set half_pairs [expr {$tiles_per_row / 2}]
-set branches {}
-set branch_buffers {}
+set pair_buffers {}
 foreach {half first} [list west 0 east $half_pairs] {
-  set taps {}
   set xs {}
   for {set pair $first} {$pair < $first + $half_pairs} {incr pair} {
-    lappend taps [dict get $pair_buffers $pair]/A [dict get $leaf_buffers_by_pair $pair]/A
     lappend xs [dict get $pair_x $pair]
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set branch [clock_buffer $trunk_cell $root_net [get_pins $taps] $x $spine_y clock_$half]
-  dict set branch_buffers $half $branch
-  lappend branches $branch/A
+  set branch [clock_buffer $trunk_cell [[$spine findITerm Y] getNet] $x $spine_y clock_$half]
+  for {set pair $first} {$pair < $first + $half_pairs} {incr pair} {
+    set tap [clock_buffer $trunk_cell [[$branch findITerm Y] getNet] \
+      [dict get $pair_x $pair] $spine_y clock_pair_$pair]
+    foreach iterm [dict get $tile_pins_by_pair $pair] {
+      $iterm connect [[$tap findITerm Y] getNet]
+    }
+    dict set pair_buffers $pair [$tap getName]
+  }
 }
 
-set spine_buffer [clock_buffer $trunk_cell $root_net [get_pins $branches] \
-  $centre_x $spine_y clock_spine]
-clock_buffer $trunk_cell $root_net [get_pins $spine_buffer/A] \
-  $centre_x [expr {[tcl::mathfunc::max {*}$south_high] / 2.0}] clock_trunk
-
-# The divider's buffer stands halfway between the spine buffer and the
-# divider flop, and drives the rest of the way.
-[$divider_buffer findITerm A] connect [[ord::get_db_block] findNet [buffer_output_net $spine_buffer]]
-set spine_box [[$block findInst $spine_buffer] getBBox]
-$divider_buffer setLocation [expr {([$spine_box xMin] + [$divider_box xMin]) / 2}] \
-  [expr {([$spine_box yMin] + [$divider_box yMin]) / 2}]
+# The divider's buffer stands halfway between the root and the divider flop.
+set divider_buffer [clock_buffer $trunk_cell $root_db_net 0 0 clock_divider]
+[$divider findITerm CLK] connect [[$divider_buffer findITerm Y] getNet]
+set trunk_box [$trunk getBBox]
+set divider_box [$divider getBBox]
+$divider_buffer setLocation [expr {([$trunk_box xMin] + [$divider_box xMin]) / 2}] \
+  [expr {([$trunk_box yMin] + [$divider_box yMin]) / 2}]
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Leaf trees
+# Balance against the tiles
 # ----------------------------------------------------------------------------
-# Only the leaf nets, the gated nets below them and the register clock get
-# trees. A gated net that is not listed gets none. The tree builder skips a
-# net whose driver is one of its own buffers, which is why the taps are of
-# another size. The register clock is the net on clk_reg_out, back through
-# any port buffer.
-set register_clock_net clk_reg_out
-while {[regexp {^BUF} [get_property [get_cells -of_objects [get_pins -of_objects \
-          [get_nets $register_clock_net] -filter "direction == output"]] ref_name]]} {
-  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets $register_clock_net] \
-    -filter "direction == output"]]
-  set register_clock_net [get_full_name [get_nets -of_objects \
-    [get_pins -of_objects $port_buffer -filter "direction == input"]]]
-}
-lappend leaf_nets $register_clock_net
-
-# Gates can stand behind other gates, so the gated nets are collected level
-# by level.
-set gated_nets {}
-set level_nets $leaf_nets
-while {[llength $level_nets] > 0} {
-  set next_nets {}
-  foreach gate [get_cells -quiet -of_objects [get_pins -of_objects [get_nets $level_nets] \
-                  -filter "direction == input"]] {
-    if {[string match ICG* [get_property $gate ref_name]]} {
-      lappend next_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
-    }
-  }
-  lappend gated_nets {*}$next_nets
-  set level_nets $next_nets
-}
-# The tree builder looks the nets up by their database names, which carry
-# no escapes.
-set tree_nets {}
-foreach net [concat $leaf_nets $gated_nets] {
-  lappend tree_nets [[sta::sta_to_db_net [get_nets $net]] getName]
-}
-utl::info FLW 62 "leaf trees on [llength $tree_nets] nets"
-clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $leaf_cells \
-  -root_buf [lindex $leaf_cells end] -sink_clustering_enable -apply_ndr none
-
-# ----------------------------------------------------------------------------
-# Balance
-# ----------------------------------------------------------------------------
-# The leaf trees below a gate are not balanced against the free ones, so
-# first the early leaf nets of the top's registers are brought level with
-# the latest, as in the tile. Then the top's registers and the tiles' port
-# registers, which are clocked clock_insertion_ps after the tile's clock pin
-# by the routed tile's own timing run at ss, are aligned by delay buffers
-# ahead of the leaf buffers or of the pair taps, the same number at each
-# pair, one a round while the two means differ by more than half a buffer.
-# Arrivals are the slow corner's, without the OCV derate.
-set_propagated_clock [all_clocks]
-set leaf_roots {}
-dict for {pair leaf} $leaf_buffers_by_pair {
-  lappend leaf_roots [[ord::get_db_block] findNet [buffer_output_net $leaf]]
-}
-balance_leaves $leaf_roots $delay_cell 40.0 25.0 0.95
-
+# The tiles' port registers are clocked clock_insertion_ps after the tile's
+# clock pin, by the routed tile's own timing run at ss. They and the top's
+# core registers are aligned by delay buffers ahead of the trunk buffer or
+# of the tree builder's root buffer, one a round while the two means differ
+# by more than half a buffer. Then the register domain is brought to the
+# core registers by delay buffers ahead of the divider's buffer. Arrivals
+# are the slow corner's, without the OCV derate.
 source $tile_view_dir/${tile_master}_ss_insertion.tcl
 set tile_insertion_ps $clock_insertion_ps(clk,ss)
 
@@ -306,30 +256,68 @@ proc mean_arrival_ps {pins} {
   return [expr {$sum / [llength $pins] / (1.0 + $derate_ocv)}]
 }
 
-proc register_pins_below {roots} {
+# Register clock pins below the root without the tiles. The register
+# domain lies behind the divider flop and is not reached.
+proc core_register_pins {root} {
   set pins {}
-  foreach net [register_leaf_nets $roots] {
+  foreach net [register_leaf_nets [list $root]] {
+    foreach pin [leaf_sink_pins $net] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] ne $::tile_master} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc register_pins_below {root} {
+  set pins {}
+  foreach net [register_leaf_nets [list $root]] {
     lappend pins {*}[leaf_sink_pins $net]
   }
   return $pins
 }
 
-proc delay_ahead_of {buffer name} {
+proc delay_ahead_of {buffer_name name} {
   global delay_cell
-  set feed [get_full_name [get_nets -of_objects [get_pins $buffer/A]]]
-  set delay [insert_buffer -buffer_cell $delay_cell -net $feed -load_pins [get_pins $buffer/A] \
-    -buffer_name $name -net_name ${name}_net]
-  set box [[[ord::get_db_block] findInst $buffer] getBBox]
-  [[ord::get_db_block] findInst [get_full_name $delay]] setLocation [$box xMin] [$box yMin]
+  set block [ord::get_db_block]
+  set buffer [$block findInst $buffer_name]
+  set feed [[$buffer findITerm A] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $net
+  set box [$buffer getBBox]
+  $delay setLocation [$box xMin] [$box yMin]
+  $delay setPlacementStatus PLACED
+}
+
+# The tree builder's root buffer is the one on the root net that is not the
+# trunk or the divider's buffer.
+set tree_root NULL
+foreach iterm [$root_db_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [is_clock_buffer $inst]
+      && [$inst getName] ni {clock_trunk clock_divider}} {
+    set tree_root [$inst getName]
+  }
+}
+if {$tree_root eq "NULL"} {
+  utl::error FLW 65 "no tree root buffer on [$root_db_net getName]"
 }
 
 set tile_clock_pins {}
 foreach tile [find_macros $tile_master] {
   lappend tile_clock_pins [get_pins [$tile getName]/clk]
 }
-for {set round 0} {$round < 30} {incr round} {
+set register_root [[$divider findITerm CLK] getNet]
+for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
-  set top_mean [mean_arrival_ps [register_pins_below $leaf_roots]]
+  set top_mean [mean_arrival_ps [core_register_pins $root_db_net]]
   set tile_mean [expr {[mean_arrival_ps $tile_clock_pins] + $tile_insertion_ps}]
   utl::info FLW 61 [format "round %d: top registers %.1f ps, tile port registers %.1f ps" \
     $round $top_mean $tile_mean]
@@ -337,27 +325,23 @@ for {set round 0} {$round < 30} {incr round} {
     break
   }
   if {$top_mean < $tile_mean} {
-    set buffers [dict values $leaf_buffers_by_pair]
+    delay_ahead_of $tree_root clock_delay_tree_$round
   } else {
-    set buffers [dict values $pair_buffers]
-  }
-  foreach buffer $buffers {
-    delay_ahead_of $buffer clock_delay_[regsub -all {[^a-z0-9]+} $buffer _]
+    delay_ahead_of clock_trunk clock_delay_trunk_$round
   }
 }
 
-# The register domain's registers are brought to the core registers' mean
-# by delay buffers ahead of the divider's own buffer.
-set register_root [[ord::get_db_block] findNet [[sta::sta_to_db_net [get_nets $register_clock_net]] getName]]
+set register_clock_net [get_nets -of_objects [port_clock_source clk_reg_out]]
+set register_db_net [sta::sta_to_db_net $register_clock_net]
 for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
-  set top_mean [mean_arrival_ps [register_pins_below $leaf_roots]]
-  set register_mean [mean_arrival_ps [register_pins_below [list $register_root]]]
+  set top_mean [mean_arrival_ps [core_register_pins $root_db_net]]
+  set register_mean [mean_arrival_ps [register_pins_below $register_db_net]]
   utl::info FLW 64 [format "round %d: register domain %.1f ps, core registers %.1f ps" \
     $round $register_mean $top_mean]
   if {$register_mean > $top_mean - $delay_step_ps / 2.0} {
     break
   }
-  delay_ahead_of clock_divider clock_delay_divider
+  delay_ahead_of clock_divider clock_delay_divider_$round
 }
 detailed_placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  Small image of the placed array
+# picture.tcl  Small image of the placed or routed array
 # ============================================================================
 
 source flow/lib/common.tcl
@@ -7,10 +7,19 @@ source flow/lib/common.tcl
 read_db $build_dir/$::env(PICTURE_STAGE).odb
 
 # Tiles are drawn as blocks with their names. The top's cells are shown as
-# a placement density map on a 4 um grid, which keeps the image small.
-gui::set_display_controls "Nets/*" visible false
+# a placement density map on a 4 um grid, which keeps the image small. The
+# routed array shows its signal and clock wires instead.
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+if {[info exists ::env(PICTURE_WIRES)]} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  set die [[ord::get_db_block] getDieArea]
+  set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  save_image -width 960 -area $area $::env(PICTURE_FILE)
+  exit
+}
+gui::set_display_controls "Nets/*" visible false
 gui::set_heatmap Placement GridX 4
 gui::set_heatmap Placement GridY 4
 gui::set_heatmap Placement ShowLegend 0
