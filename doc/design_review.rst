@@ -13,7 +13,9 @@ case, its severity, the fix now in the specification and the testbench run
 Severity is high for wrong results, a hang or a missed target, and medium for
 a lost margin, a rare case or a case that only input against the
 Miltenberg-MAC Interface reaches. Rows 15 to 19 come from a second reading. Row
-20 was found in the design itself and has no fix yet. Section numbers refer
+20 was found in the design itself and has no fix yet. Rows 21 to 25 were found
+by testbench runs, the four-state simulation and gate-level simulation after
+the first layouts; rows 24 and 25 have no fix yet. Section numbers refer
 to the Miltenberg-MAC Specification unless the Miltenberg-MAC Interface is
 named.
 
@@ -242,3 +244,47 @@ named.
      - None yet. Each lane's row end in its last word is an obligation of
        the host (5.2, Interface 2.3).
      - Not covered by a test
+   * - 21
+     - ``m_axis_tready`` also fed the enables of the stream-out clock gates,
+       so the ready pin combined with more than its skid buffer and its
+       550 ps budget had to cover a gate enable.
+     - medium
+     - The gates open on held and offered beats, which are registers, and
+       the ready pin steers only the hold multiplexers (6.1).
+     - ``backpressure`` with the sink stalling for thousands of cycles,
+       every beat checked
+   * - 22
+     - After a job the scheduler's remaining-work figure of a tile stayed at
+       its last value, because it is updated only while the stream clock
+       runs. A one-group job after an idle array went to tile 1, not tile 0.
+     - medium
+     - A drained tile counts no remaining work when the next job is planned
+       (4.2).
+     - ``idle`` with one-group jobs after jobs of 1, 5 and 16 groups, the
+       planned tile read from STATUS
+   * - 23
+     - A core reset of 1 to 4 cycles during result traffic let beats already
+       on the spine reach the east end after the arbiter left reset. A stray
+       beat entered the output FIFO and the next job hung.
+     - high
+     - Both core reset taps stay asserted for at least 5 cycles (3.1,
+       Interface 7.1).
+     - ``core_reset`` with resets of 1 to 8 cycles in result traffic, then a
+       fresh job checked beat by beat
+   * - 24
+     - With both resets asserted from power-up the divider is held, so the
+       register domain sees no clock edge in its reset. The AXI4-Lite
+       readies, response valids and ``irq`` keep their power-up values
+       through the reset and for 3 cycles after it, where AXI requires the
+       valids low.
+     - high
+     - None yet. The divider must run for a few ``clk_reg`` edges of the
+       register reset before it is held.
+     - ``make check-xprop``, which fails on it
+   * - 25
+     - The RTL assertions of the result bus and the lanes are evaluated from
+       the first cycle, before reset has reached their logic. From a random
+       power-up state they fire at once and stop every gate-level run.
+     - medium
+     - None yet. Each assertion needs a qualifier that reset has been seen.
+     - Sign-off gate-level simulation, which fails on it

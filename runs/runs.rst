@@ -17,9 +17,12 @@ T2   mac_tile   cf9f0f7  detailed place  +6.8    0       -11.4    --        --  
 T3   mac_tile   5083691  clock tree      +18.2   0       +19.9    --        --   7,074     56,251
 T4   mac_tile   cf9f0f7  global route    -28.0   -67.5   +20.0    0         --   7,230     57,461
 T5   mac_tile   cf9f0f7  final, GDS      +14.0   0       +6.3     0         0    7,230     57,461
+T6   mac_tile   a507a35  final, GDS      +12.1   0       +5.0     0         0    7,244     57,259
 A1   mac_array  c948e2c  detailed place  -140.5  -2,973  +9.7     --        --   7,940     37,261
 A2   mac_array  cf9f0f7  detailed place  -211.6  -270.5  +9.6     --        --   5,352     27,861
 A3   mac_array  140afab  detailed place  +0.2    0       +9.8     --        --   5,386     28,186
+A4   mac_array  140afab  clock tree      -1,319  -14,781 -433     --        --   6,061     32,198
+A5   mac_array  a507a35  global route    -389.2  -6,739  -650.1   1,489     --   6,324     36,322
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -27,12 +30,19 @@ Records of the runs that decided something:
 * 2026-12-20_throughput.rst: benchmark cycles against the model (bench runs).
 * 2026-12-20_tile_place.rst: tile placement, runs T1 and T2.
 * 2026-12-20_top_place.rst: top placement, runs A1 to A3.
+* 2026-12-21_tile_route.rst: tile clock tree, routing and final stage, runs
+  T5 and T6.
+* 2026-12-21_top_route.rst: top clock tree and first global route, runs A4
+  and A5.
+* 2026-12-21_signoff.rst: the first sign-off runs of both levels and the
+  project's own checks.
+
+Run T6 is the tile that the sign-off command judged
+(2026-12-21_signoff.rst). A4 stopped in the clock stage's hold repair and
+A5 in global routing, where its figures are those of the clock stage;
+neither reached detailed routing.
 
 Runs T3 to T5 are first passes of the clock-tree, routing and final
 stages. T5 routes with no router violation and meets setup and hold after
-extraction (SS and FF), but its tree has 99.5 ps of skew at SS (61.7 ps at
-FF) against the 80 ps target: the root gate's own 177 registers are spread
-over the whole tile. Its detailed route, final and view stages ran from the
-make recipes' command lines outside make, after a change of the shared
-package, so no stamps were written; the next make run rebuilds it. Sign-off
-has not been run on it.
+extraction, but its tree has 99.5 ps of skew at SS against the 80 ps target.
+Its last stages ran outside make. T6 is built by make throughout.
