@@ -13,6 +13,9 @@ set_case_analysis 1 [get_ports test_mode]
 # is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# The memory test is off while the chains shift, as the mode table says.
+set_case_analysis 0 [get_ports mbist_en]
+
 # ----------------------------------------------------------------------------
 # Shift clock
 # ----------------------------------------------------------------------------

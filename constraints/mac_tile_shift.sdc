@@ -15,4 +15,7 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 # is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# The memory test is off while the chains shift, as the mode table says.
+set_case_analysis 0 [get_ports mbist_en]
+
 source [file join [file dirname [info script]] mac_tile_common.sdc]

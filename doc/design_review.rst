@@ -15,7 +15,7 @@ a lost margin, a rare case or a case that only input against the
 Miltenberg-MAC Interface reaches. Rows 15 to 19 come from a second reading. Row
 20 was found in the design itself and has no fix yet. Rows 21 to 25 were found
 by testbench runs, the four-state simulation and gate-level simulation after
-the first layouts; rows 24 and 25 have no fix yet. Section numbers refer
+the first layouts; row 24 has no fix yet. Section numbers refer
 to the Miltenberg-MAC Specification unless the Miltenberg-MAC Interface is
 named.
 
@@ -286,5 +286,7 @@ named.
        the first cycle, before reset has reached their logic. From a random
        power-up state they fire at once and stop every gate-level run.
      - medium
-     - None yet. Each assertion needs a qualifier that reset has been seen.
-     - Sign-off gate-level simulation, which fails on it
+     - Each assertion waits for 8 cycles in reset, longer than any run of
+       low values that a reset pipeline can start with.
+     - Sign-off gate-level simulation of the tile's netlists from random
+       starts and from all ones

@@ -954,7 +954,9 @@ well.
 
 The RTL of both levels is frozen at commit a507a35. From there on an RTL
 change needs a reason from a report, a review or a failing test, which its
-commit message gives. The testbench covers 98.8% of the tile's lines and
+commit message gives. Since the freeze the RTL assertions wait for 8 cycles
+of reset before they check, because gate-level simulation from random
+starts stopped at them; the change lies outside synthesis. The testbench covers 98.8% of the tile's lines and
 98.5% of its branches, and 97.7% of the array's lines and 96.5% of its
 branches (``signoff --only coverage`` at both levels, commit a507a35),
 with no exclusion. Coverage has run in CI since the freeze.

@@ -27,6 +27,17 @@ electrical   8 pins at 0.3244 ns against the 0.32 ns slew limit at FF;
 record       no row in runs/signoff.csv yet (written by the runs below)
 ===========  ==============================================================
 
+The shift-mode hold miss is a path from ``mbist_en``, which the mode table
+holds at 0 in shift but the shift constraints left free. With the shift
+constraints of both levels holding it, a run with ``--only slack`` on the
+same database met setup and hold in every mode and corner (setup +5.3 ps,
+hold +5.2 ps).
+
+Every RTL assertion was then made to wait for 8 cycles of reset. With that
+RTL, ``--only gatesim`` on the same netlists passed all 24 items: each bench
+run on the synthesized and the routed netlist, from three random starts and
+from all ones, the memory BIST run included.
+
 Passed on the tile: lock, design, bench (12 runs through the array's bench),
 coverage (98.8% lines, 98.5% branches), mutants (30 of 30, control 18 of
 20), size, equiv, rtl, structure, crossings, placement, macros, grid,

@@ -15,6 +15,11 @@ if {![info exists hold_margin_ps]} {
 if {![info exists clock_wire_layer]} {
   set clock_wire_layer M5
 }
+# Routing and extraction moved a few pins of the first routed tile 4 ps over
+# the 320 ps slew limit at FF, so the repair after the tree keeps a margin.
+if {![info exists slew_margin_pct]} {
+  set slew_margin_pct 10
+}
 set stage_start [clock seconds]
 
 # ----------------------------------------------------------------------------
@@ -312,9 +317,9 @@ proc balance_leaves {roots buffer_master spread_ps step_ps {share 1.0}} {
 # Both corners are loaded, so setup is repaired at ss and hold at ff, each
 # without breaking the other.
 proc repair_corners {parasitics} {
-  global setup_margin_ps hold_margin_ps
+  global setup_margin_ps hold_margin_ps slew_margin_pct
   estimate_parasitics $parasitics
-  repair_design
+  repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
   estimate_parasitics $parasitics
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_ps

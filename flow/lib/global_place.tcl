@@ -29,7 +29,15 @@ if {[llength $scan_in_ports] > 0} {
   stitch_scan_chains $build_dir/1_synth.sync $scan_column_width
   estimate_parasitics -placement
 }
+# buffer_ports leaves out inputs held by case analysis, which would leave
+# scan_en and mbist_en without an input buffer. They are freed for it and
+# held again after.
+set held [held_inputs]
+if {[llength $held] > 0} {
+  unset_case_analysis [get_ports $held]
+}
 buffer_ports
+read_constraints
 estimate_parasitics -placement
 
 global_connect

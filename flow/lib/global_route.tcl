@@ -30,7 +30,7 @@ report_design 5_1_grt_before_repair
 # Repair
 # ----------------------------------------------------------------------------
 # Cells that repair adds or moves are legalized and their nets routed again.
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -280,11 +280,28 @@ module mac_lane (
     end
   end
 
+  `ifndef SYNTHESIS
+  // Checks start after 8 cycles in reset. Every flop starts unknown, and a
+  // few cycles of a reset pipeline can start low on their own.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       reset_seen   = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && !start && consume && unstalled) begin
+    if (!rst) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && !start && consume && unstalled) begin
       assert (head_age <= 3'd5);
     end
-    if (!rst && !start && arrival_landing) begin
+    if (reset_seen && !rst && !start && arrival_landing) begin
       assert (landing_empty || refill_landing);
     end
   end
@@ -301,12 +318,13 @@ module mac_lane (
   assign consume_offset = current_head - base;
 
   always_ff @(posedge clk) begin
-    if (!rst && !start && slide) begin
+    if (reset_seen && !rst && !start && slide) begin
       assert ($signed(slide_offset) >= 16'sd8);
     end
-    if (!rst && !start && consume) begin
+    if (reset_seen && !rst && !start && consume) begin
       assert (consume_offset < 16'd32);
     end
   end
+  `endif
 
 endmodule

@@ -119,13 +119,31 @@ module result_packer
     end
   end
 
+  `ifndef SYNTHESIS
+  // Checks start after 8 cycles in reset. Every flop starts unknown, and a
+  // few cycles of a reset pipeline can start low on their own.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top grants four credits to one packet and no more until its last
   // beat has left
   always_ff @(posedge clk) begin
-    if (!rst && !start) begin
+    if (reset_seen && !rst && !start) begin
       assert (!(credit && (granted == 3'(RESULT_CREDITS))));
       assert (!(credit && !complete));
     end
   end
+  `endif
 
 endmodule

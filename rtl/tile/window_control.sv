@@ -150,11 +150,29 @@ module window_control (
     end
   end
 
+  `ifndef SYNTHESIS
+  // Checks start after 8 cycles in reset. Every flop starts unknown, and a
+  // few cycles of a reset pipeline can start low on their own.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Alignment check against the write position
   always_ff @(posedge clk) begin
-    if (!rst && !job_reset) begin
+    if (reset_seen && !rst && !job_reset) begin
       assert (aligned == (!finished & (write_index == next_buffer) & (filled[next_buffer] == {1'b0, next_address})));
     end
   end
+  `endif
 
 endmodule

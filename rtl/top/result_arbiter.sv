@@ -125,12 +125,30 @@ module result_arbiter
 
   assign busy = (committed != '0) || (request != 8'd0) || (slots != '0) || (credit != 8'd0);
 
-  // Every beat arrives in the slot its grant reserved
+  `ifndef SYNTHESIS
+  // Checks start after 8 cycles in reset. Every flop starts unknown, and a
+  // few cycles of a reset pipeline can start low on their own.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       reset_seen   = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Every beat arrives in the slot its grant reserved
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (arrive_valid == slots[0]);
       assert (!(pop && (committed == '0)));
     end
   end
+  `endif
 
 endmodule

@@ -108,11 +108,29 @@ module result_bus
     assign stage_tile[p] = tile;
     assign stage_data[p] = data;
 
+    `ifndef SYNTHESIS
+    // Checks start after 8 cycles in reset. Every flop starts unknown, and a
+    // few cycles of a reset pipeline can start low on their own.
+    logic [3:0] reset_cycles = 4'd0;
+    logic       reset_seen   = 1'b0;
+
     always_ff @(posedge clk) begin
       if (pair_reset_n) begin
+        reset_cycles <= 4'd0;
+      end else if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 4'd1;
+      end
+      if (reset_cycles == 4'd8) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset_seen && pair_reset_n) begin
         assert ($countones({previous_valid, tile_valid[NORTH], tile_valid[SOUTH]}) <= 1);
       end
     end
+    `endif
 
     // ========================================================================
     // Tile status

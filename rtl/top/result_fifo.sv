@@ -82,11 +82,29 @@ module result_fifo #(
     end
   end
 
-  // The arbiter grants only beats that the FIFO has room for
+  `ifndef SYNTHESIS
+  // Checks start after 8 cycles in reset. Every flop starts unknown, and a
+  // few cycles of a reset pipeline can start low on their own.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       reset_seen   = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The arbiter grants only beats that the FIFO has room for
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(write && !read && (count == COUNT_BITS'(DEPTH))));
     end
   end
+  `endif
 
 endmodule

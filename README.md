@@ -35,11 +35,11 @@ come from the sign-off run on run T6 (RTL a507a35, flow 8f82389, bench
 | Function | every partial sum right | 12 of 12 bench runs pass at both levels | sign-off bench, 0529a43 | met |
 | Coverage | 90% lines and branches | tile 98.8% / 98.5%, array 97.7% / 96.5% | sign-off coverage, 0529a43 | met |
 | Mutants | 85% overall, 70% control | tile 100% and 90% | tile sign-off, 0529a43 | met |
-| Gate-level simulation | bench passes on netlists | stops at an RTL assertion in the first cycle from a random start | both sign-off runs | open |
+| Gate-level simulation | bench passes on netlists | tile: all 12 runs pass on the synthesized and the routed netlist from three random starts and from all ones, MBIST included, once the RTL assertions wait for reset; the array has no final netlist | `--only gatesim` on T6, RTL of this commit | tile met, array open |
 | Tile cells | 52,000 ceiling (26,000 planned) | 48,527 synthesized, 57,259 routed | T6 | under ceiling |
 | Top cells | 30,000 ceiling (15,000 planned) | 23,157 synthesized, 36,322 after the clock stage | A5, a507a35 | over ceiling after hold repair |
 | Tile outline | 2:1 at 54% | 199.26 x 99.63 um at 53.9% | `make check-floorplan` | met |
-| Tile setup and hold, all modes and corners | no violation | setup +5.3 ps (SS), hold +5.2 ps (FF) in func; shift hold -33.5 ps at one input | tile sign-off | one miss |
+| Tile setup and hold, all modes and corners | no violation | setup +5.3 ps (SS), hold +5.2 ps (FF); the whole run's one shift-mode miss (-33.5 ps at `mbist_en`) went once the shift constraints hold `mbist_en` at 0 as the mode table says | tile sign-off, then `--only slack` on the same database | met |
 | Top setup and hold | no violation | setup -389 ps, hold -650 ps at the clock stage | A5 | open |
 | Skew in a tile | 80 ps | alone 62.3 ps at SS, 51.8 ps at TT, 47.1 ps at FF; 112 to 117 ps at SS inside the array on development data (T5 tile) | `check-skew` tile sessions, T6 | met alone, open in place |
 | Skew through the hierarchy | 100 ps | not measured: no routed array; the array's own registers spread over 550 ps at its clock stage | A5 | open |
@@ -51,7 +51,7 @@ come from the sign-off run on run T6 (RTL a507a35, flow 8f82389, bench
 | Idle power | at most 14% of full load | not measured: needs the final array | | open |
 | Scan | two chains a tile, 16 at the top, shift simulated | tile 2 x 2,980 flops, shift passes on the routed tile; array passes on the placed array with the T5 tile | `make check-scan-tile`, 0529a43 | tile met, array open |
 | Four-state reset | no control output unknown after reset | AXI4-Lite readies, valids and `irq` unknown for 3 cycles after power-up reset | `make check-xprop` | open |
-| MBIST | all 48 SRAMs | passes in RTL simulation (bench mbist) | bench | netlist simulation open |
+| MBIST | all 48 SRAMs | passes in RTL simulation and on the tile's routed netlist inside the array bench | bench, `--only gatesim` | met for the tile netlist |
 | DRC, LVS, routing | clean | tile: no router violation, DRC clean on 40 of 200 windows, LVS traced clean | tile sign-off | tile met |
 
 Every figure that rests on the SRAMs' typical-only timing view is an
@@ -76,11 +76,10 @@ Open, with a row in signoff/pending each:
   pin, the stream gates are clocked about 600 ps ahead of their enables'
   registers (setup -389 ps after repair), and hold repair leaves test-mode
   scan links at -650 ps and the array over its cell ceiling.
-- The RTL assertions in `result_bus.sv` and `mac_lane.sv` fire before reset
-  on random power-up state, which stops every gate-level run.
-- The tile's `mbist_en` input has no input buffer and misses hold in shift
-  by 33.5 ps; eight pins are 4 ps over the FF slew limit; static IR is 0.49%
-  against 0.4%.
+- The tile's `mbist_en` input has no input buffer, eight pins are 4 ps over
+  the FF slew limit, and static IR is 0.49% against 0.4%. The flow now frees
+  the held test inputs for `buffer_ports` and repairs with a 10% slew
+  margin; both take effect when the tile is rebuilt.
 - A tile's own skew grows inside the array (112 to 117 ps at SS with the
   T5 tile), because the H-tree's slew at the tile clock pin differs from the
   BUFx4 driver that the tile's constraints assume.
@@ -91,6 +90,14 @@ Open, with a row in signoff/pending each:
   hangs the tile's load (a host obligation, listed in the design review).
 - The benchmark margin is under 1% and depends on the random draw (the
   model gives 29,212 to 29,975 over three draws; runs/2026-12-20_throughput.rst).
+
+After run T6 three changes were made for reasons that the runs gave: every
+RTL assertion now waits for 8 cycles of reset (verification code only,
+outside synthesis; gate-level simulation had stopped at them), the shift
+constraints hold `mbist_en` at 0 as the mode table says, and the flow buffers
+the held test inputs and repairs with a slew margin. The tile's database is
+therefore older than its inputs, and the next `make` rebuilds both levels
+from synthesis.
 
 Sign-off limits stand as locked; no row of signoff/pending asks for a
 different limit.
