@@ -35,7 +35,7 @@ come from the sign-off run on run T6 (RTL a507a35, flow 8f82389, bench
 | Function | every partial sum right | 12 of 12 bench runs pass at both levels | sign-off bench, 0529a43 | met |
 | Coverage | 90% lines and branches | tile 98.8% / 98.5%, array 97.7% / 96.5% | sign-off coverage, 0529a43 | met |
 | Mutants | 85% overall, 70% control | tile 100% and 90% | tile sign-off, 0529a43 | met |
-| Gate-level simulation | bench passes on netlists | tile: all 12 runs pass on the synthesized and the routed netlist from three random starts and from all ones, MBIST included, once the RTL assertions wait for reset; the array has no final netlist | `--only gatesim` on T6, RTL of this commit | tile met, array open |
+| Gate-level simulation | bench passes on netlists | tile: all 12 runs pass on the synthesized and the routed netlist from three random starts and from all ones, MBIST included, once the RTL assertions wait for reset; the synthesized array passes too, and it has no final netlist | `--only gatesim` at both levels, 020aa76 | tile met, array open |
 | Tile cells | 52,000 ceiling (26,000 planned) | 48,527 synthesized, 57,259 routed | T6 | under ceiling |
 | Top cells | 30,000 ceiling (15,000 planned) | 23,157 synthesized, 36,322 after the clock stage | A5, a507a35 | over ceiling after hold repair |
 | Tile outline | 2:1 at 54% | 199.26 x 99.63 um at 53.9% | `make check-floorplan` | met |
