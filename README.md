@@ -8,11 +8,15 @@ four weight SRAMs that feed the lanes compressed nonzeros, two activation
 SRAMs in ping-pong and a 32-slot activation window. The top parses the
 256-bit weight and activation stream, plans row groups onto the tiles, loads
 them, merges the partial sums onto the 128-bit output stream and holds the
-AXI4-Lite registers on a divided clock. The design is not signed off. The tile is routed to GDS and has had a
-whole sign-off run, which it fails on five checks, each listed in
-signoff/pending. The array is placed and has a clock tree, but its global
-route stopped on congestion at the west end, so its layout and timing
-checks could not run.
+AXI4-Lite registers on a divided clock.
+
+The design is not signed off. The tile is routed to GDS and has had a whole
+sign-off run, which failed on five checks. Two of them, gate-level
+simulation and one shift-mode hold path, pass in later runs of those checks
+after fixes to the assertions and the shift constraints; the other three (IR
+drop, slew and a port buffer, and the record) stand in signoff/pending. The
+array is placed and has a clock tree, but its global route stopped on
+congestion at the west end, so its layout and timing checks could not run.
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
