@@ -314,6 +314,19 @@ proc balance_leaves {roots buffer_master spread_ps step_ps {share 1.0}} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Hold repair may use the kit's delay cells where a level lists them in
+# hold_delay_cells. The other repairs keep them barred.
+proc repair_hold {} {
+  global hold_margin_ps hold_delay_cells dont_use_cells
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $hold_margin_ps
+  if {[info exists hold_delay_cells]} {
+    set_dont_use $dont_use_cells
+  }
+}
+
 # Both corners are loaded, so setup is repaired at ss and hold at ff, each
 # without breaking the other.
 proc repair_corners {parasitics} {
@@ -322,7 +335,7 @@ proc repair_corners {parasitics} {
   repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
   estimate_parasitics $parasitics
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin_ps
+  repair_hold
   estimate_parasitics $parasitics
 }
 
@@ -342,7 +355,18 @@ proc repair_test_hold {stage parasitics} {
   utl::info FLW 43 "hold repair with [join $held {, }] free"
   unset_case_analysis [get_ports $held]
   set_false_path -from [get_ports $held]
-  repair_timing -hold -hold_margin $hold_margin_ps
+
+  # A scan link between two functional clock domains shifts on one test
+  # clock, so its hold check against the functional clocks is false here.
+  global test_hold_cut_clocks
+  if {[info exists test_hold_cut_clocks]} {
+    set scan_inputs [get_pins -hierarchical */SI]
+    foreach {from to} $test_hold_cut_clocks {
+      set_false_path -hold -from [get_clocks $from] -through $scan_inputs -to [get_clocks $to]
+      set_false_path -hold -from [get_clocks $to] -through $scan_inputs -to [get_clocks $from]
+    }
+  }
+  repair_hold
   estimate_parasitics $parasitics
   set test_hold_slack_ps [worst_slack_ps ff min]
   report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 \

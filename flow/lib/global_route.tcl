@@ -37,7 +37,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold
 estimate_parasitics -global_routing
 repair_test_hold 5_1_grt -global_routing
 global_route -start_incremental
