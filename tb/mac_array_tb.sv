@@ -1577,6 +1577,7 @@ module mac_array_tb;
     check_register(REG_IRQ_STATUS, IRQ_DONE, 32'hFFFFFFFF, "IRQ_STATUS after the job");
     reg_write(REG_IRQ_ENABLE, IRQ_DONE);
     wait_irq(1'b1, 40, "DONE after register reset");
+    check_register(REG_JOBS_DONE, 1, 32'hFFFFFFFF, "JOBS_DONE after the job");
 
     // an access in the first cycle after the reset ends
     wait_negedge();
@@ -1592,6 +1593,12 @@ module mac_array_tb;
     if (read_accept_cycle < 0 || value != 0) begin
       fail($sformatf("first read after register reset returned %h", value));
     end
+
+    // job counters cleared with the array idle
+    check_register(REG_JOBS_DONE, 0, 32'hFFFFFFFF, "JOBS_DONE after a register reset while idle");
+    check_register(REG_LAYER_CYCLES, 0, 32'hFFFFFFFF, "LAYER_CYCLES after a register reset while idle");
+    check_register(REG_LOAD_CYCLES, 0, 32'hFFFFFFFF, "LOAD_CYCLES after a register reset while idle");
+
     fork
       begin
         wait_negedge();
