@@ -30,6 +30,40 @@ proc driven_net {net_name} {
 }
 set root_net [driven_net clk]
 
+proc clock_buffer {master input_net x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The mux is a small AO21 cell. A trunk buffer beside it takes every load
+# of its output, so that the mux drives one short wire. Left alone, the mux
+# drove the trunk, the tree builder's root and the divider's buffer across
+# the die, and the trunk saw the clock 565 ps after the pin.
+set mux_net [sta::sta_to_db_net [get_nets $root_net]]
+set mux_loads {}
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend mux_loads $iterm
+  }
+}
+set mux_pin [get_pins -of_objects [get_nets $root_net] -filter "direction == output"]
+set mux_box [[sta::sta_to_db_inst [get_cells -of_objects $mux_pin]] getBBox]
+set root_buffer [clock_buffer $trunk_cell $mux_net \
+  [expr {double([$mux_box xMin]) / $dbu}] [expr {double([$mux_box yMax]) / $dbu}] clock_root]
+foreach iterm $mux_loads {
+  $iterm disconnect
+  $iterm connect [[$root_buffer findITerm Y] getNet]
+}
+set root_net clock_root_net
+
 # ----------------------------------------------------------------------------
 # Spine geometry
 # ----------------------------------------------------------------------------
@@ -190,18 +224,6 @@ balance_leaves $core_roots $delay_cell 30.0 35.0 0.97
 # centre, and the trunk buffer halfway up the central channel carries the
 # root from the mux to it. Every branch from the spine centre to a tile pin
 # has the same length.
-proc clock_buffer {master input_net x y name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $net
-  set dbu [$block getDbUnitsPerMicron]
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
 
 set trunk [clock_buffer $trunk_cell $root_db_net $centre_x \
   [expr {[tcl::mathfunc::max {*}$south_high] / 2.0}] clock_trunk]
@@ -345,3 +367,4 @@ for {set round 0} {$round < 40} {incr round} {
   delay_ahead_of clock_divider clock_delay_divider_$round
 }
 detailed_placement
+

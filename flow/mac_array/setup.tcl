@@ -76,6 +76,11 @@ set place_flags          {-timing_driven -skip_initial_place -keep_resize_below_
 set setup_margin_ps      0
 set hold_margin_ps       0
 
+# Hold repair may use the kit's delay cells, which the platform bars with
+# every fractional drive. With buffers alone, each stream input bit took
+# four to five BUFx2 at the west pins, and they crowded the routing there.
+set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
