@@ -356,8 +356,10 @@ a time, as follows:
   cycle and stay until ``s_axil_rready``.
 
 The readies are registers, so each rises at the earliest in the cycle after
-the valid that it answers. The responses are always OKAY. Reads of unmapped
-addresses return 0, and writes to them or to read-only registers are ignored.
+the valid that it answers. The responses are always OKAY. Address bits 1:0
+are ignored, so every access reaches the whole 32-bit register of its word.
+Reads of unmapped addresses return 0, and writes to them or to read-only
+registers are ignored.
 On RW registers each byte is written only where its ``s_axil_wstrb`` bit is 1,
 and on W1C registers a byte whose strobe is 0 clears nothing.
 

@@ -56,9 +56,36 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Scan is stitched by the flow after placement; the RTL only declares the
-# ports and ties scan_out low. Functional comparisons hold scan_en at 0.
+# ports and ties scan_out low. Functional comparisons hold scan_en at 0, and
+# the tiles' scan inputs, which the array's chains drive, at 0.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "mac_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by the flow after global placement"
+reason = "scan chains are stitched by the flow after global placement, through the tiles' own chains; a tile reads its scan inputs only while scan_en is 1, so the comparison holds them at 0"
+
+# AXI4-Lite signals that the register port does not use
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp*", "s_axil_rresp*"]
+reason = "every register access completes with OKAY (Interface 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot*", "s_axil_arprot*"]
+reason = "registers are whole 32-bit words, so the two low address bits select nothing, and protection is ignored (Interface 5.1)"
+
+# Reset pins, each into its own three-stage synchronizer (Specification 3.1)
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_core_reset_sync.stage_1"]
+modes  = ["func", "mbist"]
+reason = "asynchronous core reset into its synchronizer on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_clock_reset.u_reg_reset_sync.stage_1"]
+modes  = ["func", "mbist"]
+reason = "asynchronous register reset into its synchronizer on the core clock"
