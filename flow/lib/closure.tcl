@@ -355,17 +355,6 @@ proc repair_test_hold {stage parasitics} {
   utl::info FLW 43 "hold repair with [join $held {, }] free"
   unset_case_analysis [get_ports $held]
   set_false_path -from [get_ports $held]
-
-  # A scan link between two functional clock domains shifts on one test
-  # clock, so its hold check against the functional clocks is false here.
-  global test_hold_cut_clocks
-  if {[info exists test_hold_cut_clocks]} {
-    set scan_inputs [get_pins -hierarchical */SI]
-    foreach {from to} $test_hold_cut_clocks {
-      set_false_path -hold -from [get_clocks $from] -through $scan_inputs -to [get_clocks $to]
-      set_false_path -hold -from [get_clocks $to] -through $scan_inputs -to [get_clocks $from]
-    }
-  }
   repair_hold
   estimate_parasitics $parasitics
   set test_hold_slack_ps [worst_slack_ps ff min]
