@@ -290,3 +290,23 @@ named.
        low values that a reset pipeline can start with.
      - Sign-off gate-level simulation of the tile's netlists from random
        starts and from all ones
+   * - 26
+     - The stream gate's enable is the OR of about ten busy flags from both
+       ends of the spine, formed in the same cycle. Its four clones are
+       clocked about 350 ps ahead of the registers behind them, so the
+       enable paths (13 to 24 levels and the spine's length of wire) miss
+       setup by up to 404 ps at SS after routing.
+     - high
+     - None yet. The enable has to come from a register, with the busy
+       flags taken one cycle ahead, or the gate has to open one cycle
+       early for the logic behind it.
+     - Run A7, setup report of the final stage
+   * - 27
+     - Hold repair in the flow loads both corners in one session, where the
+       divided register clock carries the slow corner's latency up to its
+       divider at the fast corner too. The flow saw 300 to 670 ps of false
+       hold on every path into the register domain and buffered them.
+     - medium
+     - The flow's constraints time no hold to or from ``clk_reg``. Hold on
+       those paths is judged by sign-off, one corner a session.
+     - Run A7 against A5, hold cells at the clock stage

@@ -773,7 +773,9 @@ and 731.5 um, where it splits north and south to the tile clock pins at the
 middle of each tile's spine-facing edge. Every branch from the spine centre to
 a tile pin is about 332 um long, so the eight arrivals match by construction.
 
-The top's own registers and clock gates get a tree of their own from the same
+The clock mux beside the pin drives one BUFx16f, and that buffer drives the
+root net, so that the small mux cell sees one short wire. The top's own
+registers and clock gates get a tree of their own from the same
 root, built while the tile clock pins are off the root. A gate on the root
 whose registers spread over several pairs is cloned once for each pair. The
 tree builder levels the gated branches only roughly, so leaves that are early
@@ -802,7 +804,10 @@ registers and SRAMs of a tile lie within the 80 ps limit.
 
 The tile has M1 and M2 rails under the cell rows and M5 and M6 straps, and
 its supply pins are on M6. The M5 straps cross the SRAMs and pick up their M4
-supply pins.
+supply pins. The M5 pairs run every 2.7 um and the M6 pairs every 5.4 um.
+The M5 pitch is set by the rows that end at an SRAM's halo, which are fed
+from one side only. At 5.4 um they dropped 3.5 mV (0.49%, run T6) against 1.8 mV
+in the open rows.
 
 The top has a mesh of M8 and M9 straps over the whole die. Over the tiles and
 the spine it also runs vertical M7 straps, VDD and VSS alternating. Each M7

@@ -23,6 +23,9 @@ A2   mac_array  cf9f0f7  detailed place  -211.6  -270.5  +9.6     --        --  
 A3   mac_array  140afab  detailed place  +0.2    0       +9.8     --        --   5,386     28,186
 A4   mac_array  140afab  clock tree      -1,319  -14,781 -433     --        --   6,061     32,198
 A5   mac_array  a507a35  global route    -389.2  -6,739  -650.1   1,489     --   6,324     36,322
+T7   mac_tile   020aa76  final, GDS      -7.9    -14.1   +0.6     0         0    7,120     56,126
+A6   mac_array  020aa76  clock tree      -406.3  --      --       --        --   --        --
+A7   mac_array  020aa76  global route    -567.1  -9,965  -6.6     0         --   6,246     34,230
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -36,6 +39,8 @@ Records of the runs that decided something:
   and A5.
 * 2026-12-21_signoff.rst: the first sign-off runs of both levels and the
   project's own checks.
+* 2026-12-21_grid_and_array_clock.rst: the tile's grid over the SRAM band
+  (T7), the array's clock root and hold settings (A6, A7).
 
 Run T6 is the tile that the sign-off command judged
 (2026-12-21_signoff.rst). A4 stopped in the clock stage's hold repair and

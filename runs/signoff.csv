@@ -12,7 +12,7 @@ mac_tile,cell_area_um2,7243.55
 mac_tile,core_area_um2,19583.3
 mac_tile,die_area_um2,19852.3
 mac_tile,excepted_endpoints,0
-mac_tile,exceptions,5
+mac_tile,exceptions,6
 mac_tile,hold_slack_ns,0.005181
 mac_tile,period_ns,1
 mac_tile,power_mw,41.4916
