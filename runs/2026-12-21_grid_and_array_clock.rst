@@ -134,13 +134,17 @@ and the FF slew limit by 1.9 ps, as in section 2. The exceptions figure
 was recorded again with ``--only exceptions --record``, since the shift
 constraints now hold ``mbist_en``.
 
-The array's run judged every check for the first time on a routed array.
+The array's run judged every check but DRC, levels, goals and record for
+the first time on a routed array. Its DRC over the merged GDS was still
+running 60 minutes after it started when the session had to end, so that
+run has no verdict, and those four checks are not judged here.
 Lock, size, design, bench, coverage, gatesim, power, grid, LVS, IR,
 corners, macros, parasitics, placement, routing, sdc and constrained pass,
 or fail only on pending rows of A5 that nothing fails under any more.
-Structure, crossings and equiv failed on unused AXI4-Lite pins, the two
-reset synchronizers and the tiles' scan inputs; with the entries of
-695d00f they pass in ``--only`` runs on the same database. What stays open:
+Structure, crossings, equiv and rtl failed on unused AXI4-Lite pins, the
+two reset synchronizers and the tiles' scan inputs; with the entries of
+695d00f they pass in ``--only`` runs on the same database. The mutants
+check passes with the three survivors that the README lists. What stays open:
 
 =====================  =====================================================
 Check                  A7

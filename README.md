@@ -13,10 +13,12 @@ AXI4-Lite registers on a divided clock.
 The design is not signed off. Both levels are routed to GDS and have had
 whole sign-off runs. The tile (run T7) passes 24 checks and misses setup
 by 2.1 ps on two input paths and the FF slew limit by 1.9 ps on eight pins.
-The array (run A7) routes without a violation on the tile's views, and its
-run is summarized below; its enables of the cloned stream clock gates miss
-setup by about 400 ps and its own registers' clock spread is far over the
-limit. Every miss stands in signoff/pending with its figure.
+The array (run A7) routes without a violation on the tile's views. Its
+whole run judged every check but DRC, levels, goals and record before it
+had to be stopped in the DRC check. The enables of its cloned stream clock
+gates miss setup by about 400 ps, hold into the register domain misses by
+up to 278 ps, and its own registers' clock spread is far over the limit.
+Every miss stands in signoff/pending with its figure.
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
@@ -60,7 +62,7 @@ says otherwise.
 | Scan | two chains a tile, 16 at the top, shift simulated | tile 2 x 2,980 flops; array 16 chains of 3,497 to 3,506 flops, 56,087 flops, shift passes on both final netlists | `check-scan-tile`, `check-scan-top` | met |
 | Four-state reset | no control output unknown after reset | AXI4-Lite readies, valids and `irq` unknown for 3 cycles after power-up reset | `make check-xprop` | open |
 | MBIST | all 48 SRAMs | passes in RTL simulation and on the final netlists | bench, sign-off gatesim | met |
-| DRC, LVS, routing | clean | tile: no router violation, DRC clean, LVS traced clean; array: no router violation, LVS traced clean | sign-off, T7 and A7 | see below |
+| DRC, LVS, routing | clean | tile: no router violation, DRC clean, LVS traced clean; array: no router violation, LVS traced clean, DRC not judged (its run was stopped in the DRC check) | sign-off, T7 and A7 | tile met, array open |
 
 Every figure that rests on the SRAMs' typical-only timing view is an
 estimate. That covers every timing and power figure above.
