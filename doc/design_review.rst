@@ -297,10 +297,16 @@ named.
        enable paths (13 to 24 levels and the spine's length of wire) miss
        setup by up to 404 ps at SS after routing.
      - high
-     - None yet. The enable has to come from a register, with the busy
-       flags taken one cycle ahead, or the gate has to open one cycle
-       early for the logic behind it.
-     - Run A7, setup report of the final stage
+     - The enable is a register on the core clock. It takes the stream
+       work, the core-clock flags one cycle ahead (the accepted input beat,
+       the tiles' status, the beat one stage before the east end), BIST and
+       both resets, so it holds the work of every cycle and the gate stays
+       open one edge after the work ends (2.3). An RTL assertion checks at
+       every core edge after reset that work never meets a closed gate.
+     - Run A7, setup report of the final stage. The twelve testbench runs
+       pass with the assertion on; with the look-ahead flags taken out of
+       the register it fires in all twelve, and with the gate held open
+       all twelve pass with unchanged figures
    * - 27
      - Hold repair in the flow loads both corners in one session, where the
        divided register clock carries the slow corner's latency up to its

@@ -115,7 +115,14 @@ test enable on ``scan_en``.
 
 Every enable is the unit's work OR reset OR BIST active, computed on the
 ungated side, so that gated registers receive edges during reset and MBIST
-reaches idle tiles. The root gate of a tile is open while the tile is busy,
+reaches idle tiles. The top's stream gate (``u_stream_gate``) is the one exception in
+form: its loads span the spine and the gate stands high in the tree, so its
+enable comes from a register on the core clock. That register takes the
+stream work of the cycle, the core-clock flags one cycle ahead (a beat
+accepted at the input port, the tiles' status and the result beat one stage
+before the east end), BIST and both resets. It therefore holds at least the
+work of every cycle, and the gate stays open for one edge after the work
+ends, on which the idle stream logic holds its state. The root gate of a tile is open while the tile is busy,
 in every cycle in which it sends a result beat or an activation credit or
 takes a load beat, while the tile's reset is asserted, and while BIST is
 active. Result credits reach only a tile that requests a packet, which is
@@ -965,6 +972,10 @@ starts stopped at them; the change lies outside synthesis. The testbench covers 
 98.5% of its branches, and 97.7% of the array's lines and 96.5% of its
 branches (``signoff --only coverage`` at both levels, commit a507a35),
 with no exclusion. Coverage has run in CI since the freeze.
+
+One functional change has followed the freeze: the stream gate's enable is
+taken from a register (2.3). Its reason is the setup report of run A7, where
+the combinational enable missed by 404 ps at SS (design review row 26).
 
 11.4 Measured results
 ---------------------

@@ -15,7 +15,7 @@ fi
 build=build/bench
 rtl=${BENCH_RTL:-"rtl/pkg/mac_pkg.sv $(ls rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv 2>/dev/null)"}
 mkdir -p $build
-if ! verilator --binary --timing -j 4 -Wno-fatal --top-module mac_array_tb -Mdir $build/obj -o mac_array_tb \
+if ! verilator --binary --timing --assert -j 4 -Wno-fatal --top-module mac_array_tb -Mdir $build/obj -o mac_array_tb \
      $rtl tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v tb/mac_array_tb.sv > $build/build.log 2>&1; then
   grep -m 20 "%Error" $build/build.log
   echo "0 passed, $(echo $tests | wc -w) failed"

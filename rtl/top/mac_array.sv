@@ -98,18 +98,32 @@ module mac_array
 
   // Stream logic clock, stopped when the array is idle
   //
-  // The resets reach the gate enable through one register, because the
-  // synchronizers sit at the west pins and the gate's loads span the spine.
-  // The gate then opens one edge after a reset starts and closes one edge
-  // after it ends, and the logic behind it still sees the reset on every
-  // edge but the first.
-  logic reset_active;
+  // The gate's enable comes from one register on the core clock. Its input
+  // is the stream work of this cycle, the busy flags of the core-clock logic
+  // one cycle ahead (a beat accepted at the stream port, tile status and the
+  // result beats one stage before the east end), BIST and both resets, so
+  // the register holds in every cycle at least the work of that cycle, and
+  // the gate stays open for one edge after the work ends. Stream logic with
+  // no work holds its state on that edge. The enable was formed without
+  // the register before: its OR of busy flags from both ends of the spine
+  // reached the gate, which is clocked some 550 ps ahead of the registers
+  // behind it, 404 ps late at SS after routing (run A7).
+  //
+  // The resets enter through the same register, because the synchronizers
+  // sit at the west pins and the gate's loads span the spine. The gate then
+  // opens one edge after a reset starts and closes one edge after it ends,
+  // and the logic behind it still sees the reset on every edge but the
+  // first.
+  logic beat_accept;
+  logic bus_wake;
+  logic stream_enable_q;
 
   always_ff @(posedge core_clk) begin
-    reset_active <= !core_rst_n || !reg_logic_rst_n;
+    stream_enable_q <= stream_work || beat_accept || bus_wake || bist_run ||
+                       !core_rst_n || !reg_logic_rst_n;
   end
 
-  assign stream_enable = stream_work || reset_active || bist_run;
+  assign stream_enable = stream_enable_q || bist_run;
 
   clock_gate u_stream_gate (
     .clk         (core_clk),
@@ -140,6 +154,7 @@ module mac_array
     .s_axis_tready (s_axis_tready),
     .take          (take),
     .take_next     (take_next),
+    .accept        (beat_accept),
     .beat_valid    (beat_valid),
     .beat_last     (beat_last),
     .beat_data     (beat_data)
@@ -423,6 +438,7 @@ module mac_array
     .tile_tag        (run_tag),
     .tile_credit     (tile_result_credit),
     .pair_active     (pair_active),
+    .wake            (bus_wake),
     .act_credit      (act_credit),
     .segment_end     (segment_end),
     .request         (result_request),
@@ -494,6 +510,31 @@ module mac_array
 
   assign stream_work = beat_valid || parser_active || scheduler_busy || tracker_busy || bus_busy ||
                        (slot_busy != 2'd0) || done_event || result_busy || (pair_active != 4'd0);
+
+  `ifndef SYNTHESIS
+  // Every edge on which the stream logic has work passes the gate. Checks
+  // start after 8 cycles of core reset, as in the result bus.
+  logic [3:0] gate_reset_cycles = 4'd0;
+  logic       gate_reset_seen   = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      gate_reset_cycles <= 4'd0;
+    end else if (gate_reset_cycles != 4'd8) begin
+      gate_reset_cycles <= gate_reset_cycles + 4'd1;
+    end
+    if (gate_reset_cycles == 4'd8) begin
+      gate_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (gate_reset_seen && !scan_en) begin
+      assert (!stream_work || stream_enable)
+        else $error("stream work with the stream gate closed");
+    end
+  end
+  `endif
 
   // ==========================================================================
   // Test control

@@ -21,6 +21,7 @@ module result_bus
 
   // Tile status registered at its pair
   output logic [3:0]        pair_active,
+  output logic              wake,
   output logic [7:0]        act_credit,
   output logic [7:0]        segment_end,
 
@@ -204,6 +205,11 @@ module result_bus
       end
     end
   end
+
+  // Tile status and the last beat stage one cycle ahead: every bit of
+  // pair_active and arrive_valid is 1 only after a cycle in which wake was 1
+  assign wake = ((tile_busy | tile_act_credit | tile_request | tile_valid) != 8'd0) ||
+                stage_valid[PAIRS-2];
 
   assign arrive_valid = stage_valid[PAIRS-1];
   assign arrive_tile  = stage_tile[PAIRS-1];

@@ -16,12 +16,12 @@ module stream_in_port (
 
   input  logic         take,
   input  logic         take_next,
+  output logic         accept,
   output logic         beat_valid,
   output logic         beat_last,
   output logic [255:0] beat_data
 );
 
-  logic accept;
   logic occupied_next;
 
   assign accept = s_axis_tready && s_axis_tvalid;

@@ -142,7 +142,7 @@ lanes. The survivors of both runs are:
 | Level | Place | Mutant |
 |---|---|---|
 | tile | rtl/tile/mac_lane.sv:217 | `rst \|\| start` stuck at 0 in the logic of `multiply_valid` (lanes 1/3 of quads 2 and 1) |
-| array | rtl/top/mac_array.sv:109 | `reg_logic_rst_n` stuck at 0 in the logic of `reset_active` |
+| array | rtl/top/mac_array.sv:122 | `stream_work` stuck at 1 in the logic of `stream_enable_q` |
 | array | rtl/tile/lane_quad.sv:72 | tile 3 slot 0 lane 0 start address bit 3 stuck at 0 |
 | array | rtl/tile/mbist_controller.sv:58 | tile 5 `phase` stuck at 1 |
 
@@ -155,15 +155,17 @@ mutant applied by hand to a copy of the RTL:
   while every lane is stalled, so the array never shows the difference.
   At the tile's own ports a group descriptor sent while the lanes consume
   would show it, which the top never does.
-- `mac_array.sv:109`: the stream clock gate stays open through a register
-  reset. The only differences at the pins are the age of the scheduler's
-  remaining-work figures, which can change which tile a group is planned
-  onto, and `m_axis_tuser` and `m_axis_tlast` clearing one edge earlier while
-  `m_axis_tvalid` is low. Neither is a fault that a check of the interface
-  can name, so the survivor stays. The `reg_reset` run now also reads
-  JOBS_DONE, LAYER_CYCLES and LOAD_CYCLES after a register reset with the
-  array idle, which catches the opposite fault (the register reset no longer
-  opening the gate).
+- `mac_array.sv:122`: the stream clock gate stays open at all times. Idle
+  stream logic holds its state on an open edge, since its registered enable
+  already keeps the gate open for one edge after the work ends (design
+  review row 26). With the gate held open all twelve bench runs pass with
+  unchanged figures, so no check at the pins can name this mutant; only
+  idle power would show it, and that is not a bench figure. The survivor
+  stays. (Before the registered enable, the survivor in this place was
+  `reg_logic_rst_n` stuck at 0 in the logic of `reset_active`, the gate
+  open through a register reset; the `reg_reset` run reads JOBS_DONE,
+  LAYER_CYCLES and LOAD_CYCLES after a register reset with the array idle,
+  which catches the opposite fault.)
 - `lane_quad.sv:72`: the slot's start address is written with 0 by every
   job's first descriptor, one edge before start rises, so the stuck bit
   shows only with `mbist_en` raised during a load or a fifth group in a
