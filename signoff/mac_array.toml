@@ -3,6 +3,9 @@
 # ============================================================================
 include = ["signoff/mac_array.limits.toml", "flow/mac_array/power_sources.toml"]
 design  = "design.json"
+# The array holds about 223,000 instances with its tiles, and the DRC of its
+# merged GDS was still running after 60 minutes in run A7.
+patience = 4
 
 # Views of the routed tile. The early check in CI reads the placed tile's.
 [vars]

@@ -347,7 +347,7 @@ proc repair_corners {parasitics} {
 # from them are set false for this pass. The constraints are read again
 # after it.
 proc repair_test_hold {stage parasitics} {
-  global build_dir hold_margin_ps test_hold_slack_ps
+  global build_dir hold_margin_ps test_hold_slack_ps slew_margin_pct
   set held [held_inputs]
   if {[llength $held] == 0} {
     return
@@ -355,6 +355,11 @@ proc repair_test_hold {stage parasitics} {
   utl::info FLW 43 "hold repair with [join $held {, }] free"
   unset_case_analysis [get_ports $held]
   set_false_path -from [get_ports $held]
+  # Nets from the freed inputs are repaired for slew too: clock gates that
+  # the tree stage clones join the scan enable net after its buffers were
+  # placed, and in the functional mode no repair sees that net (run A7 read
+  # 1.05 ns at their test enables).
+  repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
   repair_hold
   estimate_parasitics $parasitics
   set test_hold_slack_ps [worst_slack_ps ff min]

@@ -8,6 +8,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set trunk_cell   BUFx16f_ASAP7_75t_L
 set leaf_cells   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_cell   BUFx4_ASAP7_75t_L
+set leaf_delay_cell BUFx8_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock root
@@ -107,6 +108,13 @@ proc nearest_pair {x} {
 # A clock gate on the root whose registers spread over several pairs is
 # cloned, one copy for each pair with the same enables and in the middle of
 # that pair's registers, so that no gated branch spans the whole spine.
+# Every clone takes the same enable net, so only a gate with at least
+# clone_min_loads loads is cloned: the stream gate, whose enable is one
+# register. The result bus's stage gates (about 150 registers each, spread
+# over up to half the die) keep one cell, since cloning them carried their
+# enable logic across the spine to the far clones, 382 ps late at the
+# tree stage of a trial on the registered stream enable.
+set clone_min_loads 1000
 set gate_count 0
 foreach gate [get_cells -of_objects [get_pins -of_objects [get_nets $root_net] \
                 -filter "direction == input"]] {
@@ -118,10 +126,11 @@ foreach gate [get_cells -of_objects [get_pins -of_objects [get_nets $root_net] \
   set enable_net [get_full_name [get_nets -of_objects [get_pins $gate_name/ENA]]]
   set test_net   [get_full_name [get_nets -of_objects [get_pins $gate_name/SE]]]
   set by_pair {}
-  foreach sink [get_pins -of_objects [get_nets $gated_net] -filter "direction == input"] {
+  set gated_sinks [get_pins -of_objects [get_nets $gated_net] -filter "direction == input"]
+  foreach sink $gated_sinks {
     dict lappend by_pair [nearest_pair [pin_x $sink]] $sink
   }
-  if {[dict size $by_pair] < 2} {
+  if {[dict size $by_pair] < 2 || [llength $gated_sinks] < $clone_min_loads} {
     continue
   }
   incr gate_count
@@ -186,6 +195,106 @@ if {$divider eq "NULL"} {
 set root_db_net [sta::sta_to_db_net [get_nets $root_net]]
 [$divider findITerm CLK] disconnect
 
+# The divider's output also carries its own feedback and a scan link, so
+# placement repair buffered it as data, and the tree stage's hold repair
+# then put delay cells on the shared part: run A7 clocked the register
+# domain through two HB4 delay cells and two buffers, some 300 ps at SS and
+# a different share at each corner, which left the domain's balance wrong
+# and its hold misses to the core registers large. The clock path is taken
+# back to the divider's output, the inverter and the mux stand beside the
+# flop, the other loads move behind a buffer of their own, and both nets of
+# the clock path are kept from repair.
+set divider_box  [$divider getBBox]
+set divider_out  [lindex [lmap iterm [$divider getITerms] {
+  expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+set divider_net  [$divider_out getNet]
+set mux_inst     [sta::sta_to_db_inst $register_clock_source]
+set chain        {}
+set clock_input  NULL
+foreach iterm [$mux_inst getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set trail {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {$inst eq $divider} {
+      set clock_input $iterm
+      set chain $trail
+      break
+    }
+    if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend trail $inst
+    set net [[lindex [lmap i [$inst getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0] getNet]
+  }
+}
+set inverters [lmap inst $chain {expr {[string match INV* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+if {$clock_input eq "NULL" || [llength $inverters] != 1} {
+  utl::error FLW 66 "register clock mux input not traced to the divider through one inverter"
+}
+set clock_inverter [lindex $inverters 0]
+set inverter_in  [lindex [lmap i [$clock_inverter getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0]
+set inverter_out [lindex [lmap i [$clock_inverter getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
+$inverter_in disconnect
+$inverter_in connect $divider_net
+if {[$clock_input getNet] ne [$inverter_out getNet]} {
+  $clock_input disconnect
+  $clock_input connect [$inverter_out getNet]
+}
+# Buffers of the chain left without loads are removed
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst $chain {
+    if {$inst eq $clock_inverter} {
+      continue
+    }
+    set out [lindex [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
+    set loads 0
+    foreach i [[$out getNet] getITerms] {
+      if {[$i isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [[$out getNet] getBTerms]] == 0} {
+      set dead_net [$out getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $dead_net
+      set chain [lsearch -all -inline -not -exact $chain $inst]
+      set removed 1
+    }
+  }
+}
+# The divider's other loads move behind a buffer beside it
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clock_divider_tap]
+set tap_net [odb::dbNet_create $block clock_divider_tap_net]
+foreach iterm [$divider_net getITerms] {
+  if {[$iterm isInputSignal] && $iterm ne $inverter_in} {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+}
+[$tap findITerm A] connect $divider_net
+[$tap findITerm Y] connect $tap_net
+$tap setLocation [$divider_box xMax] [$divider_box yMin]
+$tap setPlacementStatus PLACED
+$clock_inverter setLocation [$divider_box xMin] [expr {[$divider_box yMin] - 2 * ([$divider_box yMax] - [$divider_box yMin])}]
+$mux_inst setLocation [$divider_box xMax] [expr {[$divider_box yMin] - 2 * ([$divider_box yMax] - [$divider_box yMin])}]
+set_dont_touch [list [get_nets [$divider_net getName]] [get_nets [[$inverter_out getNet] getName]]]
+utl::info FLW 67 "register clock path: divider, [[$clock_inverter getMaster] getName], mux; [llength $chain] cells were on it"
+
 # ----------------------------------------------------------------------------
 # Tiles off the root
 # ----------------------------------------------------------------------------
@@ -212,8 +321,62 @@ clock_tree_synthesis -buf_list $leaf_cells -root_buf [lindex $leaf_cells end] \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The tiles stand over most of the die, so branch points of the tree fall
+# in the gaps between them, and a leaf buffer there drove registers in the
+# spine 100 to 150 um away: run A7 read up to 218 ps of clock slew at TT on
+# 70 register clock pins. A leaf buffer more than 30 um from the centre of
+# its registers moves to that centre, and the wire ahead of it carries the
+# distance on a net with one load.
+proc centre_leaf_drivers {roots limit_um} {
+  set moved 0
+  set resized 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net [register_leaf_nets $roots] {
+    set driver NULL
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [iterm_xy $iterm] x y
+        lappend xs [expr {double($x) / $dbu}]
+        lappend ys [expr {double($y) / $dbu}]
+      }
+    }
+    if {$driver eq "NULL" || ![is_clock_buffer $driver] || [llength $xs] == 0} {
+      continue
+    }
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set box [$driver getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    if {abs($x - $centre_x) + abs($y - $centre_y) > $limit_um} {
+      $driver setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+      incr moved
+    }
+    # Registers of a gated branch may spread along the spine: a leaf wider
+    # than 60 um (up to 135 um in a trial on A7's placement) gets the
+    # strongest leaf buffer.
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 60.0 && [[$driver getMaster] getName] in {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}} {
+      $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+      incr resized
+    }
+  }
+  utl::info FLW 69 "$moved leaf buffers moved to the centre of their registers, $resized wide leaves given BUFx16f"
+  detailed_placement
+}
 set core_roots [list $root_db_net]
-balance_leaves $core_roots $delay_cell 30.0 35.0 0.97
+centre_leaf_drivers $core_roots 30.0
+
+# The leaf balance uses BUFx8: a BUFx4 ahead of 16 registers gave 144 ps of
+# clock slew at SS in run A7.
+balance_leaves $core_roots $leaf_delay_cell 30.0 30.0 0.97
+centre_leaf_drivers $core_roots 30.0
 
 # ----------------------------------------------------------------------------
 # Spine H-tree to the tiles
@@ -247,13 +410,17 @@ foreach {half first} [list west 0 east $half_pairs] {
   }
 }
 
-# The divider's buffer stands halfway between the root and the divider flop.
+# The divider's buffer stands halfway between the root and the divider
+# flop, and a second one beside the flop: from the first alone the flop's
+# clock pin saw 162 ps of slew at SS in run A7.
 set divider_buffer [clock_buffer $trunk_cell $root_db_net 0 0 clock_divider]
-[$divider findITerm CLK] connect [[$divider_buffer findITerm Y] getNet]
+set divider_near [clock_buffer $trunk_cell [[$divider_buffer findITerm Y] getNet] 0 0 clock_divider_near]
+[$divider findITerm CLK] connect [[$divider_near findITerm Y] getNet]
 set trunk_box [$trunk getBBox]
 set divider_box [$divider getBBox]
 $divider_buffer setLocation [expr {([$trunk_box xMin] + [$divider_box xMin]) / 2}] \
   [expr {([$trunk_box yMin] + [$divider_box yMin]) / 2}]
+$divider_near setLocation [$divider_box xMin] [expr {[$divider_box yMin] + ([$divider_box yMax] - [$divider_box yMin])}]
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -366,5 +533,66 @@ for {set round 0} {$round < 40} {incr round} {
   }
   delay_ahead_of clock_divider clock_delay_divider_$round
 }
-detailed_placement
 
+# ----------------------------------------------------------------------------
+# Stream port registers
+# ----------------------------------------------------------------------------
+# The stream budgets count from the mean clock arrival at the port
+# registers, and each must lie within 50 ps of it. In run A7 the
+# s_axis_tready register, on a short branch at the die's edge, was 71 ps
+# early. A port register more than 20 ps ahead of the mean gets a delay
+# buffer ahead of its clock pin, one round at a time.
+proc port_register_clock_pins {patterns} {
+  set pins {}
+  foreach port [get_ports $patterns] {
+    set direction [get_property $port direction]
+    set frontier [list [get_nets [get_full_name $port]]]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach net $frontier {
+        if {$direction eq "input"} {
+          set ends [get_pins -quiet -of_objects $net -filter "direction == input"]
+        } else {
+          set ends [get_pins -quiet -of_objects $net -filter "direction == output"]
+        }
+        foreach end $ends {
+          set cell [get_cells -of_objects $end]
+          set master [get_property $cell ref_name]
+          if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {$direction eq "input"} {
+              lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+              lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+            }
+          } elseif {[string match SDFH* $master]} {
+            lappend pins [get_full_name [get_pins [get_full_name $cell]/CLK]]
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set port_pins [port_register_clock_pins {s_axis_* m_axis_*}]
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set port_mean [mean_arrival_ps [get_pins $port_pins]]
+  set delayed 0
+  foreach pin $port_pins {
+    set arrival [expr {[get_property [get_pins $pin] arrival_max_rise] / (1.0 + $derate_ocv)}]
+    if {$arrival < $port_mean - 20.0} {
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      insert_buffer -buffer_cell $delay_cell -net $net -load_pins [get_pins $pin] \
+        -buffer_name clock_port_delay -net_name clock_port_delay_net
+      incr delayed
+    }
+  }
+  utl::info FLW 68 [format "port round %d: %d port registers, mean %.1f ps, %d delayed" \
+    $round [llength $port_pins] $port_mean $delayed]
+  if {$delayed == 0} {
+    break
+  }
+}
+detailed_placement

@@ -37,4 +37,8 @@ set scan_column_width    5.0
 # Placement and repair
 # ----------------------------------------------------------------------------
 set place_density        0.60
-set setup_margin_ps      0
+# Run T7 repaired to a setup margin of 0 and ended 7.9 ps short after
+# routing (2.1 ps in sign-off), and its 10% slew margin left 8 pins of one
+# 82-load net 1.9 ps over the FF limit: both repairs keep more margin here.
+set setup_margin_ps      20
+set slew_margin_pct      20
