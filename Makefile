@@ -257,12 +257,18 @@ ci-flow: $(tile_DIR)/3_1_global_place.odb
 # views are written from its database, one corner a session, into final/.
 CLOSURE := flow/lib/common.tcl flow/lib/closure.tcl
 
-# $(1) short name, $(2) design, $(3) extra inputs of the final stage
+# $(1) short name, $(2) design, $(3) extra inputs of the final stage,
+# $(4) corners of the hold repair after the tree with one corner a session
 define closure_rules
-$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.odb flow/lib/cts.tcl flow/$(2)/clock.tcl $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.odb flow/lib/cts.tcl flow/$(2)/clock.tcl $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) $(if $(4),flow/lib/hold_corner.tcl) FORCE
 	$$(checksum)
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 	$$(call run_openroad,$$($(1)_ENV),flow/lib/cts.tcl,4_cts)
+	@for corner in $(4); do \
+	  echo "hold repair at $$$$corner"; \
+	  $$($(1)_ENV) HOLD_CORNER=$$$$corner $(OPENROAD) flow/lib/hold_corner.tcl > $$(@D)/logs/4_cts_hold_$$$$corner.log 2>&1 \
+	    || { tail -20 $$(@D)/logs/4_cts_hold_$$$$corner.log; exit 1; }; \
+	done
 
 $$($(1)_DIR)/stamps/global_route: $$($(1)_DIR)/4_cts.odb flow/lib/global_route.tcl $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)
@@ -294,8 +300,12 @@ final-$(1):          $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds
 final-abstract-$(1): $$($(1)_DIR)/final/$(2).lef $$($(1)_DIR)/final/$(2)_ss.lib $$($(1)_DIR)/final/$(2)_ff.lib
 endef
 
-$(eval $(call closure_rules,tile,mac_tile,))
-$(eval $(call closure_rules,top,mac_array,$(tile_DIR)/6_final.gds))
+# The top's flow constraints cut hold on the divided register clock, whose
+# latency mixes the corners when both are loaded; it is repaired after the
+# tree at each corner alone.
+TOP_HOLD_CORNERS := ss ff
+$(eval $(call closure_rules,tile,mac_tile,,))
+$(eval $(call closure_rules,top,mac_array,$(tile_DIR)/6_final.gds,$(TOP_HOLD_CORNERS)))
 
 # ----------------------------------------------------------------------------
 # Checks of the project's own

@@ -25,6 +25,10 @@ set_max_delay 1000 -to [get_ports clk_reg_out]
 # latency up to its divider is the slow corner's at the fast one too. That
 # put 300 to 670 ps of false hold on every path into the register domain,
 # from the core registers and from the AXI4-Lite inputs alike. Hold on
-# these paths is left to sign-off, which times one corner a session.
-set_false_path -hold -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg]
+# these paths is cut here and repaired after the tree in sessions that load
+# one corner each, as sign-off times them (flow/lib/hold_corner.tcl), which
+# set corner_hold_repair.
+if {![info exists ::corner_hold_repair]} {
+  set_false_path -hold -to [get_clocks clk_reg]
+  set_false_path -hold -from [get_clocks clk_reg]
+}

@@ -81,6 +81,15 @@ set hold_margin_ps       0
 # four to five BUFx2 at the west pins, and they crowded the routing there.
 set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Hold into and out of the register domain is cut in the flow constraints
+# and repaired after the tree with one corner loaded a session, slow corner
+# first (TOP_HOLD_CORNERS in the Makefile). Run A7's sign-off read up to
+# -281.5 ps there at ss. The margin is the top's hold margin: a trial on
+# the placed tile's views with 20 ps inserted 1,009 buffers at ss and 4,467
+# at ff, where the worst hold before it was -2.6 ps: the margin pulled in
+# thousands of paths that the earlier repair had left at 0 to 20 ps.
+set corner_hold_margin_ps $hold_margin_ps
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
