@@ -188,7 +188,7 @@ check-floorplan-top-bad: $(top_DIR)/3_place.odb $(foreach case,$(TOP_BAD_CASES),
 # ----------------------------------------------------------------------------
 .PHONY: picture-tile picture-top picture-tile-route picture-top-route bench
 picture-tile: doc/figures/mac_tile_place.png
-doc/figures/mac_tile_place.png: $(tile_DIR)/3_place.odb flow/lib/picture.tcl
+doc/figures/mac_tile_place.png: $(tile_DIR)/3_place.odb flow/lib/picture.tcl flow/lib/image.tcl
 	@mkdir -p $(@D)
 	$(tile_ENV) PICTURE_STAGE=3_place PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -gui flow/lib/picture.tcl \
@@ -196,7 +196,7 @@ doc/figures/mac_tile_place.png: $(tile_DIR)/3_place.odb flow/lib/picture.tcl
 	@test -s $@
 
 picture-tile-route: doc/figures/mac_tile_route.png
-doc/figures/mac_tile_route.png: $(tile_DIR)/6_final.odb flow/lib/picture.tcl
+doc/figures/mac_tile_route.png: $(tile_DIR)/6_final.odb flow/lib/picture.tcl flow/lib/image.tcl
 	@mkdir -p $(@D)
 	$(tile_ENV) PICTURE_STAGE=6_final PICTURE_WIRES=1 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -gui flow/lib/picture.tcl \
@@ -204,15 +204,29 @@ doc/figures/mac_tile_route.png: $(tile_DIR)/6_final.odb flow/lib/picture.tcl
 	@test -s $@
 
 picture-top-route: doc/figures/mac_array_route.png
-doc/figures/mac_array_route.png: $(top_DIR)/6_final.odb flow/mac_array/picture.tcl
+doc/figures/mac_array_route.png: $(top_DIR)/6_final.odb flow/mac_array/picture.tcl flow/lib/image.tcl
 	@mkdir -p $(@D)
 	$(top_ENV) PICTURE_STAGE=6_final PICTURE_WIRES=1 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -gui flow/mac_array/picture.tcl \
 	  > $(top_DIR)/logs/picture_route.log 2>&1
 	@test -s $@
 
+# Congestion of the global routing stage, and static drop on VDD from the
+# sign-off run's pin voltages (scripts/ir_map.py); the IR maps need a whole
+# sign-off run of the level first.
+.PHONY: maps-tile maps-top
+maps-tile: doc/figures/mac_tile_congestion.png doc/figures/mac_tile_ir_vdd.png
+maps-top: doc/figures/mac_array_congestion.png doc/figures/mac_array_ir_vdd.png
+doc/figures/%_congestion.png: $(BUILD)/%/5_1_grt.odb flow/lib/congestion_map.tcl flow/lib/image.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* SDC_FILE=none PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -gui flow/lib/congestion_map.tcl \
+	  > $(BUILD)/$*/logs/congestion_map.log 2>&1
+	@test -s $@
+doc/figures/%_ir_vdd.png: $(BUILD)/signoff/%/ir/VDD.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py $< 0.7 0.7 $@ 480
+
 picture-top: doc/figures/mac_array_place.png
-doc/figures/mac_array_place.png: $(top_DIR)/3_place.odb flow/mac_array/picture.tcl
+doc/figures/mac_array_place.png: $(top_DIR)/3_place.odb flow/mac_array/picture.tcl flow/lib/image.tcl
 	@mkdir -p $(@D)
 	$(top_ENV) PICTURE_STAGE=3_place PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -gui flow/mac_array/picture.tcl \
@@ -324,6 +338,9 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-top check-floo
               check-flat-timing check-flat-timing-bad check-skew check-skew-bad \
               check-vt check-vt-bad check-idle-power check-idle-power-bad
 SIGNOFF_LOG := $(BUILD)/signoff/summary.txt
+# Jobs of each sign-off run. The array's DRC runs its merged GDS in 420
+# windows, one job each: at 4 jobs it had judged 57 of them after an hour.
+SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-tile signoff-top own-checks
 signoff:
@@ -337,12 +354,12 @@ signoff:
 
 signoff-tile: $(tile_DIR)/6_final.odb $(tile_DIR)/6_final.gds $(tile_DIR)/final/mac_tile_tt.lib
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/mac_tile.toml -j 4 | tee $(BUILD)/signoff/mac_tile.out
+	signoff run signoff/mac_tile.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/mac_tile.out
 	@echo "mac_tile $$(tail -n 1 $(BUILD)/signoff/mac_tile.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG)
 
 signoff-top: $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/mac_array.toml -j 4 | tee $(BUILD)/signoff/mac_array.out
+	signoff run signoff/mac_array.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/mac_array.out
 	@echo "mac_array $$(tail -n 1 $(BUILD)/signoff/mac_array.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG)
 
 own-checks: $(tile_DIR)/6_final.odb $(top_DIR)/6_final.odb

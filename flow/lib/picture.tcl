@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/image.tcl
 
 read_db $build_dir/$::env(PICTURE_STAGE).odb
 
@@ -24,7 +25,4 @@ if {[info exists ::env(PICTURE_WIRES)]} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
 
-set die [[ord::get_db_block] getDieArea]
-set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -width 640 -area $area $::env(PICTURE_FILE)
-exit
+save_die_image 640

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/image.tcl
 
 read_db $build_dir/$::env(PICTURE_STAGE).odb
 
@@ -14,10 +15,7 @@ gui::set_display_controls "Instances/Physical/*" visible false
 if {[info exists ::env(PICTURE_WIRES)]} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  set die [[ord::get_db_block] getDieArea]
-  set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-  save_image -width 960 -area $area $::env(PICTURE_FILE)
-  exit
+  save_die_image 960
 }
 gui::set_display_controls "Nets/*" visible false
 gui::set_heatmap Placement GridX 4
@@ -33,7 +31,4 @@ gui::set_heatmap Placement ShowMax 0
 gui::set_heatmap Placement rebuild
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 
-set die [[ord::get_db_block] getDieArea]
-set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -width 960 -area $area $::env(PICTURE_FILE)
-exit
+save_die_image 960
