@@ -313,6 +313,9 @@ named.
        divider at the fast corner too. The flow saw 300 to 670 ps of false
        hold on every path into the register domain and buffered them.
      - medium
-     - The flow's constraints time no hold to or from ``clk_reg``. Hold on
-       those paths is judged by sign-off, one corner a session.
-     - Run A7 against A5, hold cells at the clock stage
+     - The flow's constraints time no hold to or from ``clk_reg`` where
+       both corners are loaded. After the tree, two sessions that each
+       load one corner, slow then fast, time those paths and repair their
+       hold, as sign-off times one corner a session.
+     - Run A7 against A5, hold cells at the clock stage; run A7's sign-off
+       hold report (up to -281.5 ps at SS on those paths)
