@@ -332,7 +332,8 @@ include $(sort $(wildcard mk/*.mk))
 # Both levels are built to GDS and their views, the sign-off command runs on
 # the tile and then on the array, and the project's own checks run on the
 # final netlists, each beside the bad case that it must reject. Every part
-# runs however the one before it ended, and the summary lists each verdict.
+# runs however the one before it ended, and the summary lists each verdict,
+# a failing sign-off run's too.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
               check-scan-tile check-scan-top check-scan-bad check-xprop check-xprop-bad \
               check-flat-timing check-flat-timing-bad check-skew check-skew-bad \
@@ -354,13 +355,15 @@ signoff:
 
 signoff-tile: $(tile_DIR)/6_final.odb $(tile_DIR)/6_final.gds $(tile_DIR)/final/mac_tile_tt.lib
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/mac_tile.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/mac_tile.out
-	@echo "mac_tile $$(tail -n 1 $(BUILD)/signoff/mac_tile.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG)
+	signoff run signoff/mac_tile.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/mac_tile.out; \
+	status=$$?; echo "mac_tile $$(tail -n 1 $(BUILD)/signoff/mac_tile.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG); \
+	exit $$status
 
 signoff-top: $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/mac_array.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/mac_array.out
-	@echo "mac_array $$(tail -n 1 $(BUILD)/signoff/mac_array.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG)
+	signoff run signoff/mac_array.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/mac_array.out; \
+	status=$$?; echo "mac_array $$(tail -n 1 $(BUILD)/signoff/mac_array.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG); \
+	exit $$status
 
 own-checks: $(tile_DIR)/6_final.odb $(top_DIR)/6_final.odb
 	@mkdir -p $(BUILD)/signoff

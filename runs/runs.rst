@@ -26,6 +26,9 @@ A5   mac_array  a507a35  global route    -389.2  -6,739  -650.1   1,489     --  
 T7   mac_tile   020aa76  final, GDS      -7.9    -14.1   +0.6     0         0    7,120     56,126
 A6   mac_array  020aa76  clock tree      -406.3  --      --       --        --   --        --
 A7   mac_array  020aa76  global route    -567.1  -9,965  -6.6     0         --   6,246     34,230
+T8   mac_tile   a959daf  final, GDS      -6.2    -10.5   +7.1     0         0    7,120     56,126
+A8   mac_array  a959daf  final, GDS      -71.7   -1,302  -28.3    0         0    6,257     33,972
+A9   mac_array  c2c72ff  final, GDS      -70.1   -923.4  -24.1    0         0    6,273     34,135
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -41,9 +44,14 @@ Records of the runs that decided something:
   project's own checks.
 * 2026-12-21_grid_and_array_clock.rst: the tile's grid over the SRAM band
   (T7), the array's clock root and hold settings (A6, A7).
+* 2026-12-21_stream_gate_and_tile_signoff.rst: the registered stream gate
+  enable, the array's clock stage repairs and its hold repair with one
+  corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run
+  of A9.
 
-Run T6 is the tile that the sign-off command judged
-(2026-12-21_signoff.rst). A4 stopped in the clock stage's hold repair and
+Run T6 is the tile that the sign-off command first judged
+(2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the
+array rows is the flow's, which times no hold to or from ``clk_reg``. A4 stopped in the clock stage's hold repair and
 A5 in global routing, where its figures are those of the clock stage;
 neither reached detailed routing.
 

@@ -11,58 +11,68 @@ them, merges the partial sums onto the 128-bit output stream and holds the
 AXI4-Lite registers on a divided clock.
 
 The design is not signed off. Both levels are routed to GDS and have had
-whole sign-off runs. The tile (run T7) passes 24 checks and misses setup
-by 2.1 ps on two input paths and the FF slew limit by 1.9 ps on eight pins.
-The array (run A7) routes without a violation on the tile's views. Its
-whole run judged every check but DRC, levels, goals and record before it
-had to be stopped in the DRC check. The enables of its cloned stream clock
-gates miss setup by about 400 ps, hold into the register domain misses by
-up to 278 ps, and its own registers' clock spread is far over the limit.
-Every miss stands in signoff/pending with its figure.
+whole sign-off runs from `make signoff-tile` and `make signoff-top`. The
+tile (run T8) is signed off: SIGNOFF PASS (28 checks pass, 6 do not apply),
+with setup met by 0.44 ps at SS. The array (run A9, on T8's views) routes
+without a violation. Its whole run ends SIGNOFF FAIL: 26 checks pass (DRC,
+LVS traced, levels, IR drop, gate-level simulation and mutants among them),
+slack, clocks and electrical are open under pending rows, and the record
+check fails because runs/signoff.csv holds no figures of the array yet. It
+misses setup by 70 ps at SS on 59 endpoints (the tiles' status into the
+stream enable register, the result bus stage gate of pair 3, the parser's
+beat path), hold by up to 51 ps in the functional mode and 257 ps in the
+shift mode, and its own registers' clock spread is far over the limit. Every
+miss stands in signoff/pending with its figure.
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
-The picture shows the routed tile (run T7): the six SRAMs along the north
+The picture shows the routed tile (run T8): the six SRAMs along the north
 edge in three pairs, the lanes below the weight SRAMs, the window under the
 activation pair, and the result path along the south edge, where every pin
 faces the spine. The routed array is in doc/figures/mac_array_route.png:
 eight tiles, the south row mirrored, and the top's logic and wiring in the
-spine.
+spine. Global-routing congestion maps of both levels
+(doc/figures/mac_tile_congestion.png, mac_array_congestion.png; the
+tiles count as full at the top, which may use only M7 over them) and
+static VDD drop maps (doc/figures/mac_tile_ir_vdd.png, mac_array_ir_vdd.png,
+drawn by scripts/ir_map.py from the sign-off runs' pin voltages; the tiles'
+own cells are grey at the top) sit beside them.
 
 ## Targets and results
 
 The table lists each target of the specification against the latest
 measured figure, with the run and the commit that produced it. Tile figures
-come from the whole sign-off run on run T7 (flow b2a6dc5, bench c3a2c2d),
-array figures from the whole sign-off run on run A7 (flow 370bcbf), and the
-project's own checks ran on the final data of both runs, unless the row
-says otherwise.
+come from the whole sign-off run on run T8 (commit a959daf), array figures
+from the whole sign-off run on run A9 (commit c2c72ff, on T8's views), and
+the project's own checks ran on the final data of both runs with
+`make own-checks`, unless the row says otherwise.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Benchmark layer | at most 30,000 cycles | 29,880 `layer_cycles` (load 1,885, job 31,765) | sign-off bench, c3a2c2d | met, under 1% margin |
-| Function | every partial sum right | 12 of 12 bench runs pass at both levels | sign-off bench, c3a2c2d | met |
-| Coverage | 90% lines and branches | tile 98.8% / 98.6%, array 97.7% / 96.5% | sign-off coverage, T7 and A7 runs | met |
-| Mutants | 85% overall, 70% control | tile 100% and 90% | tile sign-off, T7 | met |
-| Gate-level simulation | bench passes on netlists | every run passes on the synthesized and the routed netlists of both levels from random starts and from all ones, MBIST included | sign-off gatesim, T7 and A7 | met |
-| Tile cells | 52,000 ceiling (26,000 planned) | 48,422 synthesized, 56,126 routed | T7 | under ceiling |
-| Top cells | 30,000 ceiling (15,000 planned) | 23,157 synthesized, 34,230 routed | A7 | synthesized under ceiling |
+| Benchmark layer | at most 30,000 cycles | 29,880 `layer_cycles` (load 1,885, job 31,765) | sign-off bench, T8 and A9 runs | met, under 1% margin |
+| Function | every partial sum right | 12 of 12 bench runs pass at both levels | sign-off bench, T8 and A9 runs | met |
+| Coverage | 90% lines and branches | tile 98.8% / 98.6%, array 97.9% / 96.7% | sign-off coverage, T8 and A9 runs | met |
+| Mutants | 85% overall, 70% control | tile 100% and 90%, array 96.7% and 90% | sign-off mutants, T8 and A9 | met |
+| Gate-level simulation | bench passes on netlists | every run passes on the synthesized and the routed netlists of both levels from random starts and from all ones, MBIST included | sign-off gatesim, T8 and A9 | met |
+| Tile cells | 52,000 ceiling (26,000 planned) | 48,422 synthesized, 56,126 routed | T8 | synthesized under ceiling |
+| Top cells | 30,000 ceiling (15,000 planned) | 23,207 synthesized, 34,135 routed | A9 | synthesized under ceiling |
 | Tile outline | 2:1 at 54% | 199.26 x 99.63 um at 53.9% | `make check-floorplan` | met |
-| Tile setup and hold, all modes and corners | no violation | setup -2.1 ps at SS on two paths from `result_credit`, hold +0.6 ps at FF | tile sign-off, T7 | open |
-| Top setup and hold | no violation | setup -404.3 ps at SS (stream gate enables, 73 endpoints); hold -277.8 ps at SS and -138.0 ps at FF into the register domain, -281.5 ps in shift | array sign-off, A7 | open |
-| Skew in a tile | 80 ps | alone 65.8 ps at SS, 51.2 ps at TT, 45.3 ps at FF; inside the array 75.7 to 76.9 ps at SS | `check-skew`, T7 in A7 | met |
-| Skew through the hierarchy | 100 ps | 564.2 ps at SS, 414.1 ps at TT, 356.4 ps at FF | `check-skew`, A7 | open |
-| Slew, capacitance, fanout | Liberty limits | tile: 8 pins at 0.3219 ns against 0.32 ns at FF; array: the cloned gates' SE pins at up to 1.048 ns | sign-off electrical, T7 and A7 | open |
-| Clock slew and port skew | 60 ps at TT; port registers within 50 ps of the mean | tile met (56.6 ps, port skew 22.5 ps); array 218 ps on 70 clock pins, port skew 71.2 ps at SS | sign-off clocks, T7 and A7 | tile met, array open |
-| SLVT share | at most 25% of cells | tile 6.7%, array 5.4% | `check-vt`, T7 and A7 | met |
-| Static IR drop, tile | 0.4% | 0.291% VDD, 0.312% VSS on the workload (an estimate) | tile sign-off, T7 | met |
-| Static IR drop, array | 2.0% | 1.38% VDD, 1.35% VSS on the workload (an estimate) | array sign-off, A7 | met |
-| Tile power on the workload | | 40.8 mW at TT, 16.9 mW of it SRAMs (an estimate) | tile sign-off, T7 | recorded |
-| Idle power | at most 14% of full load | 5.72 mW idle against 205.9 mW at full load of standard cells, 2.78% | `check-idle-power`, T7 and A7 | met |
-| Scan | two chains a tile, 16 at the top, shift simulated | tile 2 x 2,980 flops; array 16 chains of 3,497 to 3,506 flops, 56,087 flops, shift passes on both final netlists | `check-scan-tile`, `check-scan-top` | met |
+| Tile setup and hold, all modes and corners | no violation | setup +0.44 ps at SS (`result_credit` to `u_packer.segment_vector[15]`), hold +6.1 ps at FF | tile sign-off, T8 | met, no margin |
+| Top setup and hold | no violation | setup -70.1 ps at SS on 59 endpoints (`gen_tile[7]` `act_credit` to `stream_enable_q`); hold -50.6 ps at SS (register-domain reset into `s_axil_rdata`) and -24.1 ps at FF on 452 endpoints (tile results into the result bus) in the functional mode, -256.6 ps at SS in shift (register domain into core scan inputs), `clk_reg_out` output hold -265.0 ps in shift | array sign-off, A9 | open |
+| Skew in a tile | 80 ps | alone 66.4 ps at SS, 52.1 ps at TT, 45.9 ps at FF; inside the array 78.2 to 79.5 ps at SS | `check-skew`, T8 in A9 | met, inside the array with under 2 ps to spare |
+| Skew through the hierarchy | 100 ps | 464.7 ps at SS, 351.9 ps at TT, 292.2 ps at FF | `check-skew`, A9 | open |
+| Slew, capacitance, fanout | Liberty limits | tile: worst slew 0.3061 ns at FF against 0.32 ns, none over; array: slew over 0.32 ns at SS on 28 pins, worst 0.3898 ns at the input of the output buffer `output98419` | sign-off electrical, T8 and A9 | tile met, array open |
+| Clock slew and port skew | 60 ps at TT; port registers within 50 ps of the mean | tile met (58.9 ps, port skew 22.8 ps); array: clock slew 134.9 ps at TT on 55 of 8,407 register clock pins, port skew 135.2 ps at SS (`u_test_control.bist_fail_map[40]` at 599.7 ps against a mean of 734.9 ps) | sign-off clocks, T8 and A9 | tile met, array open |
+| SLVT share | at most 25% of cells | tile 6.7% (3,767 of 56,126 cells), array 5.3% (1,811 of 34,135) | `check-vt`, T8 and A9 | met |
+| Static IR drop, tile | 0.4% | 0.294% VDD, 0.316% VSS on the workload (an estimate) | tile sign-off, T8 | met |
+| Static IR drop, array | 2.0% | 1.344% VDD, 1.354% VSS on the workload (an estimate) | array sign-off, A9 | met |
+| Tile power on the workload | | 40.76 mW at TT (an estimate) | tile sign-off, T8 | recorded |
+| Array power on the workload | | 335.8 mW at TT, each tile counted with its own 40.76 mW (an estimate) | array sign-off, A9 | recorded |
+| Idle power | at most 14% of full load | 5.44 mW idle against 205.9 mW at full load of standard cells, 2.64% | `check-idle-power`, T8 and A9 | met |
+| Scan | two chains a tile, 16 at the top, shift simulated | tile 2 x 2,980 flops; array 16 chains of 3,497 to 3,506 flops, 56,087 flops, shift passes on both final netlists | `check-scan-tile`, `check-scan-top`, T8 and A9 | met |
 | Four-state reset | no control output unknown after reset | AXI4-Lite readies, valids and `irq` unknown for 3 cycles after power-up reset | `make check-xprop` | open |
 | MBIST | all 48 SRAMs | passes in RTL simulation and on the final netlists | bench, sign-off gatesim | met |
-| DRC, LVS, routing | clean | tile: no router violation, DRC clean, LVS traced clean; array: no router violation, LVS traced clean, DRC not judged (its run was stopped in the DRC check) | sign-off, T7 and A7 | tile met, array open |
+| DRC, LVS, routing | clean | tile: no router violation, DRC clean, LVS traced clean; array: no router violation, DRC clean on the 420 of the die's 2,100 windows that sign-off draws, LVS traced clean | sign-off, T8 and A9 | met |
 
 Every figure that rests on the SRAMs' typical-only timing view is an
 estimate. That covers every timing and power figure above.
@@ -71,39 +81,46 @@ estimate. That covers every timing and power figure above.
 
 Closed: the specification and interface (doc/), the reference model
 (model/), the RTL of both levels, frozen at a507a35 (specification section
-11.3), the self-checking testbench with twelve runs and coverage in CI,
-constraints for the functional, shift and memory-BIST modes, the Tcl flow
-from synthesis to GDS and timing views, both levels routed to GDS with
-whole sign-off runs, and the project's own checks for scan shift,
-four-state reset, flat timing, skew, Vt mix and idle power, each with the
-bad case that it rejects. The tile's static IR drop, its `mbist_en` input
-buffer, its skew inside the array, the array's global routing, its IR drop,
-idle power and scan shift on final data are met.
+11.3) with one later change that a report called for (the registered stream
+gate enable, fb81852, specification 2.3 and 11.3), the self-checking
+testbench with twelve runs and coverage in CI, constraints for the
+functional, shift and memory-BIST modes, the Tcl flow from synthesis to GDS
+and timing views, both levels routed to GDS with whole sign-off runs, and
+the project's own checks for scan shift, four-state reset, flat timing,
+skew, Vt mix and idle power, each with the bad case that it rejects. The
+tile is signed off (T8, SIGNOFF PASS). The array's global and detailed
+routing, its LVS trace, IR drop, scan shift on final data and the tile
+skew inside it are met.
 
 Open, with a row in signoff/pending each:
 
-- The enables of the four cloned stream clock gates miss setup by 404 ps at
-  SS (design review row 26). The enable is the OR of busy flags from both
-  ends of the spine, and the gates are clocked about 350 ps ahead of their
-  registers. An early launch of the enables' registers was tried and made
-  things worse (runs/2026-12-21_grid_and_array_clock.rst).
-- Hold into and out of the register domain misses by up to 278 ps at SS and
-  138 ps at FF, and a shift link from the register domain by 282 ps. The
-  flow no longer repairs hold on these paths, because with both corners in
-  one session it saw up to 670 ps of false hold there (design review row
-  27). The register domain also arrives about 200 ps after the core
-  registers, since repair buffered the divider's output after the domain
-  was aligned.
-- The array's own clock spreads over 564 ps at SS through the hierarchy,
-  70 register clock pins exceed the 60 ps clock slew at TT, and four port
-  registers are up to 71 ps from the mean.
-- The cloned stream gates' SE pins see up to 1.05 ns of slew, because the
-  clones join the scan enable net after its buffer tree was built.
-- The tile misses setup by 2.1 ps on two paths from `result_credit` through
-  a chain of 15 OR gates, and eight pins exceed the FF slew limit by 1.9 ps.
-  A repair on the routed database reached -0.7 ps in a trial, but its
-  incremental detailed route stopped on DRT-1231, so the flow has no ECO
-  stage yet.
+- Array setup misses by 70.1 ps at SS on 59 endpoints. On A9's global-route
+  database (read with placement parasitics) the causes are plain: the
+  stream enable register and the test controller's registers are clocked
+  about 250 ps before the register that the port budgets count from, so a stream
+  input or a tile output reaching them has that much less time; the result
+  bus stage gate of pair 3 is clocked about 300 ps ahead of its registers,
+  and its enable crosses the spine through some 600 ps of wire buffers; a
+  tile's `mbist_done` leaves the tile 654 ps after the clock reaches the
+  tile's pin.
+- Array hold misses by 50.6 ps at SS and 24.1 ps at FF in the functional
+  mode: tile results into the result bus at FF (452 endpoints), and the
+  register domain's reset into its read data at SS. The flow repairs hold
+  at the top with no margin, and routing took these paths below zero.
+- In the shift mode, hold from the register domain into core scan inputs
+  misses by 256.6 ps at SS. The repair with one corner a session (commit
+  c2c72ff) times the functional clocks with the test inputs free, not the
+  shift mode's clock path to the register domain, so it did not see these
+  links. A trial repair under the shift constraints mended them but put
+  delay cells on a stream input's functional path (setup -390.7 ps), so the
+  flow was not changed (runs/2026-12-21_stream_gate_and_tile_signoff.rst,
+  section 7). `clk_reg_out` misses output hold in shift by 265.0 ps.
+- The array's own clock spreads over 464.7 ps at SS through the hierarchy,
+  55 register clock pins exceed the 60 ps clock slew at TT (up to 134.9 ps),
+  and six port registers are up to 135.2 ps from the mean.
+- 28 pins exceed the slew limit at SS by up to 70 ps.
+- Sign-off's record check fails at the array: runs/signoff.csv holds no
+  figures of it, since the whole run on A9 was made without `--record`.
 - After a power-up reset of both domains the register port's readies, valids
   and `irq` are unknown for three cycles, because the divider is held while
   both resets are asserted.
@@ -111,6 +128,12 @@ Open, with a row in signoff/pending each:
   hangs the tile's load (a host obligation, listed in the design review).
 - The benchmark margin is under 1% and depends on the random draw (the
   model gives 29,212 to 29,975 over three draws; runs/2026-12-20_throughput.rst).
+- The tile's setup margin is 0.44 ps at SS, on the `result_credit` path
+  through a chain of 15 OR gates (runs/2026-12-21_stream_gate_and_tile_signoff.rst);
+  a change of the views or of the flow can open it again. The tile's skew
+  inside the array is within 2 ps of its limit.
+- The flow has no ECO stage on the routed database yet: a trial on T7
+  stopped in its incremental detailed route on DRT-1231.
 - Two points where the documents and the RTL differ were found while
   working through the mutant survivors and are not yet settled: Interface
   7.1 says the top's core logic takes its reset values at edge 4, while the
@@ -128,10 +151,11 @@ and print one line each: scan shift (`check-scan-tile`, `check-scan-top`),
 four-state reset (`check-xprop`), flat timing across the hierarchy
 (`check-flat-timing`), skew in a tile and through the hierarchy
 (`check-skew`), Vt mix (`check-vt`), idle power (`check-idle-power`) and the
-floorplan checks, each beside its `-bad` target. In this round the bad cases
-of scan shift and Vt mix were run again on the final data and failed as
-they must; those of flat timing, skew, idle power and four-state reset were
-last run on development data.
+floorplan checks, each beside its `-bad` target, which passes only when its
+check rejects the bad input. In this round `make own-checks` ran every check
+and every bad case on the final data of T8 and A9: every bad case was
+rejected, and four-state reset, flat timing and the array's skew failed,
+as the open items above say.
 
 ## Mutant survivors
 
@@ -187,6 +211,9 @@ the early sign-off of both levels and the floorplan checks, side by side.
 `tb/run.sh` runs the bench alone. `make signoff` builds both levels to GDS
 from a clean checkout, runs the sign-off command on the tile and then on the
 array, and then the project's own checks; it takes hours and runs outside CI.
+`SIGNOFF_JOBS` (default 4) sets the jobs of each sign-off run; the array's
+DRC, in 420 windows, wants 12 or more. `make maps-tile` and `make maps-top`
+draw the congestion and IR drop maps once a level's sign-off run has ended.
 
 ## Tools
 
