@@ -10,7 +10,9 @@ T8 rebuilds ``mac_tile`` from synthesis with ``make final-abstract-tile``
 repairs (T7: 0 ps and 10%). A8 builds ``mac_array`` from synthesis on T8's
 views with ``make final-top`` (10 threads): the RTL with the registered
 stream gate enable (commit fb81852) and the clock stage of commit a959daf.
-Both levels then ran ``make signoff-tile`` and ``make signoff-top``.
+A9 is A8 with the hold repair of section 5 (commit c2c72ff). T8 and A9 ran
+``make signoff-tile`` and ``make signoff-top``; the sign-off runs of the
+first T8 and of A8 were lost with their machine (section 6).
 
 Before A8, the changed clock stage ran three times on A7's placement
 (``build/cts_test*``, 4 threads) and once on a trial synthesis of the new
@@ -36,9 +38,9 @@ A9     global route     34,135  6,273     -178.4   -2.0     0         --
 A9     final            34,135  6,273     -70.1    -24.1    0         0
 =====  ===============  ======  ========  =======  =======  ========  ===
 
-T8 took 11 min for the clock stage, 11 min for global routing, 40 min for
-detailed routing and 3 min for the final stage. A8 took 19 min for the
- clock stage, 26 min for global routing with its repairs, 42 min for
+T8's first build took 11 min for the clock stage, 11 min for global
+routing, 40 min for detailed routing and 3 min for the final stage (the
+rebuild 10, 11, 39 and 2.5 min). A8 took 19 min for the clock stage, 26 min for global routing with its repairs, 42 min for
 detailed routing and 3 min for the final stage. A8 synthesized to 23,207
 cells (A7: 23,157).
 
@@ -69,7 +71,8 @@ final report still reads -6.2 ps on the same two paths, but sign-off's
 slack check passes at every corner and mode, and its electrical check
 passes. The first whole sign-off run of T8 failed only on the two
 pending rows of these misses, since nothing was left under them; the rows
-were removed, and the whole run was made again (section 5).
+were removed, and the whole run was made again on the rebuilt T8
+(section 6).
 
 The ``result_credit`` path remains the tile's tightest: the credit decides
 ``send``, which ends a segment and enables the 16-bit increment of
