@@ -250,8 +250,13 @@ jobs::
 
 The DRC ran 258 rules on 420 of the die's 2,100 windows, which it draws;
 324,082 markers lie in 17 rules that stock blocks break too, which it does
-not judge. The record check fails because runs/signoff.csv holds no row of
-the array: the run was not made with ``--record``. The levels check reads
+not judge. The record check fails because runs/signoff.csv held no row of
+the array: the run was not made with ``--record``. The array's 21 figures
+were then written from A9 by ``signoff run signoff/mac_array.toml -j 13
+--only bench,size,placement,routing,power,slack,exceptions,design,structure
+--record`` (``build/signoff/rec_top``, 25 minutes; the same slack, power
+and bench figures as the whole run), and the pending row of the record was
+removed, since nothing failed under it in that run. The levels check reads
 the tile's whole run (PASS). Coverage 97.859% of lines and 96.672% of
 branches; mutants 29 of 30 caught (one set aside), control 18 of 20 (two
 proved equivalent), with the survivors that the README lists.

@@ -17,8 +17,9 @@ with setup met by 0.44 ps at SS. The array (run A9, on T8's views) routes
 without a violation. Its whole run ends SIGNOFF FAIL: 26 checks pass (DRC,
 LVS traced, levels, IR drop, gate-level simulation and mutants among them),
 slack, clocks and electrical are open under pending rows, and the record
-check fails because runs/signoff.csv holds no figures of the array yet. It
-misses setup by 70 ps at SS on 59 endpoints (the tiles' status into the
+check failed because runs/signoff.csv held no figures of the array; they
+were recorded from A9 afterwards (`--record` on the checks that give them).
+It misses setup by 70 ps at SS on 59 endpoints (the tiles' status into the
 stream enable register, the result bus stage gate of pair 3, the parser's
 beat path), hold by up to 51 ps in the functional mode and 257 ps in the
 shift mode, and its own registers' clock spread is far over the limit. Every
@@ -119,8 +120,10 @@ Open, with a row in signoff/pending each:
   55 register clock pins exceed the 60 ps clock slew at TT (up to 134.9 ps),
   and six port registers are up to 135.2 ps from the mean.
 - 28 pins exceed the slew limit at SS by up to 70 ps.
-- Sign-off's record check fails at the array: runs/signoff.csv holds no
-  figures of it, since the whole run on A9 was made without `--record`.
+- The array's whole run on A9 failed its record check, since
+  runs/signoff.csv held no figures of the array. They were then recorded
+  from A9 by a run of the checks that give them with `--record`; a whole
+  run that judges them against the record is still to come.
 - After a power-up reset of both domains the register port's readies, valids
   and `irq` are unknown for three cycles, because the divider is held while
   both resets are asserted.
