@@ -198,10 +198,16 @@ words until it has seen four entries with the last flag set, and lane 4s+i
 starts after the word that holds the i-th of them. The host must therefore
 place exactly one row end in each lane's region, in its last word, so that
 the first W_gs words of SRAM s hold the four row ends of lanes 4s to 4s+3.
-The block does not check this. A group whose words for some SRAM hold fewer
-than four row ends leaves its tile loading if no later group of the job
-follows in that tile, and the input stream then stops until a core reset. If
-a later group follows, the tile computes with wrong lane regions.
+
+The parser checks this on every data beat of a group packet. For each SRAM s
+it counts the entries with the last flag set in word slots k < W_gs, and the
+group's row ends are wrong (``ERROR.ROW_ENDS``) when some word holds more than
+one row end, when word W_gs - 1 holds none, or when the count over the W_gs
+words is other than four. A group whose row ends are wrong has already been
+passed to its tile, which may wait for words that never come or compute with
+wrong lane regions. The block therefore sets ``STATUS.ROW_FAULT``, which stays
+set until a core reset, and raises ``IRQ_STATUS.ERROR``. Recovery is a core
+reset. Word slots k >= W_gs are not checked.
 
 2.4 Weight word and entry
 -------------------------
@@ -418,6 +424,8 @@ Bits       Field               Meaning
 [16]       BIST running        ``mbist_en`` high and the run not finished
 [17]       BIST done           Same as ``mbist_done``
 [18]       BIST fail           Same as ``mbist_fail``
+[19]       row fault           A group packet's row ends were wrong (section
+                               6, ``ROW_ENDS``). Cleared by a core reset only
 =========  ==================  ================================================
 
 The bits of IRQ_STATUS and IRQ_ENABLE are listed below. Other bits read 0.
@@ -544,6 +552,13 @@ its effect are listed below.
      - A packet whose first beat is not a job header arrives after the last
        vector packet of a job or after a packet flagged TYPE.
      - Packet discarded through its tlast. No job is affected.
+   * - 8
+     - ROW_ENDS
+     - In a group packet's words for some weight SRAM s, a word slot k < W_gs
+       holds more than one row end, word W_gs - 1 holds none, or the W_gs
+       words hold other than four (section 2.3).
+     - ``STATUS.ROW_FAULT`` set until a core reset. The group has reached its
+       tile, whose results and loading are undefined until a core reset.
 
 Once the last group packet is taken, the next V packets are the job's vectors
 whatever their headers say. While the parser discards after a dropped job or
@@ -586,12 +601,13 @@ one for each phase of ``clk_reg``.
      - Reset a few edges after the core logic of the top, one edge later
        for each pair to the east, in step with the load bus.
      - Same offsets.
-   * - AXI4-Lite readies and response valids
-     - Low after the first ``clk_reg`` edge after edge 2 (edge 3 or 4).
-       The last transfer can be taken at that edge.
-     - Can rise at the earliest after the ``clk_reg`` edge of the register
-       logic's first update.
-   * - Register logic and ``irq``
+   * - AXI4-Lite readies, response valids and ``irq``
+     - Low after edge 2, cleared by the early tap without a ``clk_reg``
+       edge. The last transfer can be taken at a ``clk_reg`` edge up to
+       edge 2.
+     - Low until the register logic's first update. A ready can rise at
+       the earliest after that ``clk_reg`` edge.
+   * - Register logic
      - Reset at the first ``clk_reg`` edge after edge 4 (edge 5 or 6).
      - First update at the first ``clk_reg`` edge after edge 4 (edge 5 or
        6). The first transfer can be taken one ``clk_reg`` edge later.
@@ -607,7 +623,9 @@ after the first of them rises. The register reset then stays asserted for 8
 core cycles after the divider restarts. When both pins rise together,
 ``clk_reg`` rises on edges 4, 6, 8 and so on, the register logic takes its
 reset on every ``clk_reg`` edge from edge 4 to edge 12, and it makes its first
-update at edge 14.
+update at edge 14. The readies, response valids and ``irq`` are low and
+known from edge 2 after the pins fall, power-up included, although
+``clk_reg`` is held.
 
 7.2 Core reset during traffic
 -----------------------------

@@ -120,13 +120,16 @@ form: its loads span the spine and the gate stands high in the tree, so its
 enable comes from a register on the core clock. That register takes the
 stream work of the cycle, the core-clock flags one cycle ahead (a beat
 accepted at the input port, the tiles' status and the result beat one stage
-before the east end), BIST and both resets. It therefore holds at least the
-work of every cycle, and the gate stays open for one edge after the work
-ends, on which the idle stream logic holds its state. The root gate of a tile is open while the tile is busy,
-in every cycle in which it sends a result beat or an activation credit or
-takes a load beat, while the tile's reset is asserted, and while BIST is
-active. Result credits reach only a tile that requests a packet, which is
-busy.
+before the east end), BIST, the register reset and both taps of the core
+reset (3.1). It therefore holds at least the work of every cycle, and the gate
+stays open for one edge after the work ends, on which the idle stream logic
+holds its state. The early tap opens the gate one edge before the core logic
+enters reset, so the stream logic takes its reset values on the same edge as
+the rest of the core (Miltenberg-MAC Interface, section 7.1). The root gate of
+a tile is open while the tile is busy, in every cycle in which it sends a
+result beat or an activation credit or takes a load beat, while the tile's
+reset is asserted, and while BIST is active. Result credits reach only a tile
+that requests a packet, which is busy.
 
 2.4 Skew
 --------
@@ -153,9 +156,9 @@ section 8.3.
 
 The block has two asynchronous, active-low reset pins: ``rst_n`` for the core
 domain and ``reg_rst_n`` for the register domain. The kit's scan flip-flops
-have no asynchronous reset, so every register uses a synchronous reset, and
-each pin is synchronized in the top by a three-stage ``reset_sync`` on the
-core clock. The register reset is synchronized on the core clock as well,
+have no asynchronous reset, so every register but the register port's
+outputs (section 3.4) uses a synchronous reset, and each pin is synchronized
+in the top by a three-stage ``reset_sync`` on the core clock. The register reset is synchronized on the core clock as well,
 because ``clk_reg`` stops while both resets are asserted.
 
 The first stage may be metastable and drives nothing but the second. The
@@ -213,7 +216,19 @@ register domain is still reset, because its synchronizer runs on the core
 clock. Its reset is stretched on the core clock so that it stays asserted for
 8 core cycles after the divider restarts, and the register logic then sees its
 reset on at least four ``clk_reg`` edges. After a reset of both domains every
-register holds its reset value. The ABORT event of the core reset is recorded
+register holds its reset value.
+
+Without a ``clk_reg`` edge the register port's outputs would keep their
+power-up values through such a reset. The flip-flops of the readies, the
+response valids and ``irq`` therefore also take an asynchronous clear from the
+register domain's early tap, which is low from the second core edge of the
+reset, so these outputs are low and known from that edge, power-up included.
+There are five of them, because ``s_axil_awready`` and ``s_axil_wready`` share
+one, and they keep their synchronous resets as well. The clear is released on
+a core edge and ``clk_reg`` is divided from the core clock, so its recovery and
+removal are timed like any other path. The kit's scan flip-flops have no
+asynchronous reset, so these five are the block's only flip-flops without
+scan. The ABORT event of the core reset is recorded
 only if the register domain is already out of reset when the core leaves
 reset, so it is not recorded when both pins are released together.
 
@@ -258,10 +273,24 @@ the parser forms as the table beat passes. The plan keeps for each group only
 its four W_gs (9 bits each), its entry count E_g and its planned tile. A group
 that finds no tile with room drops the job.
 
-A tile's load is its planned entries of the new job plus the work it still
-has on the previous job. That work is the previous job's entries in the tile
-times the vectors of that job that the tile has not yet swept. With a single
-job the load is the planned entry count.
+A tile's load is its planned entries of the new job plus its work figure,
+the work that it had left on the previous job when the scheduler last visited
+it. The scheduler visits the tiles in turn on the stream clock, one every 17
+cycles, starting with tile 0 in the first cycle after a core reset and
+returning to tile 0 after tile 7. A visit takes the tile's entries of its
+running job and the vectors of that job that the tile has not yet swept, and
+their product becomes the tile's figure 16 cycles later. The product is formed
+one bit of the vector count a cycle, so that the scan needs no multiplier.
+
+A figure is therefore up to 152 stream-clock cycles old when a plan reads it,
+and the stream clock runs only while the stream logic has work (2.3). Groups
+loaded and vectors swept since the tile's last visit are not yet counted, so a
+tile that took its groups shortly before the next job is planned can still
+count the figure from before them. A tile that has drained, or that already
+holds a group of the new job, counts no work whatever its figure, and so does
+a tile whose figure has not been written since the last core reset. An MBIST
+run leaves every figure undefined until the tile's next visit. With a single
+job every tile has drained, and the load is the planned entry count.
 
 4.3 Loading and the steal
 -------------------------
@@ -373,13 +402,14 @@ the group's words at its running address until it has seen four row ends
 (entries with the last flag set) in them, and any further words for SRAM s in
 that group packet are not written. Lane 4s starts at the group's first word
 in SRAM s, and lane 4s+i (i = 1 to 3) starts after the word that holds the
-i-th row end. A group whose words for some SRAM hold fewer than four row ends
-is not detected. If it is the last group that the tile receives for the job,
-the tile never leaves loading, releases no activation buffer and stops the
-input stream until a core reset. If another group follows in the same tile,
-the tile computes with wrong lane regions. Sending each lane's row end within
-its words is therefore an obligation of the host (Miltenberg-MAC Interface,
-section 2.3).
+i-th row end. Placing exactly one row end in each lane's last word is
+therefore an obligation of the host (Miltenberg-MAC Interface, section 2.3).
+A group whose words for some SRAM hold fewer than four row ends leaves the
+tile in loading if it is the last group that the tile receives for the job.
+The tile then releases no activation buffer and stops the input stream until
+a core reset. If another group follows in the same tile, the tile computes
+with wrong lane regions. The parser detects such a group (section 6.2), but
+only after the group has reached its tile.
 
 The word read in a slot lands one cycle later. The lane's decoder adds the
 first entry's gap to the lowest column that the entry can have and gives the
@@ -536,7 +566,8 @@ The units of the top are listed below.
      - Contents
    * - Stream-in port and parser
      - Pin register with ready, packet types job header, group and vector,
-       error checks and resynchronization after reset.
+       error checks including the row ends of group packets, and
+       resynchronization after reset.
    * - Row scheduler
      - Planning, tile queues, the steal and the tile mask (section 4).
    * - Load bus
@@ -574,6 +605,15 @@ a cycle. A vector goes to every tile in the mask as 64-bit activation words,
 one a cycle, so one 32-activation stream beat takes four load-bus cycles. A
 tile takes a vector only while it has a free activation buffer. It has two
 after reset and regains one with each ``act_credit`` pulse.
+
+The parser also checks the row ends of every group packet as its weight beats
+pass. When the group is placed it takes the group's words W_gs in each weight
+SRAM from the scheduler, and it keeps a row-end count for each SRAM that stops
+at four. Word k of SRAM s is checked while k < W_gs, from the beat register
+and not from the pins. More than one row end in a word, none in word
+W_gs - 1, or a count other than four at that word sets ``ERROR.ROW_ENDS`` and
+``STATUS.ROW_FAULT``. The job is not dropped, because the group has already
+been sent to its tile, and ``STATUS.ROW_FAULT`` stays set until a core reset.
 
 Results travel on one shared bus. A tile's ``result_request`` passes east
 through one register at each tile pair, as the beats do, to the arbiter at the
@@ -905,10 +945,12 @@ share is checked on the final netlist of each level.
 10.1 Scan
 ---------
 
-Every register is a scan flip-flop (the kit's SDFH cells, with an inverting
-output), and every clock gate is an ICG cell whose test enable is ``scan_en``,
-so all gated clocks run during shift. Every reset is synchronous, so no reset
-needs control during shift. Each tile has two chains of about 3,000 flops.
+Every register but the five register-port flip-flops of section 3.4 is a scan
+flip-flop (the kit's SDFH cells, with an inverting output), and every clock
+gate is an ICG cell whose test enable is ``scan_en``, so all gated clocks run
+during shift. Every other reset is synchronous, so no reset needs control
+during shift. The asynchronous clear of those five comes from a synchronizer
+flop in a chain and can pulse during shift, which changes no chain. Each tile has two chains of about 3,000 flops.
 The top has 16 chains, and top chain 2t + k carries chain k of tile t and a
 share of the top's own flops. Shift runs at 100 MHz on ``scan_clk``, which
 then clocks both the core and the register domain. The RTL ties ``scan_out``
@@ -973,9 +1015,13 @@ starts stopped at them; the change lies outside synthesis. The testbench covers 
 branches (``signoff --only coverage`` at both levels, commit a507a35),
 with no exclusion. Coverage has run in CI since the freeze.
 
-One functional change has followed the freeze: the stream gate's enable is
-taken from a register (2.3). Its reason is the setup report of run A7, where
-the combinational enable missed by 404 ps at SS (design review row 26).
+Two functional changes have followed the freeze. The stream gate's enable is
+taken from a register (2.3), because the combinational enable missed setup by
+404 ps at SS in run A7 (design review row 26). That register also takes
+the early tap of the core reset, because with the late tap alone the gate
+opened one edge after the reset reached it, and the stream logic of an idle
+array took its reset values at edge 5 instead of edge 4 (Miltenberg-MAC
+Interface, section 7.1).
 
 11.4 Measured results
 ---------------------

@@ -87,3 +87,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_layer_cycles"
 max    = 30000
+
+# Outline frozen with the RTL: 837.648 x 247.320 um, four tiles on each side of the spine, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 207200

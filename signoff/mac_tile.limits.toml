@@ -26,3 +26,8 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline frozen with the RTL: 199.26 x 99.63 um, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 19860

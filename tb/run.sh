@@ -12,7 +12,7 @@ if [ $# -gt 0 ]; then
 fi
 
 # Build
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 rtl=${BENCH_RTL:-"rtl/pkg/mac_pkg.sv $(ls rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv 2>/dev/null)"}
 mkdir -p $build
 if ! verilator --binary --timing --assert -j 4 -Wno-fatal --top-module mac_array_tb -Mdir $build/obj -o mac_array_tb \

@@ -20,7 +20,7 @@ module lane_quad (
   output logic [3:0]             passed,
   output logic [3:0][31:0]       result,
   output logic [3:0]             result_valid,
-  output logic [3:0]             result_valid_next
+  output logic [3:0]             result_load
 );
 
   logic [1:0]       turn;
@@ -134,7 +134,7 @@ module lane_quad (
       .segment_next        (segment_next[i]),
       .result              (result[i]),
       .result_valid        (result_valid[i]),
-      .result_valid_next   (result_valid_next[i])
+      .result_load         (result_load[i])
     );
   end
 

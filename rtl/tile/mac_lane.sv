@@ -26,7 +26,7 @@ module mac_lane (
   output logic [15:0]       segment_next,
   output logic [31:0]       result,
   output logic              result_valid,
-  output logic              result_valid_next
+  output logic              result_load
 );
 
   // Current word, head at entry 0
@@ -65,6 +65,7 @@ module mac_lane (
   logic             multiply_last;
   logic [31:0]      accumulator;
   logic [31:0]      sum;
+  logic             result_valid_next;
 
   // Flags for the next cycle
   logic [15:0]      candidate;
@@ -237,8 +238,9 @@ module mac_lane (
     end
   end
 
-  // The packer reads the next state too, so its request rises in the cycle
-  // the last sum of a packet lands
+  // The packer sees the sum that loads too, so its request rises in the
+  // cycle the last sum of a packet lands
+  assign result_load       = !(rst | start) & multiply_valid & multiply_last;
   assign result_valid_next = !(rst | start) & ((result_valid & !result_sent) | (multiply_valid & multiply_last));
 
   always_ff @(posedge clk) begin

@@ -266,7 +266,7 @@ module mac_tile
   logic [3:0]             quad_sent;
   logic [15:0][31:0]      lane_result;
   logic [15:0]            lane_valid;
-  logic [15:0]            lane_valid_next;
+  logic [15:0]            lane_load;
 
   for (genvar s = 0; s < 4; s++) begin : gen_quad
     lane_quad u_quad (
@@ -287,7 +287,7 @@ module mac_tile
       .passed            (passed[4*s +: 4]),
       .result            (lane_result[4*s +: 4]),
       .result_valid      (lane_valid[4*s +: 4]),
-      .result_valid_next (lane_valid_next[4*s +: 4])
+      .result_load       (lane_load[4*s +: 4])
     );
   end
 
@@ -301,7 +301,7 @@ module mac_tile
     .start           (start),
     .computing       (computing),
     .lane_valid      (lane_valid),
-    .lane_valid_next (lane_valid_next),
+    .lane_load       (lane_load),
     .lane_result     (lane_result),
     .credit          (result_credit),
     .group_last      (group_last),

@@ -51,10 +51,9 @@ module clock_reset (
   // Core reset stretch
   // Both core taps stay low for at least 5 cycles. Result beats and requests
   // on the spine run east ahead of the pipelined tile resets and reach the
-  // east end up to 4 edges after its logic enters reset, and the gated
-  // stream logic can miss the first reset edge, so a shorter reset lets a
-  // stale beat into the output FIFO. The newest history flop takes the place
-  // of the third synchronizer stage.
+  // east end up to 4 edges after its logic enters reset, so a shorter reset
+  // lets a stale beat into the output FIFO. The newest history flop takes the
+  // place of the third synchronizer stage.
   assign core_early_rst_n = core_sync_early_n && (core_history[0] || (core_history == 5'd0));
 
   always_ff @(posedge core_clk) begin

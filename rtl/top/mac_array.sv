@@ -110,17 +110,17 @@ module mac_array
   // behind it, 404 ps late at SS after routing (run A7).
   //
   // The resets enter through the same register, because the synchronizers
-  // sit at the west pins and the gate's loads span the spine. The gate then
-  // opens one edge after a reset starts and closes one edge after it ends,
-  // and the logic behind it still sees the reset on every edge but the
-  // first.
+  // sit at the west pins and the gate's loads span the spine. The core reset
+  // enters from both taps. The early tap, one edge ahead of the logic's
+  // reset, opens the gate for the first reset edge, and the late tap keeps
+  // it open for one edge after the reset ends.
   logic beat_accept;
   logic bus_wake;
   logic stream_enable_q;
 
   always_ff @(posedge core_clk) begin
     stream_enable_q <= stream_work || beat_accept || bus_wake || bist_run ||
-                       !core_rst_n || !reg_logic_rst_n;
+                       !core_early_rst_n || !core_rst_n || !reg_logic_rst_n;
   end
 
   assign stream_enable = stream_enable_q || bist_run;
@@ -178,6 +178,7 @@ module mac_array
   logic                place_steal;
   logic [15:0]         head_entries;
   logic [8:0]          head_beats;
+  logic [3:0][8:0]     place_words;
   logic [7:0]          job_tiles;
   logic                credit_ok;
   logic [1:0]          slot_busy;
@@ -193,7 +194,8 @@ module mac_array
   logic [7:0]          bus_valid;
   logic [1:0]          bus_type;
   logic [255:0]        bus_data;
-  logic [7:0]          parser_error;
+  logic [8:0]          parser_error;
+  logic                row_fault;
   logic                loading;
   logic                parser_active;
   logic                scheduler_busy;
@@ -218,6 +220,7 @@ module mac_array
     .place_tile   (place_tile),
     .place_first  (place_first),
     .head_beats   (head_beats),
+    .place_words  (place_words),
     .job_tiles    (job_tiles),
     .credit_ok    (credit_ok),
     .slot_busy    (slot_busy),
@@ -234,6 +237,7 @@ module mac_array
     .bus_type     (bus_type),
     .bus_data     (bus_data),
     .error        (parser_error),
+    .row_fault    (row_fault),
     .loading      (loading),
     .active       (parser_active)
   );
@@ -270,6 +274,7 @@ module mac_array
     .place_steal  (place_steal),
     .head_entries (head_entries),
     .head_beats   (head_beats),
+    .place_words  (place_words),
     .drained      (drained),
     .run_entries  (run_entries),
     .vectors_left (vectors_left),
@@ -512,8 +517,8 @@ module mac_array
                        (slot_busy != 2'd0) || done_event || result_busy || (pair_active != 4'd0);
 
   `ifndef SYNTHESIS
-  // Every edge on which the stream logic has work passes the gate. Checks
-  // start after 8 cycles of core reset, as in the result bus.
+  // Every edge on which the stream logic has work or its reset passes the
+  // gate. Checks start after 8 cycles of core reset, as in the result bus.
   logic [3:0] gate_reset_cycles = 4'd0;
   logic       gate_reset_seen   = 1'b0;
 
@@ -532,6 +537,8 @@ module mac_array
     if (gate_reset_seen && !scan_en) begin
       assert (!stream_work || stream_enable)
         else $error("stream work with the stream gate closed");
+      assert (core_rst_n || stream_enable)
+        else $error("core reset edge with the stream gate closed");
     end
   end
   `endif
@@ -562,14 +569,14 @@ module mac_array
   // Registers
   // ==========================================================================
 
-  logic [10:0] core_events;
-  logic [10:0] held_events;
+  logic [11:0] core_events;
+  logic [11:0] held_events;
   logic [31:0] status;
 
   assign core_events = {bist_done_event, core_reset_end, parser_error, done_event};
 
   event_hold #(
-    .WIDTH (11)
+    .WIDTH (12)
   ) u_event_hold (
     .clk       (core_clk),
     .rst_n     (reg_logic_rst_n),
@@ -577,7 +584,7 @@ module mac_array
     .event_out (held_events)
   );
 
-  assign status = {13'd0, mbist_fail, mbist_done, bist_running, drained, 6'd0, loading,
+  assign status = {12'd0, row_fault, mbist_fail, mbist_done, bist_running, drained, 6'd0, loading,
                    (slot_busy != 2'd0) || loading};
 
   reg_block u_reg_block (
@@ -609,9 +616,9 @@ module mac_array
     .steals          (steals),
     .bist_fail_map   (bist_fail_map),
     .event_done      (held_events[0]),
-    .event_error     (held_events[8:1]),
-    .event_abort     (held_events[9]),
-    .event_bist_done (held_events[10])
+    .event_error     (held_events[9:1]),
+    .event_abort     (held_events[10]),
+    .event_bist_done (held_events[11])
   );
 
   // Protection and byte-offset bits carry no meaning here

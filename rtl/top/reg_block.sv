@@ -37,7 +37,7 @@ module reg_block (
 
   // Core events, each held two core cycles
   input  logic        event_done,
-  input  logic [7:0]  event_error,
+  input  logic [8:0]  event_error,
   input  logic        event_abort,
   input  logic        event_bist_done
 );
@@ -73,26 +73,42 @@ module reg_block (
 
   logic [3:0]  irq_status;
   logic [3:0]  irq_enable;
-  logic [7:0]  error_status;
+  logic [8:0]  error_status;
   logic [31:0] scratch;
 
   // Readies and responses are held low from the early reset tap on
   assign port_rst = !early_rst_n || !rst_n;
+
+  // The readies, response valids and irq are also cleared asynchronously by
+  // the early tap, because clk_reg is held while both resets are asserted
+  // and these pins must still be known from power-up. The kit's scan flops
+  // have no asynchronous reset, so these are the block's only flops without
+  // scan. The tap is released on a core edge and clk_reg is divided from the
+  // core clock, so recovery and removal are timed like any other path.
 
   // ==========================================================================
   // Write channel
   // ==========================================================================
 
   // Address and data are taken together, only once both are offered
-  always_ff @(posedge clk) begin
-    if (port_rst) begin
+  always_ff @(posedge clk or negedge early_rst_n) begin
+    if (!early_rst_n) begin
       write_ready   <= 1'b0;
-      write_pending <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+    end else if (port_rst) begin
+      write_ready   <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
       write_ready   <= !write_ready && !write_pending && !s_axil_bvalid && s_axil_awvalid && s_axil_wvalid;
-      write_pending <= write_ready;
       s_axil_bvalid <= write_pending || (s_axil_bvalid && !s_axil_bready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_ready;
     end
   end
 
@@ -118,25 +134,35 @@ module reg_block (
   logic       write_scratch;
   logic [3:0] irq_status_set;
   logic [3:0] irq_status_clear;
-  logic [7:0] error_clear;
+  logic [8:0] error_clear;
 
   assign write_irq_status = write_pending && (write_address == ADDRESS_IRQ_STATUS);
   assign write_irq_enable = write_pending && (write_address == ADDRESS_IRQ_ENABLE);
   assign write_error      = write_pending && (write_address == ADDRESS_ERROR);
   assign write_scratch    = write_pending && (write_address == ADDRESS_SCRATCH);
 
-  assign irq_status_set   = {event_bist_done, event_abort, (event_error != 8'd0), event_done};
+  assign irq_status_set   = {event_bist_done, event_abort, (event_error != 9'd0), event_done};
   assign irq_status_clear = (write_irq_status && write_strobe[0]) ? write_data[3:0] : 4'd0;
-  assign error_clear      = (write_error && write_strobe[0]) ? write_data[7:0] : 8'd0;
+
+  always_comb begin
+    error_clear = 9'd0;
+    if (write_error) begin
+      if (write_strobe[0]) begin
+        error_clear[7:0] = write_data[7:0];
+      end
+      if (write_strobe[1]) begin
+        error_clear[8] = write_data[8];
+      end
+    end
+  end
 
   // A hardware set wins over a clear in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_status   <= 4'd0;
-      error_status <= 8'd0;
+      error_status <= 9'd0;
       irq_enable   <= 4'd0;
       scratch      <= 32'd0;
-      irq          <= 1'b0;
     end else begin
       irq_status   <= (irq_status & ~irq_status_clear) | irq_status_set;
       error_status <= (error_status & ~error_clear) | event_error;
@@ -148,6 +174,16 @@ module reg_block (
           scratch[8*b +: 8] <= write_data[8*b +: 8];
         end
       end
+    end
+  end
+
+  // Interrupt
+  always_ff @(posedge clk or negedge early_rst_n) begin
+    if (!early_rst_n) begin
+      irq <= 1'b0;
+    end else if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
       irq <= ((irq_status & irq_enable) != 4'd0);
     end
   end
@@ -156,15 +192,24 @@ module reg_block (
   // Read channel
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (port_rst) begin
+  always_ff @(posedge clk or negedge early_rst_n) begin
+    if (!early_rst_n) begin
       read_ready    <= 1'b0;
-      read_pending  <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else if (port_rst) begin
+      read_ready    <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
       read_ready    <= !read_ready && !read_pending && !s_axil_rvalid && s_axil_arvalid;
-      read_pending  <= read_ready;
       s_axil_rvalid <= read_pending || (s_axil_rvalid && !s_axil_rready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_ready;
     end
   end
 
@@ -181,7 +226,7 @@ module reg_block (
       ADDRESS_STATUS:       read_value = status;
       ADDRESS_IRQ_STATUS:   read_value = {28'd0, irq_status};
       ADDRESS_IRQ_ENABLE:   read_value = {28'd0, irq_enable};
-      ADDRESS_ERROR:        read_value = {24'd0, error_status};
+      ADDRESS_ERROR:        read_value = {23'd0, error_status};
       ADDRESS_JOBS_DONE:    read_value = jobs_done;
       ADDRESS_LAYER_CYCLES: read_value = layer_cycles;
       ADDRESS_LOAD_CYCLES:  read_value = load_cycles;

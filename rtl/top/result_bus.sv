@@ -35,6 +35,7 @@ module result_bus
 
   localparam int PAIRS = TILES / 2;
 
+  logic [PAIRS-1:0]        stage_in_valid;
   logic [PAIRS-1:0]        stage_valid;
   logic [PAIRS-1:0][2:0]   stage_tile;
   logic [PAIRS-1:0][145:0] stage_data;
@@ -74,6 +75,8 @@ module result_bus
                       {tile_tag[NORTH] & tile_valid[NORTH], tile_beat[NORTH]} |
                       {tile_tag[SOUTH] & tile_valid[SOUTH], tile_beat[SOUTH]};
 
+    assign stage_in_valid[p] = in_valid;
+
     // Each pair's registers take the tile reset of that pair, which is
     // pipelined along the spine like the load bus, so no reset wire runs
     // from the west synchronizer to the east pairs.
@@ -89,14 +92,46 @@ module result_bus
       end
     end
 
-    // The stage is clocked once more after a beat, so it returns to zero
+    // Stage gate
+    //
+    // The stage is clocked once more after a beat, so it returns to zero.
+    // The gate is clocked early, so its enable takes only registers and
+    // tile pins of this pair. The previous pair's valid and BIST arrive
+    // through registers here, BIST one cycle late like each tile's mbist_q.
+    logic         previous_valid_copy;
+    logic         bist_copy;
+    logic         stage_enable;
     logic         stage_clk;
     logic [2:0]   tile;
     logic [145:0] data;
 
+    if (p == 0) begin : gen_first_copy
+      assign previous_valid_copy = 1'b0;
+    end else begin : gen_next_copy
+      // The copy takes in_valid without the previous pair's reset, so that
+      // synthesis cannot merge it with stage_valid[p-1]. It can only be 1
+      // more often, while that pair is in reset.
+      always_ff @(posedge clk) begin
+        previous_valid_copy <= stage_in_valid[p-1];
+      end
+    end
+
+    // Each pair's own reset also keeps synthesis from merging the four
+    // BIST copies into one register
+    always_ff @(posedge clk) begin
+      if (!pair_reset_n) begin
+        bist_copy <= 1'b0;
+      end else begin
+        bist_copy <= bist_active;
+      end
+    end
+
+    assign stage_enable = previous_valid_copy || tile_valid[NORTH] || tile_valid[SOUTH] || stage_valid[p] ||
+                          !pair_reset_n || bist_copy;
+
     clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (in_valid || stage_valid[p] || !pair_reset_n || bist_active),
+      .enable      (stage_enable),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
     );
@@ -129,6 +164,14 @@ module result_bus
     always_ff @(posedge clk) begin
       if (reset_seen && pair_reset_n) begin
         assert ($countones({previous_valid, tile_valid[NORTH], tile_valid[SOUTH]}) <= 1);
+      end
+    end
+
+    // A stage whose inputs change has its gate open
+    always_ff @(posedge clk) begin
+      if (reset_seen) begin
+        assert (stage_enable || scan_en || ({in_tile, in_data} == {tile, data}))
+          else $error("result stage %0d changes with its gate closed", p);
       end
     end
     `endif

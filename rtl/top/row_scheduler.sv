@@ -36,6 +36,7 @@ module row_scheduler
   output logic             place_steal,
   output logic [15:0]      head_entries,
   output logic [8:0]       head_beats,
+  output logic [3:0][8:0]  place_words,
 
   // Tile state
   input  logic [7:0]       drained,
@@ -455,6 +456,11 @@ module row_scheduler
     end
   end
 
+  // Words of the head group in each weight SRAM
+  for (genvar s = 0; s < 4; s++) begin : gen_place_words
+    assign place_words[s] = op_words[s][8:0];
+  end
+
   // ==========================================================================
   // Context updates
   // ==========================================================================
@@ -528,5 +534,77 @@ module row_scheduler
   end
 
   assign busy = (scan_state != SCAN_IDLE) || (align && !aligned);
+
+  `ifndef SYNTHESIS
+  // ==========================================================================
+  // Work figure check
+  // ==========================================================================
+
+  // Reference of the figures that a scan reads. In stream cycle n after a
+  // core reset (n counted modulo 136) tile n / 17 is visited when n is a
+  // multiple of 17: its entries times its vectors left become its figure at
+  // cycle n + 16. MBIST leaves every figure undefined until its next visit.
+  // Checks start after 8 cycles of core reset, as in the result bus.
+  logic [3:0]       check_reset_cycles = 4'd0;
+  logic             check_reset_seen   = 1'b0;
+  logic [7:0]       visit;
+  logic [2:0]       visit_tile;
+  logic [33:0]      visit_product;
+  logic [7:0][33:0] figure;
+  logic [7:0]       figure_written;
+  logic [7:0]       figure_known;
+  logic [33:0]      expected_work;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      check_reset_cycles <= 4'd0;
+    end else if (check_reset_cycles != 4'd8) begin
+      check_reset_cycles <= check_reset_cycles + 4'd1;
+    end
+    if (check_reset_cycles == 4'd8) begin
+      check_reset_seen <= 1'b1;
+    end
+  end
+
+  assign visit_tile = 3'(visit / 8'd17);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit          <= 8'd0;
+      figure_written <= 8'd0;
+      figure_known   <= 8'd0;
+    end else begin
+      visit <= (visit == 8'd135) ? 8'd0 : visit + 8'd1;
+      if (visit % 8'd17 == 8'd0) begin
+        visit_product <= 34'(run_entries[visit_tile]) * 34'(vectors_left[visit_tile]);
+      end
+      if (visit % 8'd17 == 8'd16) begin
+        figure[visit_tile]         <= visit_product;
+        figure_written[visit_tile] <= 1'b1;
+        figure_known[visit_tile]   <= 1'b1;
+      end
+      if (bist_active) begin
+        figure_known <= 8'd0;
+      end
+    end
+  end
+
+  // Drained tiles and tiles already in the job count no work
+  always_comb begin
+    expected_work = '0;
+    if (figure_written[issue[2:0]] && !drained[issue[2:0]] && !tile_in_job[issue[2:0]]) begin
+      expected_work = figure[issue[2:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_reset_seen && rst_n && !scan_en && (scan_state == SCAN_RUN) && !issue[3] &&
+        (figure_known[issue[2:0]] || !figure_written[issue[2:0]])) begin
+      assert (select_work == expected_work)
+        else $error("scan reads work %0d for tile %0d, its figure is %0d", select_work, issue[2:0],
+                    expected_work);
+    end
+  end
+  `endif
 
 endmodule

@@ -28,6 +28,7 @@ module stream_parser
   input  logic [2:0]      place_tile,
   input  logic            place_first,
   input  logic [8:0]      head_beats,
+  input  logic [3:0][8:0] place_words,
   input  logic [7:0]      job_tiles,
   input  logic            credit_ok,
   input  logic [1:0]      slot_busy,
@@ -49,7 +50,8 @@ module stream_parser
   output logic [255:0]    bus_data,
 
   // Status
-  output logic [7:0]      error,
+  output logic [8:0]      error,
+  output logic            row_fault,
   output logic            loading,
   output logic            active
 );
@@ -81,6 +83,7 @@ module stream_parser
   localparam int ERROR_VECTOR_HEADER = 5;
   localparam int ERROR_VECTOR_LENGTH = 6;
   localparam int ERROR_TYPE          = 7;
+  localparam int ERROR_ROW_ENDS      = 8;
 
   state_t      state;
   state_t      state_next;
@@ -111,7 +114,8 @@ module stream_parser
   logic        opened;
   logic        opened_next;
   logic        vector_go;
-  logic [7:0]  error_next;
+  logic        row_ends_wrong;
+  logic [8:0]  error_next;
 
   // Beat fields
   logic [3:0]  beat_type;
@@ -168,7 +172,7 @@ module stream_parser
     vector_count_next     = vector_count;
     word_next             = word;
     opened_next           = opened;
-    error_next            = 8'd0;
+    error_next            = 9'd0;
 
     take              = 1'b0;
     plan_valid        = 1'b0;
@@ -304,10 +308,11 @@ module stream_parser
 
       GROUP_DATA: begin
         if (beat_valid) begin
-          take          = 1'b1;
-          bus_valid     = 8'd1 << target;
-          bus_type      = LOAD_WEIGHT;
-          select_weight = 1'b1;
+          take                       = 1'b1;
+          bus_valid                  = 8'd1 << target;
+          bus_type                   = LOAD_WEIGHT;
+          select_weight              = 1'b1;
+          error_next[ERROR_ROW_ENDS] = row_ends_wrong;
           if (beat_last && beat_final) begin
             group_count_next = group_count + 5'd1;
             if (group_final) begin
@@ -473,7 +478,8 @@ module stream_parser
       vector_count <= 16'd0;
       word         <= 8'd0;
       opened       <= 1'b0;
-      error        <= 8'd0;
+      error        <= 9'd0;
+      row_fault    <= 1'b0;
     end else begin
       state        <= state_next;
       drop_target  <= drop_target_next;
@@ -484,6 +490,7 @@ module stream_parser
       word         <= word_next;
       opened       <= opened_next;
       error        <= error_next;
+      row_fault    <= row_fault || error_next[ERROR_ROW_ENDS];
     end
   end
 
@@ -543,6 +550,45 @@ module stream_parser
     end
   end
 
+  // Row ends of each weight SRAM
+  //
+  // Words k < W_gs of SRAM s may hold one row end each, and word W_gs - 1
+  // must hold the fourth. The count saturates at 4, so a long group cannot
+  // wrap it back to a passing value.
+  logic [3:0][7:0] row_last;
+  logic [3:0][2:0] row_count;
+  logic [3:0][3:0] row_ends;
+  logic [3:0]      row_inside;
+  logic [3:0]      row_final;
+  logic [3:0]      row_several;
+  logic [3:0]      row_wrong;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int e = 0; e < 4; e++) begin
+        row_ends[s][e] = beat_data[64*s + 16*e + 12];
+      end
+      row_inside[s]  = (beat_count <= row_last[s]);
+      row_final[s]   = (beat_count == row_last[s]);
+      row_several[s] = ((row_ends[s] & (row_ends[s] - 4'd1)) != 4'd0);
+      row_wrong[s]   = row_inside[s] &&
+                       (row_several[s] || (row_final[s] && ((row_ends[s] == 4'd0) || (row_count[s] != 3'd3))));
+    end
+  end
+
+  assign row_ends_wrong = (row_wrong != 4'd0);
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (select_descriptor) begin
+        row_last[s]  <= 8'(place_words[s] - 9'd1);
+        row_count[s] <= 3'd0;
+      end else if (select_weight && row_inside[s] && (row_ends[s] != 4'd0) && (row_count[s] != 3'd4)) begin
+        row_count[s] <= row_count[s] + 3'd1;
+      end
+    end
+  end
+
   // Status
   assign job_tag     = tag;
   assign job_vectors = vectors;
@@ -551,7 +597,7 @@ module stream_parser
                    (state == GROUP_HEAD) || (state == GROUP_DATA) || (state == GROUP_PAD) ||
                    (state == DROP);
 
-  assign active = beat_valid || (error != 8'd0) ||
+  assign active = beat_valid || (error != 9'd0) ||
                   !((state == SYNC_LAST) || (state == SYNC_START) || (state == IDLE) || (state == DISCARD_LAST));
 
 endmodule
