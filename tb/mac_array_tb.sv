@@ -40,6 +40,9 @@ module mac_array_tb;
   localparam logic [31:0] ERROR_VECTOR_HEADER = 32'h20;
   localparam logic [31:0] ERROR_VECTOR_LENGTH = 32'h40;
   localparam logic [31:0] ERROR_TYPE          = 32'h80;
+  localparam logic [31:0] ERROR_ROW_ENDS      = 32'h100;
+
+  localparam logic [31:0] STATUS_ROW_FAULT = 32'h00080000;
 
   localparam int LANES      = 16;
   localparam int MAX_GROUPS = 32;
@@ -273,6 +276,83 @@ module mac_array_tb;
     end
   end
 
+  // Register outputs in a register reset, checked on the core clock. Edge n
+  // is the n-th core edge after reg_rst_n changes, and the check at edge n
+  // sees what edge n - 1 left. The outputs must be low from edge 3 after the
+  // fall, with no clk_reg edge needed, until the register logic leaves
+  // reset. In simulation clk_reg and the logic reset change on the same core
+  // edge, so the logic can leave reset one clk_reg edge earlier than in
+  // silicon: at edge 4 after the rise, or at edge 12 when both pins rise
+  // together. The check ends there.
+  bit register_reset_check = 1'b0;
+  bit register_reset_armed = 1'b0;
+  int register_fall_edges = 0;
+  int register_rise_edges = 0;
+  bit register_with_core = 1'b0;
+  bit register_rise_together = 1'b0;
+  bit register_fall_reported = 1'b0;
+  bit register_rise_reported = 1'b0;
+
+  always @(negedge reg_rst_n) begin
+    register_reset_armed = register_reset_check;
+    register_fall_edges = 0;
+    register_with_core = 1'b0;
+    register_rise_together = 1'b0;
+    register_fall_reported = 1'b0;
+    register_rise_reported = 1'b0;
+  end
+
+  always @(posedge reg_rst_n) begin
+    register_rise_edges = 0;
+  end
+
+  function automatic string register_outputs_high();
+    string      names;
+    logic [5:0] level;
+    string      name[6] = '{"awready", "wready", "bvalid", "arready", "rvalid", "irq"};
+    level = {irq, s_axil_rvalid, s_axil_arready, s_axil_bvalid, s_axil_wready, s_axil_awready};
+    names = "";
+    for (int i = 0; i < 6; i++) begin
+      if (level[i]) begin
+        names = {names, " ", name[i]};
+      end
+    end
+    return names;
+  endfunction
+
+  always @(posedge clk) begin
+    string high;
+    string pins;
+    high = register_outputs_high();
+    if (register_reset_armed && !reg_rst_n) begin
+      register_fall_edges++;
+      if (!rst_n) begin
+        register_with_core = 1'b1;
+      end
+      if (register_fall_edges >= 3 && high != "" && !register_fall_reported) begin
+        register_fall_reported = 1'b1;
+        fail($sformatf("register reset:%s high at core edge %0d after reg_rst_n fell", high, register_fall_edges));
+      end
+    end else if (register_reset_armed) begin
+      register_rise_edges++;
+      if (register_rise_edges == 1) begin
+        register_rise_together = register_with_core && core_reset_rise == reg_reset_rise;
+      end
+      if (register_fall_edges >= 3 && register_rise_edges <= (register_rise_together ? 12 : 4) && high != "" &&
+          !register_rise_reported) begin
+        register_rise_reported = 1'b1;
+        pins = "reg_rst_n";
+        if (register_rise_together) begin
+          pins = "reg_rst_n and rst_n";
+        end
+        fail($sformatf("register reset:%s high at core edge %0d after %s rose", high, register_rise_edges, pins));
+      end
+      if (register_rise_edges >= 12) begin
+        register_reset_armed = 1'b0;
+      end
+    end
+  end
+
   // clk_reg stops only while both domains are in reset
   always @(negedge clk) begin
     if (in_reset_window(core_reset_fall, core_reset_rise, 4.5, 2.5) &&
@@ -350,6 +430,15 @@ module mac_array_tb;
       end
     end
     while (source_data.size() > keep) begin
+      void'(source_data.pop_back());
+      void'(source_last.pop_back());
+      void'(source_tag.pop_back());
+    end
+  endtask
+
+  // Drop every queued beat but the one on the pins
+  task automatic source_keep_offered();
+    while (source_data.size() > (s_axis_tvalid ? 1 : 0)) begin
       void'(source_data.pop_back());
       void'(source_last.pop_back());
       void'(source_tag.pop_back());
@@ -672,6 +761,7 @@ module mac_array_tb;
   endtask
 
   bit last_read_lost = 1'b0;
+  bit row_fault_sent = 1'b0;
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     int ticket;
@@ -681,6 +771,16 @@ module mac_array_tb;
     wait (reads_done > ticket);
     data = read_result[ticket];
     last_read_lost = read_lost[ticket];
+
+    // row fault flags only after a faulty group packet, until a core reset
+    if (!last_read_lost && !row_fault_sent) begin
+      if (address == REG_STATUS && (data & STATUS_ROW_FAULT) != 0) begin
+        fail($sformatf("STATUS reads %h, row fault set with no faulty group packet sent", data));
+      end
+      if (address == REG_ERROR && (data & ERROR_ROW_ENDS) != 0) begin
+        fail($sformatf("ERROR reads %h, ROW_ENDS set with no faulty group packet sent", data));
+      end
+    end
   endtask
 
   task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
@@ -887,6 +987,20 @@ module mac_array_tb;
         words += row_word_count[group * LANES + l];
       end
       return words;
+    endfunction
+
+    // Word slot of its SRAM, and entry, that hold the row end of a lane
+    function int row_end_word(input int group, input int lane);
+      int word;
+      word = -1;
+      for (int l = 4 * (lane / 4); l <= lane; l++) begin
+        word += row_word_count[group * LANES + l];
+      end
+      return word;
+    endfunction
+
+    function int row_end_entry(input int group, input int lane);
+      return (row_entry_count[group * LANES + lane] - 1) % 4;
     endfunction
 
     function int group_entries(input int group);
@@ -1511,6 +1625,7 @@ module mac_array_tb;
     bit          reset_over;
     bit          zero_seen;
     watchdog_cycles = 40000;
+    register_reset_check = 1'b1;
     reg_write(REG_SCRATCH, 32'h5A5A0FF0);
     reg_write(REG_IRQ_ENABLE, 32'hF);
 
@@ -1625,6 +1740,7 @@ module mac_array_tb;
   task automatic test_both_reset();
     int          clock_edges;
     watchdog_cycles = 30000;
+    register_reset_check = 1'b1;
 
     // non-default values everywhere, with DONE and ERROR pending
     reg_write(REG_IRQ_ENABLE, 32'hF);
@@ -1986,6 +2102,103 @@ module mac_array_tb;
     check_errors(expected, dont_care, name);
   endtask
 
+  // Clear the row end of a lane in the group packet just built and, unless
+  // word is negative, set a last flag in that word slot of the same SRAM
+  task automatic move_row_end(input int group, input int lane, input int word, input int entry);
+    int sram;
+    sram = lane / 4;
+    job.packet_data[1 + job.row_end_word(group, lane)][64 * sram + 16 * job.row_end_entry(group, lane) + 12] = 1'b0;
+    if (word >= 0) begin
+      job.packet_data[1 + word][64 * sram + 16 * entry + 12] = 1'b1;
+    end
+  endtask
+
+  task automatic check_row_fault_held(input string name);
+    logic [31:0] value;
+    for (int i = 1; i <= 4; i++) begin
+      wait_cycles(40);
+      reg_read(REG_STATUS, value);
+      if ((value & STATUS_ROW_FAULT) == 0) begin
+        fail($sformatf("%s: STATUS reads %h, row fault clear on read %0d of 4", name, value, i));
+        return;
+      end
+    end
+  endtask
+
+  // One group of a three-group job has wrong row ends in one SRAM: a lane's
+  // row end missing (kind 0), a second row end in the previous lane's last
+  // word (kind 1), or the last lane's row end a word early (kind 2). The
+  // host stops at the fault and sends no vectors, and the sink holds back
+  // anything the tiles offer until the core reset that clears the fault.
+  task automatic row_fault_case(input int kind);
+    logic [31:0] value;
+    string       name;
+    int          group;
+    int          sram;
+    int          first;
+    name = kind == 0 ? "row end missing" : kind == 1 ? "two row ends in a word" : "row end before the last word";
+    group = kind;
+    sram = kind == 0 ? 2 : kind == 1 ? 1 : 3;
+    first = group * LANES + 4 * sram;
+    sink_pause = 1'b1;
+    row_fault_sent = 1'b1;
+
+    job_new(3, 64, 2);
+    job.rows_random(30);
+    job.row_span(first, 0, 15);
+    job.row_span(first + 1, 0, 20);
+    job.row_span(first + 3, 0, 20);
+    job_encode();
+    job.build_header(3, 64, 2);
+    packet_push(0, 0);
+    for (int g = 0; g < 3; g++) begin
+      job.build_group(g);
+      if (g == group) begin
+        case (kind)
+          0: move_row_end(group, 4 * sram + 1, -1, 0);
+          1: move_row_end(group, 4 * sram + 1, job.row_end_word(group, 4 * sram),
+                          job.row_end_entry(group, 4 * sram) == 0 ? 1 : 0);
+          default: move_row_end(group, 4 * sram + 3, job.row_end_word(group, 4 * sram + 3) - 1, 3);
+        endcase
+      end
+      packet_push(0, 0);
+    end
+
+    // flagged, and the row fault outlives the ERROR clear
+    wait_irq(1'b1, 2000, name);
+    reg_read(REG_ERROR, value);
+    if (value != ERROR_ROW_ENDS) begin
+      fail($sformatf("%s: ERROR reads %h, expected %h", name, value, ERROR_ROW_ENDS));
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[1]) begin
+      fail($sformatf("%s: IRQ_STATUS reads %h, ERROR not set", name, value));
+    end
+    check_row_fault_held({name, ", ERROR pending"});
+    reg_write(REG_ERROR, ERROR_ROW_ENDS);
+    reg_write(REG_IRQ_STATUS, IRQ_ERROR);
+    check_register(REG_ERROR, 0, 32'hFFFFFFFF, {name, ": ERROR after clear"});
+    check_register(REG_IRQ_STATUS, 0, IRQ_ERROR, {name, ": IRQ_STATUS after clear"});
+    wait_irq(1'b0, 20, {name, ", ERROR cleared"});
+    check_row_fault_held({name, ", ERROR cleared"});
+
+    // recovery by a core reset
+    wait_negedge();
+    rst_n = 1'b0;
+    wait_cycles(8);
+    wait_negedge();
+    source_keep_offered();
+    rst_n = 1'b1;
+    wait_cycles(10);
+    row_fault_sent = 1'b0;
+    check_register(REG_STATUS, 0, STATUS_ROW_FAULT, {name, ": STATUS after a core reset"});
+    sink_pause = 1'b0;
+    stream_resync(name);
+    reg_write(REG_IRQ_STATUS, IRQ_ABORT);
+    good_job();
+    finish_case(0, 0, {name, ", then a good job"});
+  endtask
+
   task automatic test_malformed();
     logic [31:0]  value;
     int           flips;
@@ -2177,6 +2390,11 @@ module mac_array_tb;
     end
     good_job();
     finish_case(0, 0, "after the race");
+
+    // group packets with wrong row ends, each cleared by a core reset
+    for (int kind = 0; kind < 3; kind++) begin
+      row_fault_case(kind);
+    end
     check_idle_stream("malformed");
   endtask
 
@@ -2354,11 +2572,7 @@ module mac_array_tb;
     wait_cycles(8);
     wait_negedge();
     scoreboard_abort();
-    while (source_data.size() > (s_axis_tvalid ? 1 : 0)) begin
-      void'(source_data.pop_back());
-      void'(source_last.pop_back());
-      void'(source_tag.pop_back());
-    end
+    source_keep_offered();
     rst_n = 1'b1;
     source_push(256'h0, 1'b1, 0);
     wait_source_empty(200);
