@@ -291,10 +291,17 @@ $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 
 $$($(1)_DIR)/stamps/detail_route: $$($(1)_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)
-$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/detail_route
+$$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef &: $$($(1)_DIR)/stamps/detail_route
 	$$(call run_openroad,$$($(1)_ENV),flow/lib/detail_route.tcl,5_2_route)
 
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_2_route.odb flow/lib/final.tcl $(CLOSURE) $(3) $$($(1)_SDC) $$($(1)_SETUP) FORCE
+# The ECO stage mends the last setup, hold and slew misses on the routed
+# database with the extracted parasitics.
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/lib/eco.tcl $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) FORCE
+	$$(checksum)
+$$($(1)_DIR)/5_3_eco.odb $$($(1)_DIR)/5_3_eco.spef &: $$($(1)_DIR)/stamps/eco
+	$$(call run_openroad,$$($(1)_ENV),flow/lib/eco.tcl,5_3_eco)
+
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_3_eco.odb flow/lib/final.tcl $(CLOSURE) $(3) $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)
 $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.spef &: $$($(1)_DIR)/stamps/final
 	$$(call run_openroad,$$($(1)_ENV),flow/lib/final.tcl,6_final)
@@ -306,10 +313,11 @@ $$($(1)_DIR)/final/$(2).lef $$($(1)_DIR)/final/$(2)_ss.lib $$($(1)_DIR)/final/$(
 	$$(call run_openroad,$$($(1)_ENV) VIEW_STAGE=6_final VIEW_DIR=$$($(1)_DIR)/final VIEW_CORNER=tt,flow/lib/abstract.tcl,7_abstract_tt)
 	$$(call run_openroad,$$($(1)_ENV) VIEW_STAGE=6_final VIEW_DIR=$$($(1)_DIR)/final VIEW_CORNER=ff,flow/lib/abstract.tcl,7_abstract_ff)
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-abstract-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) final-abstract-$(1)
 cts-$(1):            $$($(1)_DIR)/4_cts.odb
 grt-$(1):            $$($(1)_DIR)/5_1_grt.odb
 route-$(1):          $$($(1)_DIR)/5_2_route.odb
+eco-$(1):            $$($(1)_DIR)/5_3_eco.odb
 final-$(1):          $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds
 final-abstract-$(1): $$($(1)_DIR)/final/$(2).lef $$($(1)_DIR)/final/$(2)_ss.lib $$($(1)_DIR)/final/$(2)_ff.lib
 endef
@@ -337,11 +345,14 @@ include $(sort $(wildcard mk/*.mk))
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
               check-scan-tile check-scan-top check-scan-bad check-xprop check-xprop-bad \
               check-flat-timing check-flat-timing-bad check-skew check-skew-bad \
-              check-vt check-vt-bad check-idle-power check-idle-power-bad
+              check-vt check-vt-bad check-idle-power check-idle-power-bad \
+              check-ir-sum check-ir-sum-bad check-clock-budget check-clock-budget-bad
 SIGNOFF_LOG := $(BUILD)/signoff/summary.txt
 # Jobs of each sign-off run. The array's DRC runs its merged GDS in 420
 # windows, one job each: at 4 jobs it had judged 57 of them after an hour.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-top own-checks
 signoff:
@@ -355,13 +366,13 @@ signoff:
 
 signoff-tile: $(tile_DIR)/6_final.odb $(tile_DIR)/6_final.gds $(tile_DIR)/final/mac_tile_tt.lib
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/mac_tile.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/mac_tile.out; \
+	signoff run signoff/mac_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/mac_tile.out; \
 	status=$$?; echo "mac_tile $$(tail -n 1 $(BUILD)/signoff/mac_tile.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG); \
 	exit $$status
 
 signoff-top: $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/mac_array.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/mac_array.out; \
+	signoff run signoff/mac_array.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/mac_array.out; \
 	status=$$?; echo "mac_array $$(tail -n 1 $(BUILD)/signoff/mac_array.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG); \
 	exit $$status
 

@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 source flow/lib/closure.tcl
 
-load_clocked_design 5_2_route
+load_clocked_design 5_3_eco
 
 # ----------------------------------------------------------------------------
 # Fill

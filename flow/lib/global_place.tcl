@@ -21,6 +21,67 @@ global_placement {*}$place_flags -density $place_density
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Output registers at their pins
+# ----------------------------------------------------------------------------
+# Where a level's port budgets count on outputs that leave a register by the
+# pin, each flop that drives an output port, directly or through the
+# inverter that its inverting output needs, moves to the pin when it lies
+# more than output_register_reach_um from it, and the inverter with it.
+# Legalization and repair then place the logic ahead of the flop.
+if {[info exists output_register_reach_um]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set net [$bterm getNet]
+    while {$net ne "NULL" && [llength $chain] < 3} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      lappend chain $driver
+      if {[[$driver getMaster] isSequential]} {
+        break
+      }
+      if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+        set chain {}
+        break
+      }
+      set net NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {[llength $chain] == 0 || ![[[lindex $chain end] getMaster] isSequential]} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set box [[lindex $chain end] getBBox]
+    if {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y) > $output_register_reach_um * $dbu} {
+      foreach inst $chain {
+        $inst setLocation $pin_x $pin_y
+      }
+      incr moved
+    }
+  }
+  utl::info FLW 14 "$moved output registers moved to their pins"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains and port buffers
 # ----------------------------------------------------------------------------
 # Parasitics are estimated again between the two edits, or the port

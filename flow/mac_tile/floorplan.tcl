@@ -8,10 +8,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the scan netlist's cells and the six SRAMs at the starting
-# utilization. The die is twice as wide as it is high. A strip of rows below
-# the core keeps the power straps clear of the south pins, and one row above
-# it keeps the top rail and its vias inside the die.
+# The outline was fixed at RTL freeze from the first scan netlist, at the
+# starting utilization on a die twice as wide as it is high (specification
+# section 8.1). A strip of rows below the core keeps the power straps clear of
+# the south pins, and one row above it keeps the top rail and its vias inside
+# the die.
 set srams [find_macros $sram_master]
 if {[llength $srams] != 6} {
   utl::error FLW 20 "expected 6 SRAMs, found [llength $srams]"
@@ -23,18 +24,14 @@ set sram_height    [expr {double([$sram_master_db getHeight]) / $dbu}]
 set row_height  0.270
 set pin_strip   [expr {4 * $row_height}]
 set top_strip   $row_height
-set cell_area   [cell_area_um2]
-set core_area   [expr {($cell_area + 6 * $sram_width * $sram_height) / $core_utilization}]
-
-# Core area W * (W / 2 - strips), solved for W, then the die height is
-# rounded to whole rows.
-set strips      [expr {$pin_strip + $top_strip}]
-set die_width   [expr {$strips + sqrt($strips * $strips + 2.0 * $core_area)}]
-set die_height  [expr {round($die_width / 2.0 / $row_height) * $row_height}]
-set die_width   [expr {2.0 * $die_height}]
+set die_width   199.260
+set die_height  99.630
 set core_top    [expr {$die_height - $top_strip}]
-utl::info FLW 21 [format "scan netlist %.1f um2, outline %.3f x %.3f um" \
-  $cell_area $die_width $die_height]
+set cell_area   [cell_area_um2]
+set core_area   [expr {$die_width * ($core_top - $pin_strip)}]
+utl::info FLW 21 [format "scan netlist %.1f um2, outline %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $die_width $die_height \
+  [expr {100.0 * ($cell_area + 6 * $sram_width * $sram_height) / $core_area}]]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -37,6 +37,10 @@ set scan_column_width    5.0
 # Placement and repair
 # ----------------------------------------------------------------------------
 set place_density        0.60
+
+# The tile port budgets give an output the clock to output of a flop by its
+# pin: run T8 had mbist_done leave 654 ps after the clock reached the tile.
+set output_register_reach_um 10.0
 # Run T7 repaired to a setup margin of 0 and ended 7.9 ps short after
 # routing (2.1 ps in sign-off), and its 10% slew margin left 8 pins of one
 # 82-load net 1.9 ps over the FF limit: both repairs keep more margin here.

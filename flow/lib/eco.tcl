@@ -1,0 +1,174 @@
+# ============================================================================
+# eco.tcl  Last setup, hold and slew repair on the routed database
+# ============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/closure.tcl
+
+load_clocked_design 5_2_route
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/5_2_route.spef
+}
+set block [ord::get_db_block]
+
+# A level's setup may give the repair its own setup margin
+if {![info exists eco_setup_margin_ps]} {
+  set eco_setup_margin_ps 10
+}
+
+proc slew_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  return [regexp -all -line {VIOLATED} $text]
+}
+
+proc eco_figures {} {
+  return [list [worst_slack_ps ss max] [total_negative_slack_ps ss max] \
+    [worst_slack_ps ff min] [total_negative_slack_ps ff min] [slew_violations]]
+}
+
+set before [eco_figures]
+report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 \
+  > $build_dir/reports/5_3_eco_setup_before.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 \
+  > $build_dir/reports/5_3_eco_hold_before.rpt
+
+# ----------------------------------------------------------------------------
+# Cells and nets before the repair
+# ----------------------------------------------------------------------------
+# Every cell's master, place and status, and every net's pin count, are
+# noted, so that only new and changed cells move and only the nets whose
+# pins changed are routed again.
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The global router's state is built from the routed design first, so that
+# the changed nets can be routed again incrementally.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
+repair_hold
+
+# Only new and resized cells are legalized. The others are locked around
+# the legalization and take their status back after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+proc touch_net {net} {
+  global touched
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return
+  }
+  dict set touched [$net getName] $net
+}
+
+set touched {}
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+    incr changed_cells
+  } else {
+    incr new_cells
+  }
+  foreach iterm [$inst getITerms] {
+    touch_net [$iterm getNet]
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    touch_net $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 90 "ECO: $new_cells new cells, $changed_cells changed, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# The router can stop on a pin left without an access point (DRT-1231) on
+# a net that the repair did not touch, where the new cells' wires leave it
+# no approach. That net's wires are taken up too, and the route runs again.
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {![string match "*DRT-1231*" $message] || $attempt == 3} {
+    error $message
+  }
+  set freed 0
+  foreach {whole inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/.,]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  utl::warn FLW 91 "detailed route stopped on a pin without access, $freed nets taken up: $message"
+  if {$freed == 0} {
+    error $message
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+set unrouted [unrouted_nets]
+if {[llength $unrouted] > 0} {
+  utl::error FLW 92 "[llength $unrouted] nets without wires after the ECO, first [lindex $unrouted 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Database, parasitics and figures
+# ----------------------------------------------------------------------------
+save_design 5_3_eco
+extract_corners 5_3_eco
+set after [eco_figures]
+report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 \
+  > $build_dir/reports/5_3_eco_setup_after.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 \
+  > $build_dir/reports/5_3_eco_hold_after.rpt
+set summary [open $build_dir/reports/5_3_eco.txt w]
+puts $summary [format "%-8s %10s %10s %10s %10s %6s" "" "setup ss" "tns ss" "hold ff" "tns ff" "slew"]
+foreach label {before after} figures [list $before $after] {
+  puts $summary [format "%-8s %10.1f %10.1f %10.1f %10.1f %6d" $label {*}$figures]
+}
+puts $summary "cells: $new_cells new, $changed_cells changed; nets routed again: [dict size $touched]; router violations: $violations"
+close $summary
+report_design 5_3_eco
+report_clock_tree 5_3_eco
+report_routing 5_3_eco $violations -
+report_elapsed 5_3_eco
