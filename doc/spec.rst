@@ -135,17 +135,41 @@ that requests a packet, which is busy.
 --------
 
 The skew limits are 80 ps between any two registers of a tile and 100 ps
-between any two registers of the array. The tiles are copies of one clock
-tree, so two registers in different tiles differ by the tile's internal skew
-plus the difference in arrival at their tile clock pins. The top must
-therefore hold the arrivals at the eight tile clock pins within 20 ps of each
-other. The top's own registers hang on the same trunk, with their latency
-matched to the tile's insertion delay. The root gate adds one level to the
-clock path of every tile register. It adds insertion delay but no skew inside
-the tile, and on paths between the top and a tile it is part of the insertion
-delay that the top's registers match. The tree is placed as described in
-section 8.3.
+between any two registers of the array. A tile's registers are clocked its
+insertion delay after its clock pin, spread over at most 80 ps. The array is
+clocked as one distribution: a spine H-tree carries the clock to one tap
+under each tile pair, and every sink group hangs off a tap through a buffer
+of its own at one target latency. The groups are the two tile clock pins of
+each pair, whose latency counts the tile's own insertion from its routed
+timing view, the top's registers nearest each pair with their gates, and the
+register domain behind the divider. The budget is set at SS without derates
+and is listed below.
 
+==========================  ===================================================
+Part                        Budget
+==========================  ===================================================
+Root to each pair tap       Same H-tree length to every tap, taps within 25 ps
+Tap to tile clock pin       Tile buffer and delay buffers, 20 um of wire
+Tile insertion              Mean clock arrival of the tile's registers after
+                            its pin, from the tile's routed timing view
+Tap to top leaf             Group buffer, delay buffers and the tree builder's
+                            tree below it
+Group means                 Within half a delay buffer (12.5 ps) of the target,
+                            which is the latest group's mean before delays
+Top registers               Within 50 ps of the target
+Tile registers              Within 40 ps of their mean (80 ps tile skew)
+==========================  ===================================================
+
+Two registers of the array are then at most 100 ps apart. The divider's own
+flop is not a register of this budget: it is the register clock's source,
+clocked early by its clock to output, the inverter, the mux and the register
+domain's tree, and its only data path is its own feedback. A register that
+takes a port's signal through logic, such as the stream enable register and
+the test controller, is a top register like the others, at the port
+registers' arrival. The root gate of a tile adds one level to every tile
+register's clock path, which counts in the tile's insertion. The tree is
+placed as described in section 8.3, and the budget is checked on the placed
+array before routing (``make check-clock-budget``).
 
 ========
 3 Resets
@@ -813,27 +837,30 @@ at each pair to turn into the bus.
 --------------
 
 The clock pin is at the centre of the south edge, in the central channel
-(x = 419.8 um). The clock rises through that channel, between tiles 5 and 6,
-to the middle of the spine and branches as an H-tree along it: first to
-x = 212.0 and 627.6 um, then to the pair centres at x = 108.1, 315.9, 523.7
-and 731.5 um, where it splits north and south to the tile clock pins at the
-middle of each tile's spine-facing edge. Every branch from the spine centre to
-a tile pin is about 332 um long, so the eight arrivals match by construction.
+(x = 419.8 um). The clock mux beside the pin drives one BUFx16f, and that
+buffer drives the root net, so that the small mux cell sees one short wire.
+The clock rises through the central channel to a trunk buffer and on to the
+spine buffer at the die centre. From there each half of the spine gets a
+repeater halfway and a branch buffer at x = 212.0 and 627.6 um, which drive
+the pair taps at the pair centres (x = 108.1, 315.9, 523.7 and 731.5 um).
+Every path from the spine centre to a tap has the same length.
 
-The clock mux beside the pin drives one BUFx16f, and that buffer drives the
-root net, so that the small mux cell sees one short wire. The top's own
-registers and clock gates get a tree of their own from the same
-root, built while the tile clock pins are off the root. A gate on the root
-whose registers spread over several pairs is cloned once for each pair. The
-tree builder levels the gated branches only roughly, so leaves that are early
-by more than 30 ps get delay buffers against the latest 97% of the leaves;
-the rest are the stream port registers at the two ends of the die. The tile
-port registers are clocked one tile insertion delay after the tile pin (the
-mean arrival at the tile's port registers, from its routed timing view at
-SS), and delay buffers ahead of the trunk or of the top's tree bring the two
-means within half a buffer. The divider flop takes its clock from the root
-through a buffer of its own, delayed until the register domain's mean meets
-the core registers'.
+Each tap drives two group buffers. The tile buffer drives the clock pins of
+the pair's two tiles, 20 um to the north and to the south. The top buffer
+drives the tree of the top's registers nearest that pair, which the tree
+builder builds with the gates and the registers behind them. A gate on the
+root whose registers spread over several pairs is cloned once for each pair,
+and a gate more than 20 um from the centre of its registers moves to that
+centre. Leaf buffers more than 20 um from their registers move to them, and
+the leaves of each group that are early by more than 30 ps get delay buffers
+against the latest 97% of the group's leaves. The divider flop hangs off the
+spine buffer through two buffers of its own.
+
+The groups are then brought to one target latency by delay buffers ahead of
+their group buffers (section 2.4). The stream port registers that remain
+more than 20 ps ahead of their mean get a delay buffer each. The tree stage
+writes each group's figures to reports/clock_budget.txt, and the budget check
+reads them before routing.
 
 Inside the tile the root gate sits at the clock pin and the tree builder
 clocks every register and gate below it. Each SRAM clock pin gets a buffer
@@ -1015,13 +1042,33 @@ starts stopped at them; the change lies outside synthesis. The testbench covers 
 branches (``signoff --only coverage`` at both levels, commit a507a35),
 with no exclusion. Coverage has run in CI since the freeze.
 
-Two functional changes have followed the freeze. The stream gate's enable is
-taken from a register (2.3), because the combinational enable missed setup by
-404 ps at SS in run A7 (design review row 26). That register also takes
-the early tap of the core reset, because with the late tap alone the gate
-opened one edge after the reset reached it, and the stream logic of an idle
-array took its reset values at edge 5 instead of edge 4 (Miltenberg-MAC
-Interface, section 7.1).
+Functional changes have followed the freeze, each for a reason from a report.
+The stream gate's enable is taken from a register (2.3), because the
+combinational enable missed setup by 404 ps at SS in run A7 (design review row
+26). The later changes came in one batch, so that both levels were rebuilt
+once, with the reasons below.
+
+* That register also takes the early tap of the core reset. With the late
+  tap alone the gate opened one edge after the reset reached it, and the
+  stream logic of an idle array took its reset values at edge 5 instead of
+  edge 4 (Miltenberg-MAC Interface, section 7.1).
+* The register port's output flops take an asynchronous clear from the
+  register reset's early tap (3.4). The four-state reset simulation
+  (``make check-xprop``) found the AXI4-Lite readies, valids and ``irq``
+  unknown for three cycles after a power-up reset, because the divider is
+  held while both resets are asserted (design review row 24).
+* The tile's result packer computes every next value for both outcomes of
+  the result credit, which then selects at the flops. The tile's worst path in
+  run T8 ran from the ``result_credit`` pin through 15 OR levels and met
+  setup by 0.44 ps at SS.
+* Each result bus stage gate takes its enable from registers and tile pins of
+  its own pair. The enable of pair 3 crossed the spine through about 580 ps of
+  buffers in run A9.
+* The parser checks every group's row ends (6.2), which the tile relies on to
+  find its lane regions (design review row 20).
+
+Section 4.2 was corrected to the scheduler's real refresh of each tile's
+remaining work, with an RTL assertion, rather than changing the scheduler.
 
 11.4 Measured results
 ---------------------

@@ -271,8 +271,8 @@ proc leaf_sink_pins {net} {
 # unless that would make them later than those. The latest arrival is taken
 # once, before the first round, at the given share of the leaves in arrival
 # order, so that a few outliers need not pull the whole tree up. Arrivals
-# are the slow corner's.
-proc balance_leaves {roots buffer_master spread_ps step_ps {share 1.0}} {
+# are the slow corner's. A leaf may take up to chain buffers a round.
+proc balance_leaves {roots buffer_master spread_ps step_ps {share 1.0} {chain 1}} {
   set inserted 0
   set latest {}
   for {set round 0} {$round < 4} {incr round} {
@@ -296,8 +296,13 @@ proc balance_leaves {roots buffer_master spread_ps step_ps {share 1.0}} {
     foreach entry $arrivals {
       lassign $entry net first last
       if {$first < $latest - $spread_ps && $last + $step_ps < $latest} {
-        insert_buffer -buffer_cell $buffer_master -net [$net getName] \
-          -load_pins [leaf_sink_pins $net] -buffer_name clock_balance -net_name clock_balance_net
+        set pins [leaf_sink_pins $net]
+        set buffers [expr {max(1, min($chain, int(($latest - $last) / $step_ps)))}]
+        for {set index 0} {$index < $buffers} {incr index} {
+          insert_buffer -buffer_cell $buffer_master -net [$net getName] \
+            -load_pins $pins -buffer_name clock_balance -net_name clock_balance_net
+          set net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+        }
         incr count
       }
     }

@@ -38,10 +38,12 @@ proc replace_scan_flops {} {
     [$scan_inst findITerm SI] connect [dict get $nets QN]
     incr count
   }
+  # The register port's output flops have an asynchronous clear, which no
+  # scan flop of the kit has, so they stay out of the chains.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]]
-        && ![string match ICG* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock]
+        && ![regexp {^(SDFH|ICG|DFFASRHQN)} [$master getName]]} {
       utl::error FLW 11 "flop [$inst getName] ([$master getName]) has no scan version"
     }
   }
@@ -111,6 +113,34 @@ proc move_synchronizers_from_end {chain sync_paths} {
   return [concat [lreplace $chain $index $index] [list $last]]
 }
 
+# Scan flops clocked from the net of the cell that drives a port, through
+# buffers and gates: the register domain behind its clock mux
+proc flops_behind_port_clock {port} {
+  set flops {}
+  set queue [list [sta::sta_to_db_net [get_nets -of_objects [port_clock_source $port]]]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend flops [$inst getName]
+      } elseif {[regexp {^(ICG|BUF|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
 # The timer gives a top-level port's pin no net, so the net on a port is
 # looked up by the database's name for it.
 proc port_net {name} {
@@ -138,9 +168,20 @@ proc net_pins {net} {
 # out west to east, in the order of the chains' blocks or ports. The edits
 # go through the timer's netlist commands, which keep placed parasitics
 # consistent.
+#
+# In shift mode the register domain is clocked through its own mux and tree
+# ahead of the core registers, so a link from one of its flops into a core
+# flop misses hold by the difference. Where a level names scan_tail_port,
+# the flops clocked behind that port's clock source form the tail of their
+# chain, after the hardened block's chain and just ahead of the scan
+# output, so that no register-domain flop feeds a core flop.
 proc stitch_scan_chains {sync_file column_width} {
-  global scan_in_ports scan_out_ports
+  global scan_in_ports scan_out_ports scan_tail_port
   set block [ord::get_db_block]
+  set tail_flops {}
+  if {[info exists scan_tail_port]} {
+    set tail_flops [flops_behind_port_clock $scan_tail_port]
+  }
   set sync_paths {}
   if {[file exists $sync_file]} {
     set handle [open $sync_file]
@@ -190,7 +231,19 @@ proc stitch_scan_chains {sync_file column_width} {
       lappend members [lindex $flop 1]
     }
     incr group
-    set members [move_synchronizers_from_end [snake_order $members $column_width] $sync_paths]
+    set tail {}
+    set head {}
+    foreach inst $members {
+      if {[$inst getName] in $tail_flops} {
+        lappend tail $inst
+      } else {
+        lappend head $inst
+      }
+    }
+    set members [move_synchronizers_from_end [snake_order $head $column_width] $sync_paths]
+    if {[llength $tail] > 0} {
+      set tail [move_synchronizers_from_end [snake_order $tail $column_width] $sync_paths]
+    }
 
     set in_name [lindex $scan_in_ports $chain]
     set in_net [port_net $in_name]
@@ -247,7 +300,20 @@ proc stitch_scan_chains {sync_file column_width} {
       }
       connect_pin $previous_net $out_port
     }
-    utl::info FLW 13 [format "chain %d: %d flops, %s to %s, %.0f um between flops" $chain \
-      [llength $members] $in_name $out_name [ord::dbu_to_microns $length]]
+    if {[llength $tail] > 0} {
+      set out_port [get_ports $out_name]
+      set previous_net [port_net $out_name]
+      disconnect_pin $previous_net $out_port
+      foreach inst $tail {
+        set timer_inst [dict get $timer_insts [$inst getName]]
+        set si [$timer_inst find_pin SI]
+        disconnect_pin [$si net] $si
+        connect_pin $previous_net $si
+        set previous_net [[$timer_inst find_pin QN] net]
+      }
+      connect_pin $previous_net $out_port
+    }
+    utl::info FLW 13 [format "chain %d: %d flops and %d at the tail, %s to %s, %.0f um between flops" \
+      $chain [llength $members] [llength $tail] $in_name $out_name [ord::dbu_to_microns $length]]
   }
 }

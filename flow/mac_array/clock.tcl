@@ -296,11 +296,44 @@ set_dont_touch [list [get_nets [$divider_net getName]] [get_nets [[$inverter_out
 utl::info FLW 67 "register clock path: divider, [[$clock_inverter getMaster] getName], mux; [llength $chain] cells were on it"
 
 # ----------------------------------------------------------------------------
+# Gates beside their registers
+# ----------------------------------------------------------------------------
+# A gate more than gate_reach_um from the centre of its registers moves to
+# that centre, so that its gated branch stays short. Each gate's enable is
+# formed beside its registers in the RTL, so the move does not lengthen an
+# enable path across the spine.
+set gate_reach_um 20.0
+set gates_moved 0
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  set gate_db [sta::sta_to_db_inst $gate]
+  set xs {}
+  set ys {}
+  foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] \
+                  -filter "direction == input"] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set gate_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set gate_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set box [$gate_db getBBox]
+  set x [expr {double([$box xMin]) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach_um} {
+    $gate_db setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+    incr gates_moved
+  }
+}
+utl::info FLW 70 "$gates_moved clock gates moved to the centre of their registers"
+
+# ----------------------------------------------------------------------------
 # Tiles off the root
 # ----------------------------------------------------------------------------
-# The tiles' clock pins leave the root while the tree builder clocks the
-# top's own registers and gates. Left on, they would get a macro tree of
-# their own. They are joined again through the spine H-tree below.
+# The tiles' clock pins leave the root and are joined again through the
+# spine H-tree below.
 set tile_pins_by_pair {}
 foreach tile [find_macros $tile_master] {
   set iterm [$tile findITerm clk]
@@ -310,24 +343,78 @@ foreach tile [find_macros $tile_master] {
 }
 
 # ----------------------------------------------------------------------------
-# Tree of the top's registers
+# Top sink groups
 # ----------------------------------------------------------------------------
-# The tree builder clocks the top's registers, its gates and the gates
-# behind them, and the register clock, as in the tile. The leaf balance
-# then levels the leaves against the latest but the last 3%, which are the
-# stream port registers at the far ends of the die.
+# The top's registers and gates on the root move to a group buffer at the
+# spine centre under the nearest pair, which the spine H-tree feeds once it
+# is built. The register clock mux stays on the root, since it is no
+# register and clocks the register domain in test mode only.
+set half_pairs [expr {$tiles_per_row / 2}]
+set top_buffers {}
+set top_nets {}
+dict for {pair tap_x} $pair_x {
+  set top_buffer [clock_buffer $trunk_cell $root_db_net $tap_x $spine_y clock_top_$pair]
+  dict set top_buffers $pair $top_buffer
+  dict set top_nets $pair [[$top_buffer findITerm Y] getNet]
+}
+set moved 0
+foreach iterm [$root_db_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pair [nearest_pair [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+  $iterm disconnect
+  $iterm connect [dict get $top_nets $pair]
+  incr moved
+}
+utl::info FLW 71 "$moved top clock sinks moved to the four pair groups"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Trees of the top's registers
+# ----------------------------------------------------------------------------
+# The tree builder clocks each pair's registers, gates and the registers
+# behind them, and the register domain below its mux. Nets behind a gate get
+# a tree only where they are listed.
+proc gated_nets_below {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend nets $gated {*}[gated_nets_below $gated]
+      }
+    }
+  }
+  return $nets
+}
+
+set register_clock_net [get_nets -of_objects [port_clock_source clk_reg_out]]
+set register_db_net [sta::sta_to_db_net $register_clock_net]
+set tree_nets [concat [dict values $top_nets] $register_db_net]
+foreach net [concat [dict values $top_nets] $register_db_net] {
+  lappend tree_nets {*}[gated_nets_below $net]
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $leaf_cells -root_buf [lindex $leaf_cells end] \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# The tiles stand over most of the die, so branch points of the tree fall
-# in the gaps between them, and a leaf buffer there drove registers in the
-# spine 100 to 150 um away: run A7 read up to 218 ps of clock slew at TT on
-# 70 register clock pins. A leaf buffer more than 30 um from the centre of
-# its registers moves to that centre, and the wire ahead of it carries the
-# distance on a net with one load.
+# Branch points of the tree can fall in the gaps between tiles, and a leaf
+# buffer there drove registers in the spine 100 to 150 um away: run A7 read
+# up to 218 ps of clock slew at TT on 70 register clock pins. A leaf buffer
+# more than leaf_reach_um from the centre of its registers moves to that
+# centre, and the wire ahead of it carries the distance on a net with one
+# load.
+set leaf_reach_um 20.0
 proc centre_leaf_drivers {roots limit_um} {
   set moved 0
   set resized 0
@@ -357,9 +444,7 @@ proc centre_leaf_drivers {roots limit_um} {
       $driver setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
       incr moved
     }
-    # Registers of a gated branch may spread along the spine: a leaf wider
-    # than 60 um (up to 135 um in a trial on A7's placement) gets the
-    # strongest leaf buffer.
+    # A leaf wider than 60 um gets the strongest leaf buffer
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span > 60.0 && [[$driver getMaster] getName] in {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}} {
@@ -370,69 +455,114 @@ proc centre_leaf_drivers {roots limit_um} {
   utl::info FLW 69 "$moved leaf buffers moved to the centre of their registers, $resized wide leaves given BUFx16f"
   detailed_placement
 }
-set core_roots [list $root_db_net]
-centre_leaf_drivers $core_roots 30.0
 
+# The tree builder balances gated branches against free ones only roughly,
+# so each pair's leaves are levelled against its latest but the last 3%.
 # The leaf balance uses BUFx8: a BUFx4 ahead of 16 registers gave 144 ps of
 # clock slew at SS in run A7.
-balance_leaves $core_roots $leaf_delay_cell 30.0 30.0 0.97
-centre_leaf_drivers $core_roots 30.0
+dict for {pair net} $top_nets {
+  centre_leaf_drivers [list $net] $leaf_reach_um
+  balance_leaves [list $net] $leaf_delay_cell 30.0 30.0 0.97 4
+}
+centre_leaf_drivers [dict values $top_nets] $leaf_reach_um
 
 # ----------------------------------------------------------------------------
-# Spine H-tree to the tiles
+# Spine H-tree
 # ----------------------------------------------------------------------------
-# One buffer at the spine centre under each pair drives the clock pins of
-# its two tiles, 20 um up and down. Each half of the spine gets a branch
-# buffer midway between its two pair taps, the spine buffer sits at the die
-# centre, and the trunk buffer halfway up the central channel carries the
-# root from the mux to it. Every branch from the spine centre to a tile pin
-# has the same length.
-
+# The trunk buffer halfway up the central channel carries the root from the
+# mux to the spine buffer at the die centre. Each half of the spine gets a
+# branch buffer midway between its two pair taps, fed through a repeater
+# halfway to it, which keeps the 207 um run from the centre from slewing
+# (232 ps at SS without it), and every branch from the spine centre to a
+# pair tap has the same length. Each pair tap feeds two
+# sink groups: the clock pins of its two tiles, 20 um up and down, through a
+# tile buffer, and the top's registers nearest that pair through their group
+# buffer. Every group's latency is then set at its own buffer.
 set trunk [clock_buffer $trunk_cell $root_db_net $centre_x \
   [expr {[tcl::mathfunc::max {*}$south_high] / 2.0}] clock_trunk]
 set spine [clock_buffer $trunk_cell [[$trunk findITerm Y] getNet] $centre_x $spine_y clock_spine]
-set half_pairs [expr {$tiles_per_row / 2}]
-set pair_buffers {}
 foreach {half first} [list west 0 east $half_pairs] {
   set xs {}
   for {set pair $first} {$pair < $first + $half_pairs} {incr pair} {
     lappend xs [dict get $pair_x $pair]
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set branch [clock_buffer $trunk_cell [[$spine findITerm Y] getNet] $x $spine_y clock_$half]
+  set repeater [clock_buffer $trunk_cell [[$spine findITerm Y] getNet] \
+    [expr {($x + $centre_x) / 2.0}] $spine_y clock_${half}_repeater]
+  set branch [clock_buffer $trunk_cell [[$repeater findITerm Y] getNet] $x $spine_y clock_$half]
   for {set pair $first} {$pair < $first + $half_pairs} {incr pair} {
-    set tap [clock_buffer $trunk_cell [[$branch findITerm Y] getNet] \
-      [dict get $pair_x $pair] $spine_y clock_pair_$pair]
+    set tap_x [dict get $pair_x $pair]
+    set tap [clock_buffer $trunk_cell [[$branch findITerm Y] getNet] $tap_x $spine_y clock_pair_$pair]
+    set tap_net [[$tap findITerm Y] getNet]
+    set tile_buffer [clock_buffer $trunk_cell $tap_net $tap_x $spine_y clock_tiles_$pair]
     foreach iterm [dict get $tile_pins_by_pair $pair] {
-      $iterm connect [[$tap findITerm Y] getNet]
+      $iterm connect [[$tile_buffer findITerm Y] getNet]
     }
-    dict set pair_buffers $pair [$tap getName]
+    set top_input [[dict get $top_buffers $pair] findITerm A]
+    $top_input disconnect
+    $top_input connect $tap_net
   }
 }
 
-# The divider's buffer stands halfway between the root and the divider
-# flop, and a second one beside the flop: from the first alone the flop's
-# clock pin saw 162 ps of slew at SS in run A7.
-set divider_buffer [clock_buffer $trunk_cell $root_db_net 0 0 clock_divider]
+# The tree builder's wire repair buffered the root while it still fed the
+# group buffers. Buffers left without loads are removed.
+set removed 1
+set removed_count 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} {
+      continue
+    }
+    set out [output_iterm $inst]
+    set net [$out getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0 && [$net getSigType] eq "CLOCK"} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+      incr removed_count
+    }
+  }
+}
+utl::info FLW 73 "$removed_count clock buffers without loads removed"
+
+# ----------------------------------------------------------------------------
+# Register clock divider
+# ----------------------------------------------------------------------------
+# The divider flop hangs off the spine buffer through a buffer halfway to
+# it and a second one beside it: from the first alone the flop's clock pin
+# saw 162 ps of slew at SS in run A7. Its clock pin is the register clock's
+# source and runs early by the divider's clock to output, the inverter, the
+# mux and the register domain's tree.
+set divider_buffer [clock_buffer $trunk_cell [[$spine findITerm Y] getNet] 0 0 clock_divider]
 set divider_near [clock_buffer $trunk_cell [[$divider_buffer findITerm Y] getNet] 0 0 clock_divider_near]
 [$divider findITerm CLK] connect [[$divider_near findITerm Y] getNet]
-set trunk_box [$trunk getBBox]
+set spine_box [$spine getBBox]
 set divider_box [$divider getBBox]
-$divider_buffer setLocation [expr {([$trunk_box xMin] + [$divider_box xMin]) / 2}] \
-  [expr {([$trunk_box yMin] + [$divider_box yMin]) / 2}]
+$divider_buffer setLocation [expr {([$spine_box xMin] + [$divider_box xMin]) / 2}] \
+  [expr {([$spine_box yMin] + [$divider_box yMin]) / 2}]
 $divider_near setLocation [$divider_box xMin] [expr {[$divider_box yMin] + ([$divider_box yMax] - [$divider_box yMin])}]
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Balance against the tiles
+# One target latency
 # ----------------------------------------------------------------------------
-# The tiles' port registers are clocked clock_insertion_ps after the tile's
-# clock pin, by the routed tile's own timing run at ss. They and the top's
-# core registers are aligned by delay buffers ahead of the trunk buffer or
-# of the tree builder's root buffer, one a round while the two means differ
-# by more than half a buffer. Then the register domain is brought to the
-# core registers by delay buffers ahead of the divider's buffer. Arrivals
-# are the slow corner's, without the OCV derate.
+# Every sink group is brought to one target latency at the slow corner,
+# without the OCV derate: each pair's two tiles, whose registers are clocked
+# clock_insertion_ps after the tile's clock pin by the routed tile's own
+# timing run, each pair's top registers, and the register domain. The target
+# is the latest group's mean before any delay, and the others get delay
+# buffers ahead of their group buffer, as many as the difference needs,
+# until each lies within half a buffer of it.
 source $tile_view_dir/${tile_master}_ss_insertion.tcl
 set tile_insertion_ps $clock_insertion_ps(clk,ss)
 
@@ -445,21 +575,6 @@ proc mean_arrival_ps {pins} {
   return [expr {$sum / [llength $pins] / (1.0 + $derate_ocv)}]
 }
 
-# Register clock pins below the root without the tiles. The register
-# domain lies behind the divider flop and is not reached.
-proc core_register_pins {root} {
-  set pins {}
-  foreach net [register_leaf_nets [list $root]] {
-    foreach pin [leaf_sink_pins $net] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $cell ref_name] ne $::tile_master} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
 proc register_pins_below {root} {
   set pins {}
   foreach net [register_leaf_nets [list $root]] {
@@ -468,80 +583,75 @@ proc register_pins_below {root} {
   return $pins
 }
 
-proc delay_ahead_of {buffer_name name} {
+proc delay_ahead_of {buffer_name name count} {
   global delay_cell
   set block [ord::get_db_block]
   set buffer [$block findInst $buffer_name]
-  set feed [[$buffer findITerm A] getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  [$delay findITerm A] connect $feed
-  [$delay findITerm Y] connect $net
   set box [$buffer getBBox]
-  $delay setLocation [$box xMin] [$box yMin]
-  $delay setPlacementStatus PLACED
-}
-
-# The tree builder's root buffer is the one on the root net that is not the
-# trunk or the divider's buffer.
-set tree_root NULL
-foreach iterm [$root_db_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [is_clock_buffer $inst]
-      && [$inst getName] ni {clock_trunk clock_divider}} {
-    set tree_root [$inst getName]
+  for {set index 0} {$index < $count} {incr index} {
+    set feed [[$buffer findITerm A] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
   }
 }
-if {$tree_root eq "NULL"} {
-  utl::error FLW 65 "no tree root buffer on [$root_db_net getName]"
+
+# Group buffer and register clock pins of each group
+set groups {}
+dict for {pair pins} $tile_pins_by_pair {
+  dict set groups tiles_$pair [list clock_tiles_$pair \
+    [lmap iterm $pins {get_pins [[$iterm getInst] getName]/clk}] $tile_insertion_ps]
+}
+dict for {pair net} $top_nets {
+  dict set groups top_$pair [list clock_top_$pair [register_pins_below $net] 0.0]
+}
+dict set groups register [list clock_divider [register_pins_below $register_db_net] 0.0]
+
+proc group_means {groups} {
+  estimate_parasitics -placement
+  set means {}
+  dict for {name group} $groups {
+    lassign $group buffer pins offset
+    dict set means $name [expr {[mean_arrival_ps $pins] + $offset}]
+  }
+  return $means
 }
 
-set tile_clock_pins {}
-foreach tile [find_macros $tile_master] {
-  lappend tile_clock_pins [get_pins [$tile getName]/clk]
-}
-set register_root [[$divider findITerm CLK] getNet]
-for {set round 0} {$round < 40} {incr round} {
-  estimate_parasitics -placement
-  set top_mean [mean_arrival_ps [core_register_pins $root_db_net]]
-  set tile_mean [expr {[mean_arrival_ps $tile_clock_pins] + $tile_insertion_ps}]
-  utl::info FLW 61 [format "round %d: top registers %.1f ps, tile port registers %.1f ps" \
-    $round $top_mean $tile_mean]
-  if {abs($top_mean - $tile_mean) <= $delay_step_ps / 2.0} {
+set target {}
+for {set round 0} {$round < 4} {incr round} {
+  set means [group_means $groups]
+  if {$target eq {}} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set delayed 0
+  dict for {name mean} $means {
+    set count [expr {int(round(($target - $mean) / $delay_step_ps))}]
+    utl::info FLW 61 [format "round %d: %-9s mean %6.1f ps, target %6.1f ps, %d delay buffers" \
+      $round $name $mean $target $count]
+    if {$count > 0} {
+      delay_ahead_of [lindex [dict get $groups $name] 0] clock_delay_${name}_$round $count
+      incr delayed $count
+    }
+  }
+  if {$delayed == 0} {
     break
   }
-  if {$top_mean < $tile_mean} {
-    delay_ahead_of $tree_root clock_delay_tree_$round
-  } else {
-    delay_ahead_of clock_trunk clock_delay_trunk_$round
-  }
 }
-
-set register_clock_net [get_nets -of_objects [port_clock_source clk_reg_out]]
-set register_db_net [sta::sta_to_db_net $register_clock_net]
-for {set round 0} {$round < 40} {incr round} {
-  estimate_parasitics -placement
-  set top_mean [mean_arrival_ps [core_register_pins $root_db_net]]
-  set register_mean [mean_arrival_ps [register_pins_below $register_db_net]]
-  utl::info FLW 64 [format "round %d: register domain %.1f ps, core registers %.1f ps" \
-    $round $register_mean $top_mean]
-  if {$register_mean > $top_mean - $delay_step_ps / 2.0} {
-    break
-  }
-  delay_ahead_of clock_divider clock_delay_divider_$round
-}
+detailed_placement
 
 # ----------------------------------------------------------------------------
-# Stream port registers
+# Port registers
 # ----------------------------------------------------------------------------
 # The stream budgets count from the mean clock arrival at the port
-# registers, and each must lie within 50 ps of it. In run A7 the
-# s_axis_tready register, on a short branch at the die's edge, was 71 ps
-# early. A port register more than 20 ps ahead of the mean gets a delay
-# buffer ahead of its clock pin, one round at a time.
+# registers, and each must lie within 50 ps of it. A port register more
+# than 20 ps ahead of the mean gets a delay buffer ahead of its clock pin,
+# one round at a time.
 proc port_register_clock_pins {patterns} {
   set pins {}
   foreach port [get_ports $patterns] {
@@ -596,3 +706,34 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Latency budget
+# ----------------------------------------------------------------------------
+# The budget of the specification's clocking section, measured on the
+# placed design at the slow corner without derates: root to each pair tap,
+# tap to the tile pins, the tiles' own insertion, tap to the top's leaves,
+# and the spread of every group's registers. The lines go to the stage log
+# and to reports/clock_budget.txt for the pre-route check.
+estimate_parasitics -placement
+set budget [open $build_dir/reports/clock_budget.txt w]
+set root_arrival [expr {[get_property [get_pins clock_root/Y] arrival_max_rise] / (1.0 + $derate_ocv)}]
+puts $budget [format "target %.1f step %.1f" $target $delay_step_ps]
+puts $budget [format "root %.1f" $root_arrival]
+dict for {pair net} $top_nets {
+  set tap [expr {[get_property [get_pins clock_pair_$pair/Y] arrival_max_rise] / (1.0 + $derate_ocv)}]
+  set tile_pins [lindex [dict get $groups tiles_$pair] 1]
+  set tile_pin [mean_arrival_ps $tile_pins]
+  set top_pins [lindex [dict get $groups top_$pair] 1]
+  set top_times [lmap pin $top_pins {expr {[get_property $pin arrival_max_rise] / (1.0 + $derate_ocv)}}]
+  puts $budget [format "pair %d tap %.1f tile_pin %.1f tile_insertion %.1f top_min %.1f top_mean %.1f top_max %.1f" \
+    $pair $tap $tile_pin $tile_insertion_ps [tcl::mathfunc::min {*}$top_times] \
+    [mean_arrival_ps $top_pins] [tcl::mathfunc::max {*}$top_times]]
+}
+set register_pins [lindex [dict get $groups register] 1]
+set register_times [lmap pin $register_pins {expr {[get_property $pin arrival_max_rise] / (1.0 + $derate_ocv)}}]
+puts $budget [format "register min %.1f mean %.1f max %.1f" [tcl::mathfunc::min {*}$register_times] \
+  [mean_arrival_ps $register_pins] [tcl::mathfunc::max {*}$register_times]]
+puts $budget [format "ports mean %.1f" [mean_arrival_ps [get_pins $port_pins]]]
+close $budget
+utl::info FLW 72 "clock budget written to reports/clock_budget.txt"

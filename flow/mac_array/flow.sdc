@@ -32,3 +32,13 @@ if {![info exists ::corner_hold_repair]} {
   set_false_path -hold -to [get_clocks clk_reg]
   set_false_path -hold -from [get_clocks clk_reg]
 }
+
+# ----------------------------------------------------------------------------
+# Hold into the result bus
+# ----------------------------------------------------------------------------
+# Tile results reach the result bus stage registers over short wires beside
+# their pair. From global route to the routed database their hold fell by
+# 22 ps at ff in run A9 (-2.0 to -24.1 ps), so the flow repairs these
+# captures with 25 ps more hold uncertainty than the 8 ps that sign-off
+# applies.
+set_clock_uncertainty -hold 33 [get_pins u_result_bus.gen_pair*/CLK]

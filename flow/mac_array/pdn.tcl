@@ -3,6 +3,18 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Ties
+# ----------------------------------------------------------------------------
+# The tie fanout repair puts each tie beside its load. Beside a register
+# seeded in the spine it stands off the rows, where the grid check finds its
+# rail unconnected, so the ties are left to global placement.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && [$inst isPlaced]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Supply nets
 # ----------------------------------------------------------------------------
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -60,6 +60,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set scan_column_width    5.0
 
+# In shift mode the register domain's tree runs ahead of the core registers,
+# so the flops clocked behind clk_reg_out's source end their chains.
+set scan_tail_port       clk_reg_out
+
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
@@ -75,6 +79,10 @@ set place_density        0.50
 set place_flags          {-timing_driven -skip_initial_place -keep_resize_below_overflow 0}
 set setup_margin_ps      0
 set hold_margin_ps       0
+
+# Run A9 ended with 28 pins up to 70 ps over the 320 ps slew limit at SS,
+# where the repairs had kept a 10% margin.
+set slew_margin_pct      25
 
 # Hold repair may use the kit's delay cells, which the platform bars with
 # every fractional drive. With buffers alone, each stream input bit took
