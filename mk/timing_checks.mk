@@ -129,3 +129,44 @@ check-vt-bad: tests/cases/mac_tile_all_slvt.sed
 	fi
 	@grep -E "^(PASS|FAIL)" $(TIMING_CHECKS)/bad/check_vt.txt
 	@grep -q "^FAIL vt mac_tile: SLVT" $(TIMING_CHECKS)/bad/check_vt.txt
+
+# ----------------------------------------------------------------------------
+# Static drop of both levels
+# ----------------------------------------------------------------------------
+# The tile's and the array's drops add. Each rail's sum at 1.25 times the
+# virus power is held to the specification's 3%, from the two sign-off runs'
+# reports.
+IR_REPORTS := $(BUILD)/signoff/mac_tile/report.json $(BUILD)/signoff/mac_array/report.json
+
+.PHONY: check-ir-sum check-ir-sum-bad
+check-ir-sum:
+	tclsh scripts/check_ir_sum.tcl $(IR_REPORTS)
+
+# The bad case is the array's report with VDD dropping 2.30%. The check must
+# fail on it, on that rail.
+check-ir-sum-bad: tests/cases/mac_array_ir_over.json
+	@if tclsh scripts/check_ir_sum.tcl $(BUILD)/signoff/mac_tile/report.json \
+	    tests/cases/mac_array_ir_over.json > $(BUILD)/signoff/check_ir_sum_bad.txt; then \
+	  echo "check_ir_sum passed a VDD drop of 2.30% at the array"; exit 1; \
+	fi
+	@grep -q "^FAIL ir_sum VDD" $(BUILD)/signoff/check_ir_sum_bad.txt || { echo "VDD not failed"; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(BUILD)/signoff/check_ir_sum_bad.txt
+
+# ----------------------------------------------------------------------------
+# Clock latency budget before routing
+# ----------------------------------------------------------------------------
+# The tree stage writes each sink group's arrival on the placed array. The
+# check holds them to the budget of the specification's clocking section.
+.PHONY: check-clock-budget check-clock-budget-bad
+check-clock-budget: $(top_DIR)/4_cts.odb
+	tclsh scripts/check_clock_budget.tcl $(top_DIR)/reports/clock_budget.txt
+
+# The bad case is a budget with pair 3's top registers 40 ps late. The check
+# must fail on that group.
+check-clock-budget-bad: tests/cases/mac_array_budget_late.txt
+	@if tclsh scripts/check_clock_budget.tcl tests/cases/mac_array_budget_late.txt \
+	    > $(BUILD)/check_clock_budget_bad.txt; then \
+	  echo "check_clock_budget passed pair 3's registers 40 ps late"; exit 1; \
+	fi
+	@grep -q "^FAIL clock_budget top_3" $(BUILD)/check_clock_budget_bad.txt || { echo "top_3 not failed"; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(BUILD)/check_clock_budget_bad.txt

@@ -11,6 +11,15 @@ patience = 4
 [vars]
 tile_views = "build/mac_tile/final"
 
+# Static IR is judged on the power virus, over the window in which its
+# layer runs (specification 9.2). Each SRAM counts with the kit model's own
+# power, 2.8 mW at TT on the virus, which is above the 1.5 mW that the
+# specification counts: power.macro_mw would add to it, not replace it.
+[power]
+workload = "test=virus"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
+
 [files]
 synth = "build/mac_array/1_synth.v"
 odb   = "build/mac_array/6_final.odb"
@@ -38,6 +47,14 @@ name = "mac_tile"
 lef  = "$tile_views/mac_tile.lef"
 gds  = "build/mac_tile/6_final.gds"
 lib  = { slow = "$tile_views/mac_tile_ss.lib", typical = "$tile_views/mac_tile_tt.lib", fast = "$tile_views/mac_tile_ff.lib" }
+
+# In shift the register clock mux passes scan_clk on to clk_reg_out, which
+# stays a forwarded clock there under its own name.
+[[timing.clock]]
+name           = "scan_clk_out"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
 
 # Test ports carry nothing in operation and get a token budget there
 [[timing.port]]

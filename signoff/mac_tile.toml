@@ -4,6 +4,16 @@
 include = "signoff/mac_tile.limits.toml"
 design  = "designs/mac_tile.json"
 
+
+# Static IR is judged on the power virus, over the window in which its
+# layer runs (specification 9.2). Each SRAM counts with the kit model's own
+# power, 2.8 mW at TT on the virus, which is above the 1.5 mW that the
+# specification counts: power.macro_mw would add to it, not replace it.
+[power]
+workload = "test=virus"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
+
 [files]
 synth = "build/mac_tile/1_synth.v"
 odb   = "build/mac_tile/6_final.odb"
