@@ -238,5 +238,5 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | scripts/ | the project's own checks: floorplan, scan shift, four-state reset, flat timing, skew, Vt mix, idle power |
 | signoff/ | sign-off configurations, locked limits, open items (pending) |
 | mk/ | make fragments of the project's own checks |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and run records |
