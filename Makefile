@@ -341,7 +341,7 @@ include $(sort $(wildcard mk/*.mk))
 # the tile and then on the array, and the project's own checks run on the
 # final netlists, each beside the bad case that it must reject. Every part
 # runs however the one before it ended, and the summary lists each verdict,
-# a failing sign-off run's too.
+# a failing sign-off run's too. The hand-off views are written last.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
               check-scan-tile check-scan-top check-scan-bad check-xprop check-xprop-bad \
               check-flat-timing check-flat-timing-bad check-skew check-skew-bad \
@@ -361,6 +361,8 @@ signoff:
 	-$(MAKE) signoff-tile
 	-$(MAKE) signoff-top
 	-$(MAKE) own-checks
+	@if $(MAKE) handoff > $(BUILD)/signoff/handoff.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "handoff $$verdict" | tee -a $(SIGNOFF_LOG)
 	@cat $(SIGNOFF_LOG)
 	@! grep -qv "PASS$$" $(SIGNOFF_LOG)
 
