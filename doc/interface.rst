@@ -17,8 +17,11 @@ A budget is the delay allowed outside the block, the same in each direction.
 For an input it runs from the launching clock edge to the pin, and for an
 output from the pin to the capturing edge. The minimum delay outside is 0 ps,
 for hold. Stream
-budgets count from the mean clock arrival at the block's port registers, so
-the integrator balances the block's reported insertion delay. AXI4-Lite and
+budgets count from the clock arrival at a reference register of the block
+whose arrival is the mean of the block's own registers. The array's tree
+brings every register group to one latency, so the port registers arrive
+with that mean, and the integrator balances the block's reported insertion
+delay. AXI4-Lite and
 ``irq`` budgets count from the ``clk_reg_out`` pin. For timing, each input is
 driven by a BUFx4_ASAP7_75t_L cell and each output drives 10 fF.
 
@@ -115,9 +118,14 @@ scan_en           in     1      static      none    Scan enable, clock-gate
 scan_in           in     16     scan_clk    5 ns    Chain inputs
 scan_out          out    16     scan_clk    5 ns    Chain outputs
 mbist_en          in     1      async       none    Runs MBIST while high
-mbist_done        out    1      static      none    MBIST run finished
-mbist_fail        out    1      static      none    Some SRAM failed
+mbist_done        out    1      clk         100 ps  MBIST run finished
+mbist_fail        out    1      clk         100 ps  Some SRAM failed
 ================  =====  =====  ==========  ======  ===========================
+
+In ``func`` and ``mbist`` the scan ports and the MBIST results are timed
+against ``clk`` with an outside budget of 100 ps. The results are levels
+that the tester reads after the run, so the small budget leaves the chain
+links into and out of the tiles most of the cycle.
 
 
 ===================
@@ -733,7 +741,7 @@ x position, so the two tiles of a pair (t and t + 4) present their pins at
 the same places and share one load-bus and one result-bus register stage.
 The tile's supply pins are its M6 straps, which the top reaches with M7
 straps as described in the Miltenberg-MAC Specification, section 9.1. The
-tile routes on M1 to M6, and top-level signals stay out of the tile area.
+tile routes on M1 to M6, so top-level signals cross a tile only on M7.
 
 9.3 Tile ports
 --------------

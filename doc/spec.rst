@@ -73,9 +73,11 @@ the core clock, and under ``test_mode`` a second multiplexer replaces it with
 the core clock, so every register shifts on ``scan_clk``. The register clock
 leaves the block on ``clk_reg_out`` as a generated clock. The AXI4-Lite master
 is clocked from that pin, so it sees the register clock with the block's own
-phase. ``clk_reg`` and ``clk_reg_out`` exist only in ``func`` and ``mbist``.
-In ``shift`` the clock at a tile's ``clk`` pin is named ``scan_clk`` in the
-tile's constraints.
+phase. ``clk_reg`` exists only in ``func`` and ``mbist``. In ``shift`` the
+register clock mux passes ``scan_clk`` on, and ``clk_reg_out`` stays a
+forwarded clock under the name ``scan_clk_out``, which no transfer uses. The
+clock at a tile's ``clk`` pin is named ``scan_clk`` in the tile's shift
+constraints.
 
 The divider is held, with ``clk_reg`` low, only while the resets of both
 domains are asserted. A reset of one domain alone leaves ``clk_reg`` running
@@ -96,7 +98,7 @@ mode has its own constraints.
 Mode    test_mode    scan_en    mbist_en    Clocks
 ======  ===========  =========  ==========  ===================================
 func    0            0          0           clk, clk_reg, clk_reg_out
-shift   1            1          0           scan_clk
+shift   1            1          0           scan_clk, scan_clk_out
 mbist   0            0          1           clk, clk_reg, clk_reg_out
 ======  ===========  =========  ==========  ===================================
 
@@ -828,7 +830,7 @@ up to M7. Power uses M8 and M9.
 The spine carries about 450 bus signals along its length (the 256-bit load bus
 and the result bus of 146 bits with their controls, requests and credits),
 which need about 13 um of its height on M4 and M6 (36 tracks a micrometre
-together). The top's own logic (23,000 cells with 8,406 flops after the array
+together). The top's own logic (23,000 cells with 8,407 flops after the array
 flow's synthesis, about 4,000 um2) would fill a band of about 9 um along the
 whole spine at 54%. The remaining height leaves room for the pins of two tiles
 at each pair to turn into the bus.
@@ -894,8 +896,9 @@ The supply is modelled as pads on M9 at 50 um pitch over the whole die, VDD
 and VSS alternating, so each rail has one pad for about every 5,000 um2. On
 the 837.648 x 247.320 um die this is an array of 17 x 5 sites, 43 for one rail
 and 42 for the other. The
-width and pitch of the M8 and M9 straps and the modelled pad size are derived
-from a drop estimate before the first top floorplan and recorded in runs/.
+M8 and M9 straps are 1.6 um wide every 10 um, and each modelled pad is a
+20 um square, sizes taken from a drop estimate before the first top
+floorplan (1.5 W/mm2 in the tiles drops about 0.5% between pads).
 
 9.2 IR drop
 -----------
