@@ -13,9 +13,10 @@ case, its severity, the fix now in the specification and the testbench run
 Severity is high for wrong results, a hang or a missed target, and medium for
 a lost margin, a rare case or a case that only input against the
 Miltenberg-MAC Interface reaches. Rows 15 to 19 come from a second reading. Row
-20 was found in the design itself and has no fix yet. Rows 21 to 25 were found
-by testbench runs, the four-state simulation and gate-level simulation after
-the first layouts; row 24 has no fix yet. Section numbers refer
+20 was found in the design itself. Rows 21 to 25 were found by testbench
+runs, the four-state simulation and gate-level simulation after the first
+layouts. Rows 26 and 27 come from the first routed array, and rows 28 to 37
+from the reports and sign-off of runs T8 and A9. Section numbers refer
 to the Miltenberg-MAC Specification unless the Miltenberg-MAC Interface is
 named.
 
@@ -241,9 +242,13 @@ named.
        group follows in it. No activation buffer is released, and the input
        stream stops until a core reset.
      - medium
-     - None yet. Each lane's row end in its last word is an obligation of
-       the host (5.2, Interface 2.3).
-     - Not covered by a test
+     - The parser counts the row ends of every group from the group
+       table's word counts. A group whose row ends are wrong sets
+       ``ERROR.ROW_ENDS`` and ``STATUS.ROW_FAULT`` until a core reset and
+       raises ``irq`` (6.2, Interface 2.3).
+     - ``malformed`` with a missing row end, a second row end in one word
+       and a row end before the last word, each checked in ERROR, STATUS
+       and ``irq`` and recovered by a core reset
    * - 21
      - ``m_axis_tready`` also fed the enables of the stream-out clock gates,
        so the ready pin combined with more than its skid buffer and its
@@ -278,9 +283,11 @@ named.
        through the reset and for 3 cycles after it, where AXI requires the
        valids low.
      - high
-     - None yet. The divider must run for a few ``clk_reg`` edges of the
-       register reset before it is held.
-     - ``make check-xprop``, which fails on it
+     - The register port's output registers (readies, valids, ``irq``) clear
+       asynchronously on the register domain's early reset, so they are low
+       from the first edge after reset ends. Rows 15 and 18 stand.
+     - ``make check-xprop`` on the synthesized and final netlists;
+       ``reg_reset`` and ``both_reset`` check the outputs low from edge 3
    * - 25
      - The RTL assertions of the result bus and the lanes are evaluated from
        the first cycle, before reset has reached their logic. From a random
@@ -319,3 +326,91 @@ named.
        hold, as sign-off times one corner a session.
      - Run A7 against A5, hold cells at the clock stage; run A7's sign-off
        hold report (up to -281.5 ps at SS on those paths)
+   * - 28
+     - The tile's worst path ran from the ``result_credit`` pin through 15 OR
+       levels into the packer's segment vector and met setup by 0.44 ps at SS
+       in run T8 (-7.9 ps in T7), held only by SLVT sizing.
+     - high
+     - The packer computes every next value for both outcomes of the credit,
+       which selects at the flops (5.7, 11.3).
+     - Tile setup report of each run from T9 on; the bench's twelve runs
+   * - 29
+     - The enable of each result bus stage gate was formed from the previous
+       pair's valid, the core reset and BIST in one cycle. Pair 3's enable
+       crossed the spine through about 580 ps of buffers, and its gate was
+       clocked about 300 ps ahead of its registers (run A9).
+     - high
+     - Each gate takes its enable from copies of the previous pair's valid
+       and of the BIST state registered beside it, so that no enable crosses
+       the spine. An RTL assertion checks that a beat never meets a closed
+       stage.
+     - The array's setup report; the twelve bench runs with the assertion on
+   * - 30
+     - A tile's ``mbist_done`` left the tile 654 ps after the clock reached
+       its pin (run T8), where the tile port budgets assume the clock to
+       output of a register by its pin.
+     - medium
+     - Every tile output comes from a register, and global placement moves
+       each output's register and its buffers to the pin (8.1).
+     - Tile sign-off port budgets; the flow's count of moved registers
+   * - 31
+     - The array was clocked by two trees, the tree builder's for the top's
+       registers and a hand H-tree for the tiles, aligned only in their
+       means. Hierarchy skew was 464.7 ps at SS against 100 ps and port skew
+       135.2 ps against 50 ps (run A9).
+     - high
+     - One distribution: every sink group hangs off the spine H-tree's taps
+       at one target latency, with the tile's own insertion from its routed
+       view (2.4, 8.3). The budget is checked on the placed array.
+     - ``make check-clock-budget`` (bad case: one group 40 ps late), ``make
+       check-skew``, sign-off clock checks
+   * - 32
+     - In shift, chains passed from register-domain flops to core flops,
+       whose tree runs later, and missed hold by 256.6 ps at SS (run A9).
+     - high
+     - The register-domain flops end their chains after every core flop, so
+       that no link runs from the register domain into the core domain
+       (10.1).
+     - ``make check-scan-top``; sign-off shift hold
+   * - 33
+     - ``clk_reg_out`` was timed as a data output in shift and missed output
+       hold by 265.0 ps (run A9).
+     - medium
+     - It is a generated clock (``scan_clk_out``) in shift as in the other
+       modes (2.1).
+     - Sign-off timing of the shift mode
+   * - 34
+     - Hold of tile results into the result bus fell from -2.0 ps at global
+       route to -24.1 ps at FF after routing, with no hold margin at the top
+       (run A9).
+     - high
+     - The flow repairs those captures with 25 ps more hold uncertainty, and
+       an ECO stage on the routed database mends the last setup, hold and
+       slew misses with the extracted parasitics.
+     - The ECO stage's report of each run; sign-off hold at FF
+   * - 35
+     - 28 pins exceeded the 320 ps slew limit at SS by up to 70 ps after
+       routing (run A9), where the repairs kept a 10% margin.
+     - medium
+     - The array's repairs keep a 25% slew margin, and the ECO stage repairs
+       slew on the routed database.
+     - Sign-off electrical checks
+   * - 36
+     - IR drop was judged on the benchmark workload, while 9.2 measures it on
+       the power virus. The sign-off power setting ``macro_mw`` adds to the
+       SRAM model's own power rather than replacing it.
+     - medium
+     - Both levels judge IR on the virus test's window, with the SRAM model's
+       own power (2.8 mW at TT, above the 1.5 mW of 9.2). The two levels'
+       drops are added, scaled by 1.25 and held to 3%.
+     - ``make check-ir-sum`` (bad case: over 3% on VDD); sign-off IR
+   * - 37
+     - Two differences between the documents and the RTL: the gated stream
+       logic of an idle array took its reset values one edge after the rest
+       of the core logic (Interface 7.1), and the scheduler's remaining-work
+       figures stop with the stream clock, where 4.2 counted current work.
+     - medium
+     - The stream enable register takes the core reset, so the gate is open
+       through the reset, with an RTL assertion. Section 4.2 gives the real
+       refresh (figures up to 152 stream cycles old), with an RTL assertion.
+     - ``core_reset``, ``groups`` and ``idle`` with the assertions on

@@ -569,7 +569,8 @@ the last sum lands until the packet's fourth credit arrives. The tile holds
 no credit after reset. Each ``result_credit`` pulse sends the next beat of the
 requested packet, q = 0 to 3 in order, in the cycle of the pulse. The credit
 input therefore feeds the send logic directly, while every other tile input
-is registered on arrival. The result registers of lanes 4q to 4q+3 are freed
+is registered on arrival. The packer computes every next value for both
+outcomes of the credit, and the credit selects between them at the flops. The result registers of lanes 4q to 4q+3 are freed
 as beat q leaves. Between beats ``result_data``, ``result_user`` and
 ``result_last`` are zero, so that the top can OR the beats of two tiles. The
 beat format is given in the Miltenberg-MAC Interface, section 3.
@@ -739,7 +740,9 @@ at its floorplan stage. The core leaves a strip of four rows (1.08 um) below
 it for the south pins and one row (0.27 um) above it, the width is solved for
 the core area, and the height is rounded to whole rows. The figures are
 listed below. The cell counts come from the synthesis, scan and placement
-stages of the tile flow.
+stages of the tile flow. Every tile output comes from a register, and
+global placement moves each output's register, with any buffer between it
+and the pin, to within 10 um of the pin, as the tile port budgets assume.
 
 ========================================  =====================================
 Item                                      Value
@@ -983,7 +986,10 @@ during shift. The asynchronous clear of those five comes from a synchronizer
 flop in a chain and can pulse during shift, which changes no chain. Each tile has two chains of about 3,000 flops.
 The top has 16 chains, and top chain 2t + k carries chain k of tile t and a
 share of the top's own flops. Shift runs at 100 MHz on ``scan_clk``, which
-then clocks both the core and the register domain. The RTL ties ``scan_out``
+then clocks both the core and the register domain. The register domain's
+tree runs ahead of the core's, so its flops end their chains after every
+core flop, and no chain link passes from the register domain into a core
+flop. The RTL ties ``scan_out``
 to 0 and the flow stitches the chains. A shift simulation through every chain
 checks them.
 
