@@ -2,22 +2,13 @@
 # check_clock_budget.tcl  Placed array clock against its latency budget
 # ============================================================================
 
+source scripts/verdict.tcl
+
 # Budget of the specification's clocking section, in ps at SS: every sink
 # group's mean within half a delay buffer of the target, and every top
 # register within half_window of it, so that with the tile's own registers
 # within 40 ps of their mean no two registers are more than 100 ps apart.
 set half_window 50.0
-set failures 0
-
-proc verdict {ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
 
 lassign $argv budget_file
 if {![file exists $budget_file]} {

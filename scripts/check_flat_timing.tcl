@@ -2,19 +2,10 @@
 # check_flat_timing.tcl  Verdict on the flat array timing sessions
 # ============================================================================
 
+source scripts/verdict.tcl
+
 lassign $argv report_dir modes corners
 set tile_count 8
-set failures 0
-
-proc verdict {ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Report lines

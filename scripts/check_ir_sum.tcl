@@ -2,23 +2,14 @@
 # check_ir_sum.tcl  Tile and array static drop added per rail
 # ============================================================================
 
+source scripts/verdict.tcl
+
 package require json
 
 # The specification's limit at 1.25 times virus power, in percent
 set power_scale 1.25
 set rail_limit  3.0
 set rails       {VDD VSS}
-set failures    0
-
-proc verdict {ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
 
 # Drop of each rail from one level's sign-off report, or the reason why
 # there is none

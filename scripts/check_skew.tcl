@@ -2,23 +2,14 @@
 # check_skew.tcl  Clock skew verdict within tiles and across the array
 # ============================================================================
 
+source scripts/verdict.tcl
+
 lassign $argv report_dir corners
 set tile_count 8
-set failures 0
 
 # Limits of the specification, in ps
 set tile_limit  80
 set array_limit 100
-
-proc verdict {ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
 
 # Skew lines of one session report, or the reason why there are none
 proc read_skew {file corner} {

@@ -2,21 +2,12 @@
 # check_vt.tcl  Threshold flavour mix of each level's final netlist
 # ============================================================================
 
+source scripts/verdict.tcl
+
 source flow/lib/kit.tcl
 
 # Share of the specification, in percent
 set slvt_limit 25.0
-set failures 0
-
-proc verdict {ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Cell classes
