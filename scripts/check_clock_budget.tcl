@@ -22,6 +22,8 @@ close $handle
 set number {-?[0-9]+\.[0-9]+}
 set target {}
 set groups {}
+set extra_groups 0
+set all_low {}
 foreach line $lines {
   if {[regexp "^target ($number) step ($number)\$" $line -> target step]} {
     continue
@@ -36,12 +38,17 @@ foreach line $lines {
     dict set groups register [list $mean $low $high]
   } elseif {[regexp "^ports mean ($number)\$" $line -> mean]} {
     dict set groups ports [list $mean {} {}]
+  } elseif {[regexp "^group (\\S+) min ($number) mean ($number) max ($number)\$" $line -> name low mean high]} {
+    dict set groups $name [list $mean $low $high]
+    incr extra_groups
+  } elseif {[regexp "^all count (\[0-9\]+) min ($number) max ($number)\$" $line -> count all_low all_high]} {
+    continue
   } else {
     verdict 0 "clock_budget: line not understood: $line"
   }
 }
-if {$target eq {} || [dict size $groups] != 10} {
-  verdict 0 "clock_budget: target or groups missing, [dict size $groups] of 10 groups read"
+if {$target eq {} || [dict size $groups] != 10 + $extra_groups || $all_low eq {}} {
+  verdict 0 "clock_budget: target, groups or the line of all registers missing, [dict size $groups] groups read"
 } else {
   set mean_limit [expr {$step / 2.0}]
   dict for {name group} $groups {
@@ -55,6 +62,9 @@ if {$target eq {} || [dict size $groups] != 10} {
     }
     verdict $ok $text
   }
+  verdict [expr {$all_low >= $target - $half_window && $all_high <= $target + $half_window}] \
+    [format "clock_budget all       %d registers %6.1f to %6.1f ps, target %6.1f ps, within %.0f ps" \
+      $count $all_low $all_high $target $half_window]
 }
 if {$failures > 0} {
   puts "check_clock_budget: $failures failures"

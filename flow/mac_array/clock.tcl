@@ -504,6 +504,21 @@ foreach {half first} [list west 0 east $half_pairs] {
   }
 }
 
+# Where a gate's registers lie in two clusters, the tree builder clones the
+# gate and its driving group buffer, and the clone takes its clock from the
+# group buffer's input of that moment, the root. Each clone moves to its
+# pair's tap and is balanced as a group of its own.
+set clone_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clone_[0-9]+_clock_top_([0-9]+)$} [$inst getName] -> pair]} {
+    set clone_input [$inst findITerm A]
+    $clone_input disconnect
+    $clone_input connect [[[$block findInst clock_pair_$pair] findITerm Y] getNet]
+    dict set clone_buffers [$inst getName] [[$inst findITerm Y] getNet]
+  }
+}
+utl::info FLW 74 "[dict size $clone_buffers] cloned group buffers moved to their taps"
+
 # The tree builder's wire repair buffered the root while it still fed the
 # group buffers. Buffers left without loads are removed.
 set removed 1
@@ -610,6 +625,9 @@ dict for {pair pins} $tile_pins_by_pair {
 }
 dict for {pair net} $top_nets {
   dict set groups top_$pair [list clock_top_$pair [register_pins_below $net] 0.0]
+}
+dict for {name net} $clone_buffers {
+  dict set groups $name [list $name [register_pins_below $net] 0.0]
 }
 dict set groups register [list clock_divider [register_pins_below $register_db_net] 0.0]
 
@@ -735,5 +753,22 @@ set register_times [lmap pin $register_pins {expr {[get_property $pin arrival_ma
 puts $budget [format "register min %.1f mean %.1f max %.1f" [tcl::mathfunc::min {*}$register_times] \
   [mean_arrival_ps $register_pins] [tcl::mathfunc::max {*}$register_times]]
 puts $budget [format "ports mean %.1f" [mean_arrival_ps [get_pins $port_pins]]]
+dict for {name net} $clone_buffers {
+  set pins [lindex [dict get $groups $name] 1]
+  set times [lmap pin $pins {expr {[get_property $pin arrival_max_rise] / (1.0 + $derate_ocv)}}]
+  puts $budget [format "group %s min %.1f mean %.1f max %.1f" $name [tcl::mathfunc::min {*}$times] \
+    [mean_arrival_ps $pins] [tcl::mathfunc::max {*}$times]]
+}
+
+# Every register of the top, whichever group it hangs from, except the
+# divider, which is the register clock's source
+set all_times {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ *DF*" *] -filter "name == CLK"] {
+  if {[get_full_name [get_cells -of_objects $pin]] ne [$divider getName]} {
+    lappend all_times [expr {[get_property $pin arrival_max_rise] / (1.0 + $derate_ocv)}]
+  }
+}
+puts $budget [format "all count %d min %.1f max %.1f" [llength $all_times] \
+  [tcl::mathfunc::min {*}$all_times] [tcl::mathfunc::max {*}$all_times]]
 close $budget
 utl::info FLW 72 "clock budget written to reports/clock_budget.txt"

@@ -213,14 +213,32 @@ proc pair_slices {prefix} {
   return $slices
 }
 
+# A request stage i of pair p stands at pair p + i and a credit stage i at
+# the east pair less i, as the RTL pipelines them. Seeded with their own
+# pair, they pulled the arbiter from the east end to the middle of the
+# west half, and with it the last beat stage's registers, which split that
+# stage's clock gate in two.
 set load_slices [pair_slices u_load_bus]
+set result_slices {}
+foreach inst [guide_members {u_result_bus.gen_pair*}] {
+  set name [string map {\\ {}} [$inst getName]]
+  regexp {^u_result_bus\.gen_pair\[(\d+)\]} $name -> pair
+  if {[regexp {request_stage(\[(\d+)\])?} $name -> - stage]} {
+    set pair [expr {$pair + ($stage eq {} ? 0 : $stage)}]
+  } elseif {[regexp {credit_stage(\[(\d+)\])?} $name -> - stage]} {
+    set pair [expr {$tiles_per_row - 1 - ($stage eq {} ? 0 : $stage)}]
+  }
+  dict lappend result_slices $pair $inst
+}
 for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
   set south [expr {$pair + $tiles_per_row}]
-  set members [guide_members [list "u_result_bus.gen_pair\\\[$pair\\\].*" \
+  set members [guide_members [list \
     "u_result_bus.stage_valid\\\[$pair\\\]*" "u_result_bus.pair_active\\\[$pair\\\]*" \
     "u_result_bus.act_credit\\\[$pair\\\]*" "u_result_bus.act_credit\\\[$south\\\]*"]]
-  if {[dict exists $load_slices $pair]} {
-    set members [concat $members [dict get $load_slices $pair]]
+  foreach slices [list $result_slices $load_slices] {
+    if {[dict exists $slices $pair]} {
+      set members [concat $members [dict get $slices $pair]]
+    }
   }
   set x_low [expr {$west_channel + $pair * $column_pitch}]
   seed_guide pair_$pair $x_low [expr {$x_low + $tile_width}] $members
