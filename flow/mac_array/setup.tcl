@@ -87,7 +87,11 @@ set slew_margin_pct      25
 # Hold repair may use the kit's delay cells, which the platform bars with
 # every fractional drive. With buffers alone, each stream input bit took
 # four to five BUFx2 at the west pins, and they crowded the routing there.
-set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The two larger ones overshoot: in a trial of the clock distribution one
+# HB4xp67 on the m_axis_tready net, ahead of both the short hold paths and
+# the long setup paths of the skid buffer, added 141.6 ps at SS for a hold
+# need of about 30 ps at FF, and the ready input missed setup by 134 ps.
+set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 
 # Hold into and out of the register domain is cut in the flow constraints
 # and repaired after the tree with one corner loaded a session, slow corner
