@@ -87,7 +87,7 @@
       "+test=groups",
       "+test=malformed",
       "+test=backpressure",
-      "+test=mbist"
+      "+test=mbist,mbist_fault"
     ]
   },
   "spec": "doc/spec.rst",

@@ -109,3 +109,8 @@ from   = ["reg_rst_n"]
 to     = ["u_clock_reset.u_reg_reset_sync.stage_1"]
 modes  = ["func", "mbist"]
 reason = "asynchronous register reset into its synchronizer on the core clock"
+
+# A stuck SRAM cell in the model, which the clean MBIST of the mbist run reports
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench:run/test=mbist,mbist_fault"

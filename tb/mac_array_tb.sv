@@ -2561,6 +2561,214 @@ module mac_array_tb;
   endtask
 
   // ==========================================================================
+  // Test: mbist_fault
+  // ==========================================================================
+
+  // Stuck cells of the faulted run, in SRAM order of the fail map (weight 0
+  // to 3, then activation 0 and 1). Every tile has a stuck-at-0, which only
+  // the r1 reads of March elements 2 and 4 find, so a tile that loses its
+  // read operations misses it. Tiles 0, 2, 4 and 6 also have a stuck-at-1,
+  // found by the r0 reads. The cells lie at both ends and in the middle of
+  // the address range and of the word, and no two tiles fail the same set
+  // of SRAMs, so a swap of tiles or SRAMs in the fail map shows.
+  typedef struct {
+    int tile;
+    int sram;
+    int address;
+    int position;
+    bit value;
+  } stuck_cell_t;
+
+  stuck_cell_t stuck_cells[12] = '{
+    '{0, 0,   0,  0, 1'b0},
+    '{0, 5, 255, 63, 1'b1},
+    '{1, 1, 128, 31, 1'b0},
+    '{2, 2, 255,  0, 1'b0},
+    '{2, 0,   7, 40, 1'b1},
+    '{3, 3,   1, 63, 1'b0},
+    '{4, 4, 200, 17, 1'b0},
+    '{4, 3,   0,  5, 1'b1},
+    '{5, 5,  77, 50, 1'b0},
+    '{6, 1, 254,  2, 1'b0},
+    '{6, 4,  99, 62, 1'b1},
+    '{7, 4,   3,  9, 1'b0}
+  };
+
+  string sram_names[6] = '{"u_wsram_0", "u_wsram_1", "u_wsram_2", "u_wsram_3", "u_asram_0", "u_asram_1"};
+
+  // Plants a stuck cell and sets its bit in the expected fail map
+  task automatic plant_cell(input stuck_cell_t stuck, inout logic [47:0] expected);
+    int found;
+    found = fakeram_fault::plant($sformatf("gen_tile[%0d].u_tile.%s.u_macro", stuck.tile, sram_names[stuck.sram]),
+                                 stuck.address, stuck.position, stuck.value);
+    if (found != 1) begin
+      fail($sformatf("stuck cell in tile %0d SRAM %0d names %0d SRAMs, not one", stuck.tile, stuck.sram, found));
+    end
+    expected[6 * stuck.tile + stuck.sram] = 1'b1;
+  endtask
+
+  // Waits for mbist_done of a run that started at the given cycle, and
+  // checks its length and that STATUS showed it running
+  task automatic mbist_wait(input longint start, input string name);
+    logic [31:0] value;
+    bit          running_seen;
+    longint      done_cycle;
+    running_seen = 1'b0;
+    done_cycle = -1;
+    fork
+      begin
+        wait (mbist_done);
+        done_cycle = cycle;
+      end
+    join_none
+    while (!mbist_done) begin
+      reg_read(REG_STATUS, value);
+      if (value[16]) begin
+        running_seen = 1'b1;
+      end
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: mbist_done never rose", name));
+        return;
+      end
+    end
+    wait_cycles(1);
+    $display("%s: done after %0d cycles", name, done_cycle - start);
+    if (done_cycle - start < 2560 || done_cycle - start > 3000) begin
+      fail($sformatf("%s: mbist_done rose %0d cycles after mbist_en, not within 2,560 to 3,000", name,
+                     done_cycle - start));
+    end
+    if (!running_seen) begin
+      fail($sformatf("%s: STATUS never showed BIST running", name));
+    end
+  endtask
+
+  task automatic check_fail_map(input logic [47:0] expected, input string name);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(REG_BIST_FAIL_LO, low);
+    reg_read(REG_BIST_FAIL_HI, high);
+    $display("%s: BIST_FAIL_LO %h, BIST_FAIL_HI %h, expected %h and %h", name, low, high, {8'd0, expected[23:0]},
+             {8'd0, expected[47:24]});
+    if (low != {8'd0, expected[23:0]} || high != {8'd0, expected[47:24]}) begin
+      fail($sformatf("%s: BIST_FAIL_LO %h, BIST_FAIL_HI %h, expected %h and %h", name, low, high,
+                     {8'd0, expected[23:0]}, {8'd0, expected[47:24]}));
+    end
+  endtask
+
+  task automatic test_mbist_fault();
+    logic [47:0] expected;
+    longint      start;
+    watchdog_cycles = cycle + 20000;
+
+    // A tile that finished an MBIST run and has been idle since ignores the
+    // next mbist_en (test mbist_repeat), so a core reset comes first for a
+    // run that follows the mbist test
+    restart_core();
+    reg_write(REG_IRQ_ENABLE, IRQ_BIST_DONE);
+    expected = '0;
+    foreach (stuck_cells[i]) begin
+      plant_cell(stuck_cells[i], expected);
+    end
+
+    // faulted run
+    wait_negedge();
+    mbist_en = 1'b1;
+    start = cycle;
+    mbist_wait(start, "mbist_fault");
+    wait_cycles(10);
+    if (!mbist_fail) begin
+      fail("mbist_fail low after the faulted run");
+    end
+    check_register(REG_STATUS, 32'h00060000, 32'h00070000, "STATUS after the faulted run");
+    check_fail_map(expected, "mbist_fault");
+    wait_irq(1'b1, 100, "BIST_DONE");
+    check_register(REG_IRQ_STATUS, IRQ_BIST_DONE, 32'hFFFFFFFF, "IRQ_STATUS after the faulted run");
+
+    // result held after mbist_en falls
+    wait_negedge();
+    mbist_en = 1'b0;
+    wait_cycles(20);
+    if (!mbist_done || !mbist_fail) begin
+      fail($sformatf("mbist_done %0d, mbist_fail %0d after mbist_en fell", mbist_done, mbist_fail));
+    end
+    check_register(REG_STATUS, 32'h00060000, 32'h00070000, "STATUS after mbist_en fell");
+    check_fail_map(expected, "mbist_fault, mbist_en low");
+    fakeram_fault::clear();
+    check_idle_stream("mbist_fault");
+  endtask
+
+  // ==========================================================================
+  // Test: mbist_repeat
+  // ==========================================================================
+
+  // A faulted run to its end, then a clean run with no other work between.
+  // The second run must start, clear the first one's result and report no
+  // failure. s_axis_tready must stay low during both runs, from four cycles
+  // after mbist_en rises, which allows for the synchronizer.
+  task automatic test_mbist_repeat();
+    logic [47:0] expected;
+    longint      start;
+    bit          ready_seen;
+    bit          sampling;
+    watchdog_cycles = cycle + 20000;
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    expected = '0;
+    plant_cell(stuck_cells[1], expected);
+    plant_cell(stuck_cells[8], expected);
+
+    ready_seen = 1'b0;
+    sampling = 1'b0;
+    fork
+      forever begin
+        @(posedge clk);
+        if (sampling && s_axis_tready && !ready_seen) begin
+          ready_seen = 1'b1;
+          fail($sformatf("s_axis_tready high %0d cycles after mbist_en rose", cycle - start));
+        end
+      end
+    join_none
+
+    // faulted run
+    wait_negedge();
+    mbist_en = 1'b1;
+    start = cycle;
+    wait_cycles(4);
+    sampling = 1'b1;
+    mbist_wait(start, "mbist_repeat, faulted run");
+    sampling = 1'b0;
+    wait_cycles(10);
+    check_fail_map(expected, "mbist_repeat, faulted run");
+    wait_negedge();
+    mbist_en = 1'b0;
+    wait_cycles(20);
+
+    // clean run
+    fakeram_fault::clear();
+    wait_negedge();
+    mbist_en = 1'b1;
+    start = cycle;
+    wait_cycles(4);
+    sampling = 1'b1;
+    wait_cycles(96);
+    if (mbist_done || mbist_fail) begin
+      fail($sformatf("mbist_done %0d, mbist_fail %0d 100 cycles into the clean run", mbist_done, mbist_fail));
+    end
+    check_fail_map('0, "mbist_repeat, 100 cycles into the clean run");
+    mbist_wait(start, "mbist_repeat, clean run");
+    sampling = 1'b0;
+    wait_cycles(10);
+    if (mbist_fail) begin
+      fail("mbist_fail high after the clean run");
+    end
+    check_register(REG_STATUS, 32'h00020000, 32'h00070000, "STATUS after the clean run");
+    check_fail_map('0, "mbist_repeat, clean run");
+    wait_negedge();
+    mbist_en = 1'b0;
+    wait_cycles(20);
+    check_idle_stream("mbist_repeat");
+  endtask
+
+  // ==========================================================================
   // Test: reset_short
   // ==========================================================================
 
@@ -2772,7 +2980,9 @@ module mac_array_tb;
   // ==========================================================================
 
   initial begin
-    int seed;
+    int    seed;
+    int    from;
+    string tests[$];
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "smoke";
     end
@@ -2785,27 +2995,41 @@ module mac_array_tb;
     if (test_name != "smoke") begin
       stream_resync("power-on");
     end
-    case (test_name)
-      "smoke":        test_smoke();
-      "workload":     run_case("benchmark");
-      "virus":        run_case("virus");
-      "idle":         begin
-                        test_idle();
-                        test_idle_plan();
-                      end
-      "core_reset":   begin
-                        test_core_reset();
-                        test_reset_short();
-                      end
-      "reg_reset":    test_reg_reset();
-      "both_reset":   test_both_reset();
-      "steal":        test_steal();
-      "groups":       test_groups();
-      "malformed":    test_malformed();
-      "backpressure": test_backpressure();
-      "mbist":        test_mbist();
-      default:        fail({"unknown test ", test_name});
-    endcase
+
+    // A run may chain tests (+test=mbist,mbist_fault), which keeps the
+    // sign-off bench within its limit of twelve runs
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (tests[n]) begin
+      case (tests[n])
+        "smoke":        test_smoke();
+        "workload":     run_case("benchmark");
+        "virus":        run_case("virus");
+        "idle":         begin
+                          test_idle();
+                          test_idle_plan();
+                        end
+        "core_reset":   begin
+                          test_core_reset();
+                          test_reset_short();
+                        end
+        "reg_reset":    test_reg_reset();
+        "both_reset":   test_both_reset();
+        "steal":        test_steal();
+        "groups":       test_groups();
+        "malformed":    test_malformed();
+        "backpressure": test_backpressure();
+        "mbist":        test_mbist();
+        "mbist_fault":  test_mbist_fault();
+        "mbist_repeat": test_mbist_repeat();
+        default:        fail({"unknown test ", tests[n]});
+      endcase
+    end
     wait_cycles(50);
     if (jobs_open()) begin
       fail("jobs still open at the end");

@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests="smoke workload virus idle core_reset reg_reset both_reset steal groups malformed backpressure mbist"
+tests="smoke workload virus idle core_reset reg_reset both_reset steal groups malformed backpressure mbist mbist_fault mbist_repeat"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
