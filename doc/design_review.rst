@@ -414,3 +414,16 @@ named.
        through the reset, with an RTL assertion. Section 4.2 gives the real
        refresh (figures up to 152 stream cycles old), with an RTL assertion.
      - ``core_reset``, ``groups`` and ``idle`` with the assertions on
+   * - 38
+     - Interface 8.1 and 4.1 hold ``s_axis_tready`` low while ``mbist_en`` is
+       high, but the stream input port kept it high through a run; and a
+       second MBIST run after a finished one never started with the tiles
+       idle in between, because the tile's root clock gate closed as
+       ``mbist_en`` fell, before the controller left its finished state
+       (bench run ``mbist_repeat``).
+     - high
+     - The stream input port holds ready low while the test controller's
+       run is active. The MBIST controller keeps the tile's clock on until it
+       is back in its idle state, so a later ``mbist_en`` starts a new run
+       that clears the previous result.
+     - ``mbist_repeat``, ``mbist_fault`` and ``mbist`` with the assertions on

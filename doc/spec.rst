@@ -1075,6 +1075,11 @@ once, with the reasons below.
   buffers in run A9.
 * The parser checks every group's row ends (6.2), which the tile relies on to
   find its lane regions (design review row 20).
+* The stream input port holds ``s_axis_tready`` low while an MBIST run is
+  active, and a tile's MBIST controller keeps the tile's clock on until it is
+  back in its idle state, so that a second run after a finished one starts
+  (Miltenberg-MAC Interface, sections 4.1 and 8.1; bench run
+  ``mbist_repeat``, design review row 38).
 
 Section 4.2 was corrected to the scheduler's real refresh of each tile's
 remaining work, with an RTL assertion, rather than changing the scheduler.

@@ -2660,9 +2660,7 @@ module mac_array_tb;
     longint      start;
     watchdog_cycles = cycle + 20000;
 
-    // A tile that finished an MBIST run and has been idle since ignores the
-    // next mbist_en (test mbist_repeat), so a core reset comes first for a
-    // run that follows the mbist test
+    // A core reset first, so that the run starts from a known state
     restart_core();
     reg_write(REG_IRQ_ENABLE, IRQ_BIST_DONE);
     expected = '0;

@@ -53,7 +53,9 @@ module mbist_controller (
   assign next_descending = (element == 3'd2) | (element == 3'd3);
   assign element_end     = (!two_ops | phase) & (address == (descending ? 8'd0 : 8'd255));
 
-  assign active = enable | select;
+  // The clock stays on until the controller is back in IDLE, so that a
+  // finished run can leave FINISHED after enable falls and a later run starts
+  assign active = enable | (state != IDLE);
 
   always_ff @(posedge clk) begin
     if (rst) begin

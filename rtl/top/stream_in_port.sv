@@ -31,12 +31,12 @@ module stream_in_port (
   // high may or may not have arrived, so it is counted as arrived.
   assign occupied_next = s_axis_tready || (beat_valid && !take);
 
-  // Ready
+  // Ready, held low through an MBIST run
   always_ff @(posedge clk) begin
     if (!early_rst_n || !rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= !occupied_next || take_next;
+      s_axis_tready <= (!occupied_next || take_next) && !bist_active;
     end
   end
 
