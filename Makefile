@@ -350,7 +350,12 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-top check-floo
 SIGNOFF_LOG := $(BUILD)/signoff/summary.txt
 # Jobs of each sign-off run. The array's DRC runs its merged GDS in 420
 # windows, one job each: at 4 jobs it had judged 57 of them after an hour.
+# Once the tile's views are written, the tile's run and the array's build
+# and run go side by side; the array's levels check, at the end of its run,
+# reads the tile's finished run.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS_TILE ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_TOP ?= $(SIGNOFF_JOBS)
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -358,8 +363,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_LOG)
-	-$(MAKE) signoff-tile
-	-$(MAKE) signoff-top
+	-$(MAKE) $(tile_DIR)/final/mac_tile_tt.lib
+	-$(MAKE) -j 2 signoff-tile signoff-top
 	-$(MAKE) own-checks
 	@if $(MAKE) handoff > $(BUILD)/signoff/handoff.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "handoff $$verdict" | tee -a $(SIGNOFF_LOG)
@@ -368,13 +373,13 @@ signoff:
 
 signoff-tile: $(tile_DIR)/6_final.odb $(tile_DIR)/6_final.gds $(tile_DIR)/final/mac_tile_tt.lib
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/mac_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/mac_tile.out; \
+	signoff run signoff/mac_tile.toml -j $(SIGNOFF_JOBS_TILE) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/mac_tile.out; \
 	status=$$?; echo "mac_tile $$(tail -n 1 $(BUILD)/signoff/mac_tile.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG); \
 	exit $$status
 
 signoff-top: $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/mac_array.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/mac_array.out; \
+	signoff run signoff/mac_array.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/mac_array.out; \
 	status=$$?; echo "mac_array $$(tail -n 1 $(BUILD)/signoff/mac_array.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG); \
 	exit $$status
 
