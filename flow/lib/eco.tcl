@@ -120,30 +120,70 @@ global_route -end_incremental
 
 # The router can stop on a pin left without an access point (DRT-1231) on
 # a net that the repair did not touch, where the new cells' wires leave it
-# no approach. That net's wires are taken up too, and the route runs again.
-for {set attempt 0} {$attempt < 4} {incr attempt} {
+# no approach. The error that it returns names only the message, so the
+# pins are read from this stage's log, their nets' wires are taken up too,
+# and the route runs again. Should that not settle it in six rounds, every
+# signal wire is taken up and the design is routed again from the global
+# routes, which stay.
+proc access_pins {} {
+  global build_dir
+  set log $build_dir/logs/5_3_eco.log
+  if {![file readable $log]} {
+    utl::error FLW 93 "cannot read $log for the pins of DRT-1231"
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach {whole inst_name pin_name} [regexp -all -inline -line \
+      {DRT-1231\] Pin (\S+)/([^\s/]+) does not have access point} $text] {
+    dict set pins "$inst_name/$pin_name" [list $inst_name $pin_name]
+  }
+  return [dict values $pins]
+}
+
+set freed_pins {}
+set routed 0
+for {set attempt 0} {$attempt < 6} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1} message]} {
+    set routed 1
     break
   }
-  if {![string match "*DRT-1231*" $message] || $attempt == 3} {
+  if {![string match "*DRT-1231*" $message]} {
     error $message
   }
   set freed 0
-  foreach {whole inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/.,]+)} $message] {
+  foreach pin [access_pins] {
+    lassign $pin inst_name pin_name
+    if {[dict exists $freed_pins "$inst_name/$pin_name"]} {
+      continue
+    }
+    dict set freed_pins "$inst_name/$pin_name" 1
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      continue
+      utl::error FLW 94 "DRT-1231 names $inst_name/$pin_name, which the design does not hold"
     }
     set net [[$inst findITerm $pin_name] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr freed
+    }
+    incr freed
+  }
+  utl::warn FLW 91 "detailed route stopped on a pin without access, $freed new pins, their nets taken up"
+  if {$freed == 0} {
+    break
+  }
+}
+if {!$routed} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
     }
   }
-  utl::warn FLW 91 "detailed route stopped on a pin without access, $freed nets taken up: $message"
-  if {$freed == 0} {
-    error $message
-  }
+  utl::warn FLW 95 "every signal wire taken up ($taken nets); routing again from the global routes"
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]
 set unrouted [unrouted_nets]
