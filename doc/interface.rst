@@ -309,6 +309,12 @@ between any two beats. ``s_axis_tready`` is low in the following cases:
   buffer,
 * while the parser cannot pass on the beat it holds.
 
+``mbist_en`` reaches the ready through its two-flop synchronizer. Counting
+edges from a change of ``mbist_en`` as in section 7.1, ``s_axis_tready`` is
+low after edge 3 once ``mbist_en`` has risen, so the last beat can be taken
+at edge 3. Once ``mbist_en`` has fallen, the ready can rise after edge 3.
+Where the first stage resolves late, each figure moves one edge later.
+
 Vector data enter the tiles at 8 activations a cycle, so the block takes at
 most one vector data beat in four cycles. Group data beats can be taken one a
 cycle.
@@ -361,13 +367,13 @@ a time, as follows:
 
 * ``s_axil_awready`` and ``s_axil_wready`` rise together, for one cycle, only
   while ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write
-  response is waiting. The write takes effect on the edge that takes it.
-  ``s_axil_bvalid`` rises in the next cycle and stays high until
+  response is waiting. The write takes effect on the next ``clk_reg`` edge,
+  and ``s_axil_bvalid`` rises with it and stays high until
   ``s_axil_bready``.
 * ``s_axil_arready`` rises for one cycle while ``s_axil_arvalid`` is high and
-  no read response is waiting. The read samples the register on the edge
-  that takes it. ``s_axil_rvalid`` and ``s_axil_rdata`` follow in the next
-  cycle and stay until ``s_axil_rready``.
+  no read response is waiting. The read samples the register on the next
+  ``clk_reg`` edge, and ``s_axil_rvalid`` and ``s_axil_rdata`` rise with it
+  and stay until ``s_axil_rready``.
 
 The readies are registers, so each rises at the earliest in the cycle after
 the valid that it answers. The responses are always OKAY. Address bits 1:0
@@ -484,12 +490,13 @@ The outcome wherever two requests meet on one register is listed below.
    * - W1C clear of one bit and hardware set of another
      - Both take effect.
    * - Counter or STATUS read while it changes
-     - The read returns the value at the edge that takes it.
+     - The read returns the value sampled at the ``clk_reg`` edge after the
+       one that takes it.
    * - Hardware event while the register domain is in reset
      - Not recorded. STATUS shows the live state once the domain is out of
        reset.
    * - Write to IRQ_ENABLE that enables a pending bit
-     - ``irq`` rises one ``clk_reg`` cycle later.
+     - ``irq`` rises one ``clk_reg`` cycle after the write takes effect.
 
 5.6 Interrupt
 -------------
@@ -693,7 +700,8 @@ The MBIST procedure is as follows:
 
 #. With no job unfinished and the streams idle, drive ``mbist_en`` high in the
    ``mbist`` mode (``test_mode`` low, ``clk`` running). ``s_axis_tready``
-   stays low while ``mbist_en`` is high.
+   is held low while ``mbist_en`` is high, three core edges late
+   (section 4.1).
 #. STATUS shows BIST running. Every tile tests its six SRAMs, which takes
    2,560 SRAM cycles and a few cycles of pipeline, so ``mbist_done`` rises
    within 3,000 core cycles.
@@ -703,9 +711,12 @@ The MBIST procedure is as follows:
 #. Drive ``mbist_en`` low. ``mbist_done``, ``mbist_fail`` and the BIST fail
    bits keep the result until the next run starts or a core reset.
 
-``mbist_en`` is synchronized in the top by a two-flop synchronizer. A run
-ended early by ``mbist_en`` falling does not raise ``mbist_done``. The test
-overwrites the SRAMs, and the next job loads its weights afresh.
+``mbist_en`` is synchronized in the top by a two-flop synchronizer. A later
+run is started in the same way once ``mbist_en`` has been low for at least
+two core cycles, and its start clears ``mbist_done``, ``mbist_fail`` and the
+BIST fail bits of the previous run. A run ended early by ``mbist_en`` falling
+does not raise ``mbist_done``. The test overwrites the SRAMs, and the next job
+loads its weights afresh.
 
 8.2 Scan
 --------

@@ -143,9 +143,10 @@ clocked as one distribution: a spine H-tree carries the clock to one tap
 under each tile pair, and every sink group hangs off a tap through a buffer
 of its own at one target latency. The groups are the two tile clock pins of
 each pair, whose latency counts the tile's own insertion from its routed
-timing view, the top's registers nearest each pair with their gates, and the
-register domain behind the divider. The budget is set at SS without derates
-and is listed below.
+timing view, the top's registers nearest each pair with their gates, and any
+group buffer that the tree builder clones (section 8.3). The register domain
+behind the divider is a group as well, but its buffer hangs off the spine
+buffer. The budget is set at SS without derates and is listed below.
 
 ==========================  ===================================================
 Part                        Budget
@@ -734,15 +735,17 @@ landing register and at about 31,000 with unsorted groups (estimates).
 --------
 
 The tile is a 2:1 rectangle at 54% starting utilization, where utilization is
-the area of the standard cells after scan replacement plus the six SRAMs,
-over the core area. The tile flow derives the outline from the scan netlist
-at its floorplan stage. The core leaves a strip of four rows (1.08 um) below
-it for the south pins and one row (0.27 um) above it, the width is solved for
-the core area, and the height is rounded to whole rows. The figures are
-listed below. The cell counts come from the synthesis, scan and placement
-stages of the tile flow. Every tile output comes from a register, and
-global placement moves each output's register, with any buffer between it
-and the pin, to within 10 um of the pin, as the tile port budgets assume.
+the area of the standard cells after scan replacement plus the six SRAMs, over
+the core area. The outline was derived from the first scan netlist and has
+been fixed in the tile's floorplan script since the RTL freeze. The floorplan
+stage reports the utilization that each new scan netlist gives in it. The core
+leaves a strip of four rows (1.08 um) below it for the south pins and one row
+(0.27 um) above it. The width was solved for the core area, and the height was
+rounded to whole rows. The figures are listed below. The cell counts come from
+the synthesis, scan and placement stages of the tile flow. Every tile output
+comes from a register, and global placement moves each output's register, with
+any buffer between it and the pin, to within 10 um of the pin, as the tile
+port budgets assume.
 
 ========================================  =====================================
 Item                                      Value
@@ -771,18 +774,19 @@ each with its pin edge facing the logic beside it. The gaps are sized by pin
 edge, not by quarter. Each pin edge gets one sixth of the width that the SRAMs
 leave free, (199.26 - 6 x 16.72) / 6 = 16.49 um, so the two inner gaps, where
 two pin edges face each other, are twice as wide as the outer gaps between a
-pin edge and the tile edge. The placement that follows is listed below
+pin edge and the tile edge. The west edge of each pair is then rounded to the
+nearest placement site (0.054 um). The placement that follows is listed below
 (orientation R0 puts the pins on the west edge).
 
 =============  ===========  =================  ============
 Instance       Orientation  x (um)             Pin edge
 =============  ===========  =================  ============
-u_wsram_0      R0           16.49 to 33.21     west
-u_wsram_1      MY           33.21 to 49.93     east
-u_asram_0      R0           82.91 to 99.63     west
-u_asram_1      MY           99.63 to 116.35    east
-u_wsram_2      R0           149.33 to 166.05   west
-u_wsram_3      MY           166.05 to 182.77   east
+u_wsram_0      R0           16.47 to 33.19     west
+u_wsram_1      MY           33.19 to 49.91     east
+u_asram_0      R0           82.89 to 99.61     west
+u_asram_1      MY           99.61 to 116.33    east
+u_wsram_2      R0           149.31 to 166.03   west
+u_wsram_3      MY           166.03 to 182.75   east
 =============  ===========  =================  ============
 
 The pair centres are at x = 33.2, 99.6 and 166.0 um, the outer gaps are
@@ -826,9 +830,10 @@ Tile t of the north row (t = 0 to 3) has its lower left corner at
 x = 8.208 + 207.360t, y = 143.64 um, and tile t + 4 lies below it, mirrored,
 between y = 4.05 and 103.68 um. The spine runs from y = 103.68 to 143.64 um.
 The stream-in parser, the scheduler and the register block sit at the west end
-of the spine, and the arbiter, the output FIFO and the stream-out buffer at
-the east end. Top-level signals stay in the spine and the channels and route
-up to M7. Power uses M8 and M9.
+of the spine, the clock, reset and test control at its middle, and the
+arbiter, the output FIFO and the stream-out buffer at the east end. Top-level
+signals stay in the spine and the channels and route up to M7. Power uses M8
+and M9.
 
 The spine carries about 450 bus signals along its length (the 256-bit load bus
 and the result bus of 146 bits with their controls, requests and credits),
@@ -842,24 +847,28 @@ at each pair to turn into the bus.
 --------------
 
 The clock pin is at the centre of the south edge, in the central channel
-(x = 419.8 um). The clock mux beside the pin drives one BUFx16f, and that
+(x = 418.86 um). The clock mux beside the pin drives one BUFx16f, and that
 buffer drives the root net, so that the small mux cell sees one short wire.
 The clock rises through the central channel to a trunk buffer and on to the
 spine buffer at the die centre. From there each half of the spine gets a
-repeater halfway and a branch buffer at x = 212.0 and 627.6 um, which drive
-the pair taps at the pair centres (x = 108.1, 315.9, 523.7 and 731.5 um).
+repeater halfway and a branch buffer at x = 211.5 and 626.2 um, which drive
+the pair taps at the pair centres (x = 107.8, 315.2, 522.6 and 729.9 um).
 Every path from the spine centre to a tap has the same length.
 
 Each tap drives two group buffers. The tile buffer drives the clock pins of
 the pair's two tiles, 20 um to the north and to the south. The top buffer
 drives the tree of the top's registers nearest that pair, which the tree
-builder builds with the gates and the registers behind them. A gate on the
-root whose registers spread over several pairs is cloned once for each pair,
-and a gate more than 20 um from the centre of its registers moves to that
-centre. Leaf buffers more than 20 um from their registers move to them, and
-the leaves of each group that are early by more than 30 ps get delay buffers
-against the latest 97% of the group's leaves. The divider flop hangs off the
-spine buffer through two buffers of its own.
+builder builds with the gates and the registers behind them. The stream gate,
+the only gate on the root with 1,000 registers or more, spreads over every
+pair and is cloned once for each pair. The result bus stage gates keep one
+cell each, because clones would carry their enables across the spine. A gate
+more than 20 um from the centre of its registers moves to that centre. Where
+the tree builder clones a gate together with its group buffer, the cloned
+buffer is moved to its pair's tap and balanced as a group of its own. Leaf
+buffers more than 20 um from their registers move to them, and the leaves of
+each group that are early by more than 30 ps get delay buffers against the
+latest 97% of the group's leaves. The divider flop hangs off the spine buffer
+through two buffers of its own.
 
 The groups are then brought to one target latency by delay buffers ahead of
 their group buffers (section 2.4). The stream port registers that remain
