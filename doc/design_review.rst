@@ -427,3 +427,18 @@ named.
        is back in its idle state, so a later ``mbist_en`` starts a new run
        that clears the previous result.
      - ``mbist_repeat``, ``mbist_fault`` and ``mbist`` with the assertions on
+   * - 39
+     - After the clock tree of run A10 the array missed setup by up to
+       180.4 ps, all of it in clock-gating checks and at the stream ports:
+       the core reset into the east end's gates, ``s_axis_tvalid`` into the
+       stream input's data gate, tile 7's ``result_valid`` into the pair 3
+       stage gate, and ``m_axis_tready`` into ``packet_sent``. Global
+       placement had moved the result arbiter, the pipeline stages' control
+       registers and the core reset synchronizer away from their seeds,
+       towards the stream gate and the west pins.
+     - high
+     - The registers of the spine centre, of each pair and of the arbiter
+       and stream-out port are anchored at their seeds through global
+       placement and legalized with the rest. The data gate of the stream
+       input opens on ready alone (11.3).
+     - Run A11, its clock tree and sign-off setup; all bench runs

@@ -1089,6 +1089,12 @@ once, with the reasons below.
   back in its idle state, so that a second run after a finished one starts
   (Miltenberg-MAC Interface, sections 4.1 and 8.1; bench run
   ``mbist_repeat``, design review row 38).
+* The stream input port's data gate opens on ``s_axis_tready`` alone. With
+  ``s_axis_tvalid`` in its enable the clock-gating check missed by 137.7 ps
+  at SS after the clock tree of run A10, because the gate is clocked about
+  300 ps ahead of the port registers. A beat offered while ready is low is
+  never captured, and the flops take the pins while ready is high whether or
+  not a beat is valid, which the parser ignores (design review row 39).
 
 Section 4.2 was corrected to the scheduler's real refresh of each tile's
 remaining work, with an RTL assertion, rather than changing the scheduler.

@@ -17,7 +17,19 @@ remove_buffers
 if {![info exists place_flags]} {
   set place_flags {-timing_driven -routability_driven}
 }
+# Standard cells that a level's floorplan anchored (FIRM) hold their place
+# through global placement and are free again for legalization and repair
+set anchored {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    lappend anchored $inst
+  }
+}
 global_placement {*}$place_flags -density $place_density
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 15 "[llength $anchored] anchored cells held through global placement"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -242,7 +242,32 @@ for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
   }
   set x_low [expr {$west_channel + $pair * $column_pitch}]
   seed_guide pair_$pair $x_low [expr {$x_low + $tile_width}] $members
+  dict set pair_members $pair $members
 }
+
+# Anchors
+# Free seeds did not hold. At the tree stage of run A10 the result arbiter,
+# the result bus request stages, the load bus slices of pair 2 and part of
+# the stream-out port stood beside the stream gate a quarter of the way
+# along the spine, and the core reset synchronizer at the west pins: the
+# reset reached the east gates 180 ps late, tile 7's result_valid crossed
+# the spine twice on its way to the pair 3 stage gate (-98.9 ps), and
+# m_axis_tready ran back to packet_sent (-52.3 ps). The registers of the
+# centre, of each pair and of the arbiter and the stream-out port hold their
+# seeds through global placement (FIRM), and are legalized with the rest.
+# The result FIFO and the west end stay free.
+proc anchor {members} {
+  foreach inst $members {
+    $inst setPlacementStatus FIRM
+  }
+  return [llength $members]
+}
+set anchored [anchor $centre_members]
+incr anchored [anchor [guide_members {u_result_arbiter.* u_stream_out.*}]]
+for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
+  incr anchored [anchor [dict get $pair_members $pair]]
+}
+utl::info FLW 45 "$anchored seeded registers anchored"
 
 # ----------------------------------------------------------------------------
 # Pins

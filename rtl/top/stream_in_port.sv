@@ -53,12 +53,16 @@ module stream_in_port (
     end
   end
 
-  // Beat data, gated so that the pin feeds each flop directly
+  // Beat data, gated so that the pin feeds each flop directly. The gate
+  // opens on ready alone, not on ready and valid, because its clock runs
+  // about 300 ps ahead of the port registers and the valid pin left it no
+  // time. A beat that is not valid is taken into the flops but never used,
+  // since ready is high only while the held beat is empty or leaving.
   logic data_clk;
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (accept || !rst_n || bist_active),
+    .enable      (s_axis_tready || !rst_n || bist_active),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
