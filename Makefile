@@ -342,32 +342,39 @@ include $(sort $(wildcard mk/*.mk))
 # final netlists, each beside the bad case that it must reject. Every part
 # runs however the one before it ended, and the summary lists each verdict,
 # a failing sign-off run's too. The hand-off views are written last.
-OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
-              check-scan-tile check-scan-top check-scan-bad check-xprop check-xprop-bad \
-              check-flat-timing check-flat-timing-bad check-skew check-skew-bad \
-              check-vt check-vt-bad check-idle-power check-idle-power-bad \
-              check-ir-sum check-ir-sum-bad check-clock-budget check-clock-budget-bad
+# The combined IR check reads both sign-off runs' reports, so it runs after
+# them; the others read the databases and netlists.
+OWN_CHECKS_LAYOUT  := check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
+                      check-scan-tile check-scan-top check-scan-bad check-xprop check-xprop-bad \
+                      check-flat-timing check-flat-timing-bad check-skew check-skew-bad \
+                      check-vt check-vt-bad check-idle-power check-idle-power-bad \
+                      check-clock-budget check-clock-budget-bad
+OWN_CHECKS_REPORTS := check-ir-sum check-ir-sum-bad
+OWN_CHECKS         := $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_REPORTS)
 SIGNOFF_LOG := $(BUILD)/signoff/summary.txt
 # Jobs of each sign-off run. The array's DRC runs its merged GDS in 420
 # windows, one job each: at 4 jobs it had judged 57 of them after an hour.
-# Once the tile's views are written, the tile's run and the array's build
-# and run go side by side; the array's levels check, at the end of its run,
-# reads the tile's finished run.
+# Once both levels are built, the two sign-off runs, the project's own
+# checks and the hand-off views go side by side; the array's levels check,
+# at the end of its run, reads the tile's finished run.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TILE ?= $(SIGNOFF_JOBS)
 SIGNOFF_JOBS_TOP ?= $(SIGNOFF_JOBS)
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top own-checks
+.PHONY: signoff signoff-tile signoff-top own-checks handoff-verdict
+handoff-verdict:
+	@if $(MAKE) handoff > $(BUILD)/signoff/handoff.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "handoff $$verdict" | tee -a $(SIGNOFF_LOG)
+
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_LOG)
 	-$(MAKE) $(tile_DIR)/final/mac_tile_tt.lib
-	-$(MAKE) -j 2 signoff-tile signoff-top
-	-$(MAKE) own-checks
-	@if $(MAKE) handoff > $(BUILD)/signoff/handoff.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "handoff $$verdict" | tee -a $(SIGNOFF_LOG)
+	-$(MAKE) $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds
+	-$(MAKE) -j 4 signoff-tile signoff-top own-checks-layout handoff-verdict
+	-$(MAKE) own-checks-reports
 	@cat $(SIGNOFF_LOG)
 	@! grep -qv "PASS$$" $(SIGNOFF_LOG)
 
@@ -383,9 +390,12 @@ signoff-top: $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds
 	status=$$?; echo "mac_array $$(tail -n 1 $(BUILD)/signoff/mac_array.out | cut -d' ' -f1-2)" >> $(SIGNOFF_LOG); \
 	exit $$status
 
-own-checks: $(tile_DIR)/6_final.odb $(top_DIR)/6_final.odb
+own-checks: own-checks-layout own-checks-reports
+
+.PHONY: own-checks-layout own-checks-reports
+own-checks-layout own-checks-reports: own-checks-%: $(tile_DIR)/6_final.odb $(top_DIR)/6_final.odb
 	@mkdir -p $(BUILD)/signoff
-	@for check in $(OWN_CHECKS); do \
+	@for check in $(OWN_CHECKS_$(shell echo $* | tr a-z A-Z)); do \
 	  if $(MAKE) $$check > $(BUILD)/signoff/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$check $$verdict" | tee -a $(SIGNOFF_LOG); \
 	done

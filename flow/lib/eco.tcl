@@ -54,17 +54,58 @@ foreach net [$block getNets] {
 # The global router's state is built from the routed design first, so that
 # the changed nets can be routed again incrementally.
 global_route -start_incremental
+
+# Clock leaves
+# The tile's output registers move to their pins after the tree is built,
+# and a leaf buffer left at the centre of its old cluster drove seven of
+# them over 86 um of wire (88.5 ps of clock slew at TT in run T9, against
+# 60 ps). A clock buffer whose loads are all register clock pins, and which
+# stands more than 20 um from their centre, moves to that centre.
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || [set out [output_iterm $inst]] eq "NULL"
+      || [set net [$out getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      set xs {}
+      break
+    }
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set box [$inst getBBox]
+  if {abs([$box xMin] - $centre_x) + abs([$box yMin] - $centre_y) > 20.0 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $centre_x $centre_y
+    incr leaves_moved
+  }
+}
+utl::info FLW 96 "$leaves_moved clock leaf buffers moved to the centre of their registers"
+
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
 repair_hold
 
-# Only new and resized cells are legalized. The others are locked around
+# Only new, moved and resized cells are legalized. The others are locked around
 # the legalization and take their status back after it.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
