@@ -252,17 +252,25 @@ for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
 # along the spine, and the core reset synchronizer at the west pins: the
 # reset reached the east gates 180 ps late, tile 7's result_valid crossed
 # the spine twice on its way to the pair 3 stage gate (-98.9 ps), and
-# m_axis_tready ran back to packet_sent (-52.3 ps). The registers of the
-# centre, of each pair and of the arbiter and the stream-out port hold their
-# seeds through global placement (FIRM), and are legalized with the rest.
-# The result FIFO and the west end stay free.
+# m_axis_tready ran back to packet_sent (-52.3 ps). The core reset
+# synchronizer and the test control at the centre, and the registers of
+# each pair and of the arbiter and the stream-out port, hold their seeds
+# through global placement (FIRM), and are legalized with the rest.
+# The register clock divider and the register reset synchronizer stay free:
+# anchored at the centre, they put the register domain's tree 400 um from
+# its registers, its latency (1,159 ps) set the array's target and every
+# other group took 14 to 21 delay buffers (run A11, first tree). The result
+# FIFO and the west end stay free too.
 proc anchor {members} {
   foreach inst $members {
     $inst setPlacementStatus FIRM
   }
   return [llength $members]
 }
-set anchored [anchor $centre_members]
+set anchored [anchor [guide_members {
+  u_clock_reset.core_history* u_clock_reset.core_rst_last* u_clock_reset.stretch_count*
+  u_clock_reset.u_core_reset_sync.* u_test_control.*
+}]]
 incr anchored [anchor [guide_members {u_result_arbiter.* u_stream_out.*}]]
 for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
   incr anchored [anchor [dict get $pair_members $pair]]

@@ -1,0 +1,128 @@
+###########################################################
+Closure after the last RTL batch: runs T9, A10 and A11
+###########################################################
+
+1 Runs
+======
+
+T9 builds ``mac_tile`` from synthesis with ``make final-abstract-tile`` on
+the RTL of commit cbfab19 (the batch of specification 11.3 with the MBIST
+restart), 10 threads through the final stage and 12 threads for the ECO
+stage and the views: synthesis to placement 6 min, tree 5 min, global route
+4 min, detailed route 17 min, ECO 8 to 10 min. A10 built ``mac_array`` on
+T9's first views with ``make final-top`` (10 threads) and was stopped in
+global routing, once its tree stage had shown the misses of section 3. A11
+is the array rebuilt from synthesis with the anchors and the stream input
+change of commit 39d0c61, on T9's final views (commit 2126038).
+
+Slacks are the flow's own, at SS for setup and FF for hold with 5% OCV, with
+parasitics estimated from placement or global routing and extracted for the
+routed stages. They rest on the SRAMs' typical-only view and are estimates.
+Skew is the spread of the rising clock arrival over the register and SRAM
+clock pins at SS, without the derate.
+
+=====  ===============  ======  ========  =======  =======  =======  ===
+Run    Stage            Cells   Area um2  WNS ps   Hold ps  Skew ps  DRC
+=====  ===============  ======  ========  =======  =======  =======  ===
+T9     placed           46,781  6,300     +25.9    +9.4     ideal    --
+T9     clock tree       57,625  7,248     +31.5    +19.7    73.8     --
+T9     global route     57,694  7,254     +11.8    +16.9    66.3     --
+T9     detailed route   57,694  7,254     +13.4    +8.8     --       0
+T9     ECO, final       57,918  7,271     +14.1    +19.6    61.1     0
+A10    placed           28,598  5,509     -121.1   -103.4   ideal    --
+A10    clock tree       35,801  6,396     -180.4   -0.2     --       --
+=====  ===============  ======  ========  =======  =======  =======  ===
+
+2 Tile, T9
+==========
+
+The tile's worst path is still the ``result_credit`` input, now into
+``u_control.busy`` through 10 levels (+13.4 ps after routing). The packer's
+path from the credit, +0.44 ps at sign-off in T8, is no longer the worst:
+its flops select between the two precomputed outcomes.
+
+2.1 ECO stage
+-------------
+
+The ECO stage repairs from the routed database with the extracted
+parasitics. On T9 it found no setup or slew miss and inserted 220 hold
+buffers, almost all on scan inputs, to bring hold at FF from +8.8 to
++19.6 ps against its 20 ps margin::
+
+               setup ss     tns ss    hold ff     tns ff   slew
+    before         13.4        0.0        8.8        0.0      0
+    after          14.1        0.0       19.6        0.0      0
+    cells: 224 new, 2 changed; nets routed again: 442; router violations: 0
+
+Its incremental detailed route stopped twice on DRT-1231 at
+``gen_quad[0].u_quad.gen_lane[1].u_lane.result[16]/SE``, a scan enable pin
+beside new hold buffers, on a net that the repair had not touched. The
+router returns only the message code to the script, so the stage now reads
+the named pins from its own log, takes up their nets' wires and routes
+again; one round sufficed both times. Should six rounds not settle it, every
+signal wire is taken up and routed again from the global routes.
+
+2.2 Clock slew at the output registers
+--------------------------------------
+
+The first sign-off run of T9 failed one check, clock slew: 88.5 ps at TT
+against 60 ps on eight pins, ``u_mbist.done`` and ``u_mbist.fail[5:0]``
+among them. These are output registers, which global placement now moves
+to their pins on the south edge after the tree builder's clustering. Their
+leaf buffer, ``clkbuf_4_10__f_clk_root_regs``, stayed at (159, 51) um and
+drove seven of them at (195, 1) um over 86 um of wire (91 ps at SS). The ECO
+stage now moves every clock buffer whose loads are all register clock pins
+to their centre when it stands more than 20 um from it, and legalizes it
+with the new cells. It moved that one buffer in T9.
+
+3 Array, A10: what the tree stage showed
+========================================
+
+A10's tree stage missed setup by up to 180.4 ps at SS (TNS -6.9 ns), every
+miss in a clock-gating check or at a stream port. The worst of each kind,
+read from the tree stage's database with placement parasitics:
+
+=============================================  ========  =================
+Path                                           Slack ps  Cause
+=============================================  ========  =================
+``u_clock_reset.core_history[0]`` to           -180.4    reset source at
+``u_stream_out.u_out_gate`` (17 levels)                  the west pins
+``s_axis_tvalid`` to ``u_stream_in.u_data_gate``  -137.7  gate clocked
+(4 levels)                                               349 ps before the
+                                                         port reference
+tile 7 ``result_valid`` to the pair 3 stage       -98.9  control at the
+gate (12 levels, 9 wire buffers)                         stream gate
+``m_axis_tready`` to ``u_stream_out.packet_sent`` -52.3  flop at the
+(6 levels)                                               stream gate
+=============================================  ========  =================
+
+The floorplan seeds each module's registers in its part of the spine, but
+global placement moved them freely. After placement the result arbiter's
+registers lay at x = 240 to 258 um, beside the stream gate and its enable
+register (241 to 243 um), and the control registers of every result bus
+stage (request and credit stages, tile, copy and valid flags) and the load
+bus valid flags had collapsed to x = 186 to 266 um, while their data stages
+stood at their pairs (pair 3's at a median of 782 um). The tree builder then
+cloned the stage gates of pairs 2 and 3 for the registers left near the
+arbiter. The core reset synchronizer, seeded at the die centre, lay between
+x = 2 and 260 um (median 82 um), beside the reset pins. Part of the
+stream-out port, ``packet_sent`` among it, also stood at 235 um, 600 um from
+``m_axis_tready``'s pin.
+
+The stream input's data gate is a different case. It is clocked ahead of
+the data registers by the subtree below it, and its enable took
+``s_axis_tvalid`` combinationally, so the port's 500 ps input delay, counted
+from the port registers' latency, left it no time.
+
+The fixes, in commit 39d0c61:
+
+* The floorplan sets the seeded registers of the spine centre (reset,
+  clocks and test control), of each pair (load bus slices, result bus
+  stages, the pair's valid and credit flags and its stage gates) and of the
+  arbiter and stream-out port FIRM. Global placement holds them, and they
+  become movable again for legalization and repair. The result FIFO and the
+  west end stay free. On the tile the same code finds no anchored cell, and
+  its global placement came out bit for bit as before (checked against the
+  stamp of T9's placement).
+* The data gate of the stream input opens on ``s_axis_tready`` alone
+  (specification 11.3, design review row 39). All 14 bench runs pass.
