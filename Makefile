@@ -211,12 +211,12 @@ doc/figures/mac_array_route.png: $(top_DIR)/6_final.odb flow/mac_array/picture.t
 	  > $(top_DIR)/logs/picture_route.log 2>&1
 	@test -s $@
 
-# Congestion of the global routing stage, and static drop on VDD from the
-# sign-off run's pin voltages (scripts/ir_map.py); the IR maps need a whole
+# Congestion of the global routing stage, and static drop on VDD and VSS
+# from the sign-off run's pin voltages (scripts/ir_map.py); the IR maps need a whole
 # sign-off run of the level first.
 .PHONY: maps-tile maps-top
-maps-tile: doc/figures/mac_tile_congestion.png doc/figures/mac_tile_ir_vdd.png
-maps-top: doc/figures/mac_array_congestion.png doc/figures/mac_array_ir_vdd.png
+maps-tile: doc/figures/mac_tile_congestion.png doc/figures/mac_tile_ir_vdd.png doc/figures/mac_tile_ir_vss.png
+maps-top: doc/figures/mac_array_congestion.png doc/figures/mac_array_ir_vdd.png doc/figures/mac_array_ir_vss.png
 doc/figures/%_congestion.png: $(BUILD)/%/5_1_grt.odb flow/lib/congestion_map.tcl flow/lib/image.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* SDC_FILE=none PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -gui flow/lib/congestion_map.tcl \
@@ -224,6 +224,8 @@ doc/figures/%_congestion.png: $(BUILD)/%/5_1_grt.odb flow/lib/congestion_map.tcl
 	@test -s $@
 doc/figures/%_ir_vdd.png: $(BUILD)/signoff/%/ir/VDD.voltage.csv scripts/ir_map.py
 	python3 scripts/ir_map.py $< 0.7 0.7 $@ 480
+doc/figures/%_ir_vss.png: $(BUILD)/signoff/%/ir/VSS.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py $< 0 0.7 $@ 480
 
 picture-top: doc/figures/mac_array_place.png
 doc/figures/mac_array_place.png: $(top_DIR)/3_place.odb flow/mac_array/picture.tcl flow/lib/image.tcl

@@ -34,10 +34,10 @@ mac_tile,core_area_um2,19583.3
 mac_tile,die_area_um2,19852.3
 mac_tile,excepted_endpoints,0
 mac_tile,exceptions,6
-mac_tile,hold_slack_ns,0.016749
+mac_tile,hold_slack_ns,0.016706
 mac_tile,period_ns,1
-mac_tile,power_mw,46.0487
-mac_tile,setup_slack_ns,0.022705
+mac_tile,power_mw,46.0457
+mac_tile,setup_slack_ns,0.024021
 mac_tile,synth_cells,48481
 mac_tile,timed_endpoints,37797
-mac_tile,wire_length_um,300885
+mac_tile,wire_length_um,300887

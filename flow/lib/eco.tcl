@@ -95,6 +95,50 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 96 "$leaves_moved clock leaf buffers moved to the centre of their registers"
 
+proc output_iterm_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 98 "net [$net getName] has no driver"
+}
+
+# A register more than 50 um from the leaf buffer that drives it, such as
+# an output register at its pin whose leaf serves registers in the core
+# (``u_control.busy``, 108 um away, 67.6 ps of clock slew at TT in run T9),
+# gets a buffer of its own beside it.
+set far_pins {}
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || [set out [output_iterm $inst]] eq "NULL"
+      || [set net [$out getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [iterm_xy $out] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]
+        || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 50.0 * [$block getDbUnitsPerMicron]} {
+      lappend far_pins [list [$net getName] [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+foreach far $far_pins {
+  lassign $far net_name inst pin_name
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name \
+    -load_pins [get_pins "[$inst getName]/$pin_name"] \
+    -buffer_name clock_reach -net_name clock_reach_net
+  set buffer [[output_iterm_of_net [[$inst findITerm $pin_name] getNet]] getInst]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 97 "[llength $far_pins] registers over 50 um from their leaf buffer given their own buffer"
+
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
 repair_hold

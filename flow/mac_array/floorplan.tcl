@@ -254,13 +254,17 @@ for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
 # the spine twice on its way to the pair 3 stage gate (-98.9 ps), and
 # m_axis_tready ran back to packet_sent (-52.3 ps). The core reset
 # synchronizer and the test control at the centre, and the registers of
-# each pair and of the arbiter and the stream-out port, hold their seeds
-# through global placement (FIRM), and are legalized with the rest.
-# The register clock divider and the register reset synchronizer stay free:
-# anchored at the centre, they put the register domain's tree 400 um from
-# its registers, its latency (1,159 ps) set the array's target and every
-# other group took 14 to 21 delay buffers (run A11, first tree). The result
-# FIFO and the west end stay free too.
+# each pair and of the arbiter, hold their seeds through global placement
+# (FIRM), and are legalized with the rest. The stream-out port stays free:
+# anchored in a grid over the east end, its data registers took
+# m_axis_tready through 16 levels of fanout (-187.9 ps at A11's second
+# tree).
+# The register clock divider and the register reset synchronizer belong
+# beside the register block instead: at the centre, anchored or drawn there
+# by the core reset, they put the register domain's tree 400 um from its
+# registers, its latency (1,159 and 1,162 ps at A11's first two trees) set
+# the array's target, and every other group took 14 to 21 delay buffers.
+# The result FIFO and the rest of the west end stay free.
 proc anchor {members} {
   foreach inst $members {
     $inst setPlacementStatus FIRM
@@ -271,7 +275,31 @@ set anchored [anchor [guide_members {
   u_clock_reset.core_history* u_clock_reset.core_rst_last* u_clock_reset.stretch_count*
   u_clock_reset.u_core_reset_sync.* u_test_control.*
 }]]
-incr anchored [anchor [guide_members {u_result_arbiter.* u_stream_out.*}]]
+incr anchored [anchor [guide_members {u_result_arbiter.*}]]
+
+# Register clocking at the centre of the register block's seeds
+set register_x 0
+set register_y 0
+set register_members [guide_members {u_reg_block.*}]
+foreach inst $register_members {
+  lassign [$inst getLocation] x y
+  incr register_x $x
+  incr register_y $y
+}
+set register_x [expr {$register_x / [llength $register_members]}]
+set register_y [expr {$register_y / [llength $register_members]}]
+set register_clocking [guide_members {
+  u_clock_reset.divider* u_clock_reset.reg_logic_rst_n* u_clock_reset.u_reg_reset_sync.*
+}]
+set row_pitch [expr {[lindex $spine_rows 1 0] - [lindex $spine_rows 0 0]}]
+set row_index [expr {int(double($register_y - [lindex $spine_rows 0 0]) / $row_pitch)}]
+set row [lindex $spine_rows [expr {min(max($row_index, 0), [llength $spine_rows] - 1)}]]
+foreach inst $register_clocking {
+  $inst setOrient [lindex $row 1]
+  $inst setLocation [expr {round(round($register_x / $dbu / $site_width) * $site_width * $dbu)}] [lindex $row 0]
+  set register_x [expr {$register_x + round(2.0 * $dbu)}]
+}
+incr anchored [anchor $register_clocking]
 for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
   incr anchored [anchor [dict get $pair_members $pair]]
 }
