@@ -929,8 +929,11 @@ Sum             2.4%
 ==============  =====================  =======================================
 
 The split may move after the first grid run of each level, with the sum kept
-at 2.4%. Each SRAM counts as 1.5 mW (72 mW for the 48) in place of the power
-of its model.
+at 2.4%. Each SRAM counts as at least 1.5 mW (72 mW for the 48). The sign-off
+IR runs take the SRAM model's own power on the virus window, about 2.8 mW at
+TT for each SRAM, which is above that figure; the sign-off setting for a
+macro's power adds to the model's power rather than replacing it, so it is
+not used (design review row 36).
 
 The virus workload has 20 vectors of 1,024 activations. Each row holds one
 nonzero in every block of eight columns, at a random place, with random values

@@ -259,12 +259,13 @@ for {set pair 0} {$pair < $tiles_per_row} {incr pair} {
 # anchored in a grid over the east end, its data registers took
 # m_axis_tready through 16 levels of fanout (-187.9 ps at A11's second
 # tree).
-# The register clock divider and the register reset synchronizer belong
-# beside the register block instead: at the centre, anchored or drawn there
-# by the core reset, they put the register domain's tree 400 um from its
-# registers, its latency (1,159 and 1,162 ps at A11's first two trees) set
-# the array's target, and every other group took 14 to 21 delay buffers.
-# The result FIFO and the rest of the west end stay free.
+# The register reset synchronizer belongs beside the register block, which
+# it resets. The register clock divider stays free: anchored at the centre
+# it put the register domain's tree 400 um from its registers (latency
+# 1,159 ps at A11's first tree, which set the array's target), and
+# anchored at the register block it stopped global placement's timing
+# repair with an assertion in the timer (Signal 6, A11's third try). The
+# result FIFO and the rest of the west end stay free.
 proc anchor {members} {
   foreach inst $members {
     $inst setPlacementStatus FIRM
@@ -277,7 +278,7 @@ set anchored [anchor [guide_members {
 }]]
 incr anchored [anchor [guide_members {u_result_arbiter.*}]]
 
-# Register clocking at the centre of the register block's seeds
+# Register reset at the centre of the register block's seeds
 set register_x 0
 set register_y 0
 set register_members [guide_members {u_reg_block.*}]
@@ -289,7 +290,7 @@ foreach inst $register_members {
 set register_x [expr {$register_x / [llength $register_members]}]
 set register_y [expr {$register_y / [llength $register_members]}]
 set register_clocking [guide_members {
-  u_clock_reset.divider* u_clock_reset.reg_logic_rst_n* u_clock_reset.u_reg_reset_sync.*
+  u_clock_reset.reg_logic_rst_n* u_clock_reset.u_reg_reset_sync.*
 }]
 set row_pitch [expr {[lindex $spine_rows 1 0] - [lindex $spine_rows 0 0]}]
 set row_index [expr {int(double($register_y - [lindex $spine_rows 0 0]) / $row_pitch)}]
