@@ -75,6 +75,45 @@ stage now moves every clock buffer whose loads are all register clock pins
 to their centre when it stands more than 20 um from it, and legalizes it
 with the new cells. It moved that one buffer in T9.
 
+The second sign-off run failed clock slew again, 67.6 ps at TT on one pin,
+``u_control.busy``: another output register at its pin, at (190, 1) um,
+on a leaf whose other four loads lie 60 to 100 um away around (143, 62) um,
+so the leaf's centre did not move. A register more than 50 um from the
+leaf buffer that drives it now gets a BUFx4 of its own beside it; in T9
+that was ``u_control.busy`` alone (``clock_reach``), and the ECO figures
+stayed those above (226 new cells, 446 nets routed again, no router
+violation).
+
+2.3 Sign-off of T9
+------------------
+
+``make signoff-tile SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` on T9's final
+database (commit 576e016, 36 minutes beside the array's build)::
+
+    SIGNOFF PASS mac_tile: 28 passed; not applicable: frozen, antenna,
+                 rebuilt, levels, faults, record
+
+===========================  ==============================================
+Figure                       T9
+===========================  ==============================================
+Setup, worst of all modes    +23.2 ps at SS (``result_credit`` to
+                             ``u_packer.result_user[14]``)
+Hold, worst of all modes     +16.7 ps at FF (``load_data[236]`` to
+                             ``load_data_q[236]``)
+Clock slew                   45.9 ps at TT, none over 60 ps
+Port skew                    37.3 ps at SS (``u_control.busy``)
+Signal slew                  0.2528 ns at SS, none over 0.32 ns
+IR drop on the virus         VDD 0.367% (2.57 mV), VSS 0.277% (1.94 mV)
+Power on the virus           46.05 mW at TT, 17.09 mW of it the six SRAMs
+Cells, area                  57,920 placed, 7,271 um2, 59.0% of the core
+DRC, routing, LVS            clean, 0 router violations, traced clean
+Mutants, coverage            100% and 90% control; 98.8% lines, 98.6%
+                             branches
+===========================  ==============================================
+
+Slack, IR and power rest on the SRAMs' typical-only views and are
+estimates.
+
 3 Array, A10: what the tree stage showed
 ========================================
 

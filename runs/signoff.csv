@@ -29,15 +29,15 @@ mac_tile,bench_virus_cycles,3814
 mac_tile,bench_virus_end_ns,3904
 mac_tile,bench_virus_layer_cycles,2628
 mac_tile,bench_virus_start_ns,1277
-mac_tile,cell_area_um2,7270.96
+mac_tile,cell_area_um2,7271.13
 mac_tile,core_area_um2,19583.3
 mac_tile,die_area_um2,19852.3
 mac_tile,excepted_endpoints,0
 mac_tile,exceptions,6
-mac_tile,hold_slack_ns,0.016706
+mac_tile,hold_slack_ns,0.016746
 mac_tile,period_ns,1
-mac_tile,power_mw,46.0457
-mac_tile,setup_slack_ns,0.024021
+mac_tile,power_mw,46.046
+mac_tile,setup_slack_ns,0.023242
 mac_tile,synth_cells,48481
 mac_tile,timed_endpoints,37797
-mac_tile,wire_length_um,300887
+mac_tile,wire_length_um,300889
