@@ -437,8 +437,39 @@ named.
        registers and the core reset synchronizer away from their seeds,
        towards the stream gate and the west pins.
      - high
-     - The registers of the spine centre, of each pair and of the arbiter
-       and stream-out port are anchored at their seeds through global
-       placement and legalized with the rest. The data gate of the stream
-       input opens on ready alone (11.3).
+     - The core reset synchronizer and test control at the spine centre,
+       the registers of each pair and the arbiter are anchored at their
+       seeds through global placement and legalized with the rest; the
+       register reset synchronizer is anchored at the register block. The
+       data gate of the stream input opens on ready alone (11.3).
      - Run A11, its clock tree and sign-off setup; all bench runs
+   * - 40
+     - The tile's output registers, moved to their pins after clustering,
+       were left on leaf buffers up to 108 um away: clock slew 88.5 ps and
+       then 67.6 ps at TT against 60 ps in T9's sign-off runs.
+     - high
+     - The ECO stage moves a leaf buffer whose registers all lie more than
+       20 um from it to their centre, and gives a register more than 50 um
+       from its leaf a buffer of its own.
+     - Sign-off clock slew of T9 (45.9 ps)
+   * - 41
+     - The ECO stage's incremental detailed route stopped on DRT-1231 at a
+       scan enable pin beside new hold buffers, on a net it had not
+       touched; the router's error names only the message code.
+     - medium
+     - The stage reads the pins from its log, takes up their nets' wires
+       and routes again, with a full reroute from the global routes as the
+       last resort.
+     - T9's ECO stage (one round each time)
+   * - 42
+     - The register clock divider, drawn to the centre by the core reset or
+       anchored there, puts the register domain's tree far from its
+       registers; its latency sets the array's target (1,159 to 1,182 ps in
+       A11's trees) and the register domain's reads of the test controller
+       miss setup. Anchored beside the register block, it stopped global
+       placement's timing repair with an assertion in the timer.
+     - high
+     - Open. The divider and the register domain need a placement of
+       their own, and the array's latency budget a target that the
+       register domain does not set.
+     - Array sign-off setup and clocks (signoff/pending)

@@ -830,8 +830,14 @@ Tile t of the north row (t = 0 to 3) has its lower left corner at
 x = 8.208 + 207.360t, y = 143.64 um, and tile t + 4 lies below it, mirrored,
 between y = 4.05 and 103.68 um. The spine runs from y = 103.68 to 143.64 um.
 The stream-in parser, the scheduler and the register block sit at the west end
-of the spine, the clock, reset and test control at its middle, and the
-arbiter, the output FIFO and the stream-out buffer at the east end. Top-level
+of the spine, with the register reset synchronizer beside the register block,
+the core reset synchronizer and test control at its middle, and the arbiter,
+the output FIFO and the stream-out buffer at the east end. Each pair's load
+bus and result bus stages stand under that pair. The core reset
+synchronizer, the test control, the arbiter and the pair stages are anchored
+at their seeds through global placement, because placement left free drew
+them towards the stream gate and the west pins (design review row 39). The
+register clock divider is placed freely (design review row 42). Top-level
 signals stay in the spine and the channels and route up to M7. Power uses M8
 and M9.
 
