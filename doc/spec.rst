@@ -974,7 +974,9 @@ A tile with no work, no load beat, no credit, no reset and no BIST has its
 root gate closed, and its clock tree and every register below the gate stand
 still. The top's stream units are gated in the same way. In idle only the
 clock trunk up to the root gates, the port and synchronizer registers, the
-gate enables and the small ``clk_reg`` domain switch. Leakage is then the main
+gate enables and the small ``clk_reg`` domain switch, and so do the stream
+input's 257 data flops, whose gate opens on ``s_axis_tready``, which is high
+while the input waits for a beat (11.3). Leakage is then the main
 remainder, which is why the Vt mix of section 9.4 is set by slack. Gating
 whole units until work arrives follows the practice described in "A
 Target-Separable BWN Inspired Speech Recognition Processor with Low-power
