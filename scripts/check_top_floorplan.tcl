@@ -371,11 +371,28 @@ for {set chain 0} {$chain < 2 * $tile_count} {incr chain} {
     set last [$load getName]
     set net [[$load findITerm QN] getNet]
   }
+  # Register-domain flops may follow the tile as the chain's tail. A tail
+  # flop can also drive its own functional port, so the chain ends where no
+  # scan input follows.
   set ports {}
-  foreach load [chain_loads [[$tile findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]] {
-    if {[lindex $load 0] eq "port"} {
-      lappend ports [lindex $load 1]
+  set net [[$tile findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+  set tail 0
+  while {$net ne "NULL" && $tail <= $flop_count} {
+    set flops {}
+    set ports {}
+    foreach load [chain_loads $net] {
+      if {[lindex $load 0] eq "port"} {
+        lappend ports [lindex $load 1]
+      } elseif {[lindex $load 0] eq "flop"} {
+        lappend flops [lindex $load 1]
+      }
     }
+    if {[llength $flops] != 1} {
+      break
+    }
+    incr tail
+    set last [[lindex $flops 0] getName]
+    set net [[[lindex $flops 0] findITerm QN] getNet]
   }
   set on_sync 0
   foreach path $sync_paths {
@@ -388,13 +405,13 @@ for {set chain 0} {$chain < 2 * $tile_count} {incr chain} {
     lappend chain_faults "chain $chain ends at [expr {$end eq {} ? "no single load" : $end}]\
       after $length flops, tile output to [expr {$ports eq {} ? "no port" : $ports}]"
   }
-  incr chained $length
+  incr chained [expr {$length + $tail}]
 }
 if {$chained != $flop_count} {
   set chains_ok 0
 }
 verdict scan_chains $chains_ok [expr {$chains_ok \
-  ? "$chained of $flop_count flops ahead of the tiles' chains in [expr {2 * $tile_count}] chains" \
+  ? "$chained of $flop_count flops in [expr {2 * $tile_count}] chains through the tiles" \
   : "$chained of $flop_count flops chained, [join [lrange $chain_faults 0 2] {; }]"}]
 
 puts "check_top_floorplan: $failures failures"
