@@ -38,11 +38,13 @@ export TILE_VIEW_DIR
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
-# they change, so a fresh checkout with new dates rebuilds nothing.
+# they change, so a fresh checkout with new dates rebuilds nothing. Each
+# make writes its own temporary file, since the parts of make signoff that
+# run side by side check the same stamps.
 define checksum
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # $(1) environment, $(2) script, $(3) log name
