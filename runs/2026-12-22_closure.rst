@@ -165,3 +165,78 @@ The fixes, in commit 39d0c61:
   stamp of T9's placement).
 * The data gate of the stream input opens on ``s_axis_tready`` alone
   (specification 11.3, design review row 39). All 14 bench runs pass.
+
+4 Array, A11
+============
+
+A11 is the array with the anchors and the stream input change, on T9's
+final views, built three times from synthesis as the anchors were
+corrected (commits 39d0c61, 17d2542 and 576e016); the third build ran to
+the end. Its flow figures:
+
+=================  ======  ========  =======  ========  =======  ========
+Stage              Cells   Area um2  WNS ps   TNS ns    Hold ps  Router
+=================  ======  ========  =======  ========  =======  ========
+placed             30,913  5,819     -116.9   -0.12     -103.4   --
+clock tree         38,879  6,803     -358.3   -18.9     -16.2    --
+global route       39,979  6,915     -323.7   -27.0     -16.6    0 overflow
+detailed route     39,979  6,915     -373.6   -29.2     -14.4    0
+ECO, final         40,333  6,953     -346.9   -21.5     -14.4    0
+=================  ======  ========  =======  ========  =======  ========
+
+The anchors did what they were for: the reset into the east gates, tile 7's
+``result_valid`` into the pair 3 stage gate and ``m_axis_tready`` into
+``packet_sent`` no longer appear among the failing paths, and the stream
+input's data gate meets its check. They moved the problem to the register
+domain. The first build anchored the register clock divider at the centre
+with the core reset; the second left it free and global placement drew it
+there; the third anchored it at the register block, and global placement's
+timing repair then stopped with an assertion in the timer (Signal 6, an
+index past the end of a delay vector), so it was left free again with only
+the register reset synchronizer anchored at the register block. In every
+build the register domain's latency set the array's target (1,159, 1,162
+and 1,182 ps at SS), and each other group took 14 to 21 delay buffers to
+meet it. The clock stage's budget file of the third build::
+
+    target 1181.9 step 25.0
+    root 133.4
+    pair 0 tap 382.8 tile_pin 795.3 tile_insertion 382.4 top_mean 1181.4
+    pair 3 tap 380.8 tile_pin 816.0 tile_insertion 382.4 top_mean 1181.1
+    register min 1177.8 mean 1181.9 max 1187.0
+
+The final worst paths are all into or near the register domain::
+
+    -346.9    5  u_clock_reset.u_reg_reset_sync.stage_3 -> u_clock_reset.divider/D
+    -301.4   10  u_test_control.mbist_done -> u_reg_block.s_axil_rdata[16]/D
+    -289.0   11  u_test_control.bist_fail_map[47] -> u_reg_block.s_axil_rdata[23]/D
+    -232.0    1  scan_in[12] -> u_clock_reset.divider/SI
+
+The divider now stands between the core reset at the centre and the
+register block at the west end, 400 um from each; the register reset into
+the divider and the test controller's status into the register block's
+read data cross that distance, the latter into a register domain whose
+tree for those flops runs early. The ECO stage took setup from -373.6 to
+-346.9 ps and the total from -29.2 to -21.5 ns (354 new cells, 263 changed,
+1,157 nets routed again, no router violation); it cannot move the divider.
+
+What the next run needs is a placement of the register domain of its own:
+the divider, its clock mux and the register reset synchronizer fixed beside
+the register block after global placement rather than through it, the
+core reset's path into the divider registered at the west end, and a
+latency target taken from the core groups, with the register domain
+brought to it by its own delay. None of this was run.
+
+5 Array netlist: scan output names
+==================================
+
+The sign-off structure check of A11 failed on ``scan_out[0]`` and
+``scan_out[1]``: nets with drivers that can fight. Chains 0 and 1 end in
+scan tails, register-domain flops stitched after tile 0's chains. In the
+final netlist the net that tile 0's ``scan_out`` pins drive into the tails
+kept the ports' names (``scan_out[0]``, ``scan_out[1]``), while the ports
+themselves are driven by their output buffers through nets with a suffix
+(``assign scan_out[0] = \scan_out[0]99726``), so the written netlist joins
+the tile's pins to the ports. The layout is not affected; the netlist is.
+The tail stitching, in the scan step that both levels share, must give the
+port's name to the net that reaches the port. It was found in the sign-off
+run and not rebuilt in this session.

@@ -29,6 +29,9 @@ A7   mac_array  020aa76  global route    -567.1  -9,965  -6.6     0         --  
 T8   mac_tile   a959daf  final, GDS      -6.2    -10.5   +7.1     0         0    7,120     56,126
 A8   mac_array  a959daf  final, GDS      -71.7   -1,302  -28.3    0         0    6,257     33,972
 A9   mac_array  c2c72ff  final, GDS      -70.1   -923.4  -24.1    0         0    6,273     34,135
+T9   mac_tile   cbfab19  final, GDS      +14.1   0       +19.6    0         0    7,271     57,918
+A10  mac_array  cbfab19  global route    -180.4  -6,905  -0.2     --        --   6,396     35,801
+A11  mac_array  576e016  final, GDS      -346.9  -21,503 -14.4    0         0    6,953     40,333
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -44,10 +47,20 @@ Records of the runs that decided something:
   project's own checks.
 * 2026-12-21_grid_and_array_clock.rst: the tile's grid over the SRAM band
   (T7), the array's clock root and hold settings (A6, A7).
+* 2026-12-22_closure.rst: the last RTL batch, the ECO stage, the tile's
+  clock leaves (T9, signed off), the array's anchors and register domain
+  (A10, A11).
+* 2026-12-22_ir.rst, 2026-12-22_timing.rst, 2026-12-22_power.rst,
+  2026-12-22_test.rst: the IR, timing, idle power and test records of the
+  sign-off run of T9 and A11.
 * 2026-12-21_stream_gate_and_tile_signoff.rst: the registered stream gate
   enable, the array's clock stage repairs and its hold repair with one
   corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run
   of A9.
+
+A10's figures are those of its clock stage (it was stopped in global
+routing), and T9's RTL column names the batch; its ECO and view stages ran
+with the flow of commit 576e016.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the
