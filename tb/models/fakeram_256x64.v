@@ -23,14 +23,17 @@ package fakeram_fault;
     return name.size() - 1;
   endfunction
 
-  // The whole name, or its end after a dot
+  // The whole name, or its end after a dot. Gate-level flattening prefixes
+  // the names of hardened blocks with u_ (u_gen_tile[0].u_tile), so the end
+  // may also follow ".u_".
   function automatic bit ends_with(string path, string ending);
     int start;
     start = path.len() - ending.len();
     if (start < 0 || path.substr(start, path.len() - 1) != ending) begin
       return 1'b0;
     end
-    return start == 0 || path[start - 1] == ".";
+    return start == 0 || path[start - 1] == "." ||
+           (start >= 3 && path.substr(start - 3, start - 1) == ".u_");
   endfunction
 
   // Returns the number of instances that the ending names, and plants the
