@@ -301,9 +301,21 @@ proc stitch_scan_chains {sync_file column_width} {
       connect_pin $previous_net $out_port
     }
     if {[llength $tail] > 0} {
+      # The link from the block's scan output into the tail gets a net of its
+      # own. Left on the port's net once the port moves to the tail's end, it
+      # kept the port's name, and the written netlist joined the block's pin
+      # to the port (two drivers on the scan output in A11).
       set out_port [get_ports $out_name]
-      set previous_net [port_net $out_name]
-      disconnect_pin $previous_net $out_port
+      set port_side [port_net $out_name]
+      set previous_net [make_net scan_chain_${chain}_tail]
+      foreach pin [net_pins $port_side] {
+        if {![$pin is_top_level_port]} {
+          disconnect_pin $port_side $pin
+          connect_pin $previous_net $pin
+        }
+      }
+      disconnect_pin $port_side $out_port
+      delete_net $port_side
       foreach inst $tail {
         set timer_inst [dict get $timer_insts [$inst getName]]
         set si [$timer_inst find_pin SI]

@@ -192,6 +192,74 @@ foreach input [get_pins -of_objects $register_clock_source -filter "direction ==
 if {$divider eq "NULL"} {
   utl::error FLW 63 "no divider flop ahead of the register clock mux"
 }
+
+# The divider stands beside the register domain. Left free, global placement
+# drew it between the core reset at the centre and the register block at the
+# west end, 400 um from each: the domain's tree then ran from there (1,182 ps
+# at SS in run A11, which set the array's target) and the register reset
+# missed setup into the divider by 346.9 ps. Anchored through global
+# placement it stopped the placer's timing repair, so it moves here, after
+# placement, beside the register reset synchronizer, with the gates that
+# drive its D input alone. Legalization and repair after the tree follow.
+set register_sync {}
+foreach inst [$block getInsts] {
+  if {[string match {u_clock_reset.u_reg_reset_sync.*} [string map {\\ {}} [$inst getName]]]} {
+    lappend register_sync $inst
+  }
+}
+if {[llength $register_sync] == 0} {
+  utl::error FLW 75 "no register reset synchronizer to place the divider beside"
+}
+set sync_x_max 0
+set sync_y 0
+foreach inst $register_sync {
+  set box [$inst getBBox]
+  set sync_x_max [expr {max($sync_x_max, [$box xMax])}]
+  set sync_y [$box yMin]
+}
+set divider_x [expr {$sync_x_max + round(1.0 * $dbu)}]
+proc single_load_driver {net} {
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1 || $driver eq "NULL" || [[$driver getMaster] isSequential]} {
+    return NULL
+  }
+  return $driver
+}
+set cone {}
+set frontier [list [[$divider findITerm D] getNet]]
+for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [single_load_driver $net]
+    if {$driver ne "NULL" && $driver ni $cone} {
+      lappend cone $driver
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+$divider setLocation $divider_x $sync_y
+set cone_x [expr {$divider_x + 2 * ([[$divider getBBox] xMax] - [[$divider getBBox] xMin])}]
+foreach inst $cone {
+  $inst setLocation $cone_x $sync_y
+}
+utl::info FLW 76 [format "divider moved beside the register reset synchronizer at (%.1f, %.1f) um with %d gates of its input" \
+  [expr {double($divider_x) / $dbu}] [expr {double($sync_y) / $dbu}] [llength $cone]]
 set root_db_net [sta::sta_to_db_net [get_nets $root_net]]
 [$divider findITerm CLK] disconnect
 
@@ -401,12 +469,18 @@ set tree_nets [concat [dict values $top_nets] $register_db_net]
 foreach net [concat [dict values $top_nets] $register_db_net] {
   lappend tree_nets {*}[gated_nets_below $net]
 }
+# The tree builder moves a tree's root cell to the centre of its sinks: in
+# a trial of this stage it took the register clock mux 49 um from the
+# divider towards clk_reg_out, and in run A11 the divider's inverter drove
+# that wire with 0.774 ns of slew. The mux is held for the tree builder.
+$mux_inst setPlacementStatus FIRM
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $leaf_cells -root_buf [lindex $leaf_cells end] \
   -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+$mux_inst setPlacementStatus PLACED
 
 # Branch points of the tree can fall in the gaps between tiles, and a leaf
 # buffer there drove registers in the spine 100 to 150 um away: run A7 read
@@ -553,18 +627,21 @@ utl::info FLW 73 "$removed_count clock buffers without loads removed"
 # ----------------------------------------------------------------------------
 # Register clock divider
 # ----------------------------------------------------------------------------
-# The divider flop hangs off the spine buffer through a buffer halfway to
-# it and a second one beside it: from the first alone the flop's clock pin
-# saw 162 ps of slew at SS in run A7. Its clock pin is the register clock's
-# source and runs early by the divider's clock to output, the inverter, the
-# mux and the register domain's tree.
-set divider_buffer [clock_buffer $trunk_cell [[$spine findITerm Y] getNet] 0 0 clock_divider]
+# The divider flop hangs off the nearest pair tap through a buffer halfway
+# to it and a second one beside it: from the first alone the flop's clock
+# pin saw 162 ps of slew at SS in run A7. Its clock pin is the register
+# clock's source and runs early by the divider's clock to output, the
+# inverter, the mux and the register domain's tree. Up to run A11 it hung
+# off the spine buffer at the centre.
+set divider_box [$divider getBBox]
+set divider_pair [nearest_pair [expr {([$divider_box xMin] + [$divider_box xMax]) / 2.0 / $dbu}]]
+set divider_feed [$block findInst clock_pair_$divider_pair]
+set divider_buffer [clock_buffer $trunk_cell [[$divider_feed findITerm Y] getNet] 0 0 clock_divider]
 set divider_near [clock_buffer $trunk_cell [[$divider_buffer findITerm Y] getNet] 0 0 clock_divider_near]
 [$divider findITerm CLK] connect [[$divider_near findITerm Y] getNet]
-set spine_box [$spine getBBox]
-set divider_box [$divider getBBox]
-$divider_buffer setLocation [expr {([$spine_box xMin] + [$divider_box xMin]) / 2}] \
-  [expr {([$spine_box yMin] + [$divider_box yMin]) / 2}]
+set feed_box [$divider_feed getBBox]
+$divider_buffer setLocation [expr {([$feed_box xMin] + [$divider_box xMin]) / 2}] \
+  [expr {([$feed_box yMin] + [$divider_box yMin]) / 2}]
 $divider_near setLocation [$divider_box xMin] [expr {[$divider_box yMin] + ([$divider_box yMax] - [$divider_box yMin])}]
 detailed_placement
 
