@@ -259,6 +259,29 @@ for {set attempt 0} {$attempt < 6} {incr attempt} {
     break
   }
 }
+# An incremental route can also end with violations between a net that it
+# routed again and one that it held: A12's ECO left 107 end-of-line
+# keep-outs, shorts and spacing errors on M2 to M5 after 1,017 nets were
+# routed again, the same count through its last 30 passes, and again after
+# the nets in violation were taken up and after every signal wire was routed
+# again from the global routes. The nets that the router names in its
+# violations, on both sides, are taken up and routed again while that
+# lowers the count. An ECO whose route still leaves violations is not kept:
+# the routed database stands as this stage's result.
+proc violation_nets {report} {
+  if {![file readable $report]} {
+    utl::error FLW 101 "cannot read $report for the nets in violation"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  return [dict keys $names]
+}
+
 if {!$routed} {
   set taken 0
   foreach net [$block getNets] {
@@ -271,6 +294,47 @@ if {!$routed} {
   detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]
+for {set round 0} {$violations > 0 && $round < 3} {incr round} {
+  set taken 0
+  set missing 0
+  foreach name [violation_nets $build_dir/reports/5_3_eco_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr missing
+      continue
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+  utl::warn FLW 102 "route left $violations violations: $taken nets in them taken up and routed again, $missing names not found"
+  if {$taken == 0 || [catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1}]} {
+    break
+  }
+  set previous $violations
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations >= $previous} {
+    break
+  }
+}
+if {$violations > 0} {
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file copy -force $build_dir/5_2_route.spef $build_dir/5_3_eco.spef
+  foreach copy {5_3_eco.odb 5_3_eco.spef} {
+    file mtime $build_dir/$copy [clock seconds]
+  }
+  set summary [open $build_dir/reports/5_3_eco.txt w]
+  puts $summary [format "%-8s %10s %10s %10s %10s %6s" "" "setup ss" "tns ss" "hold ff" "tns ff" "slew"]
+  puts $summary [format "%-8s %10.1f %10.1f %10.1f %10.1f %6d" before {*}$before]
+  puts $summary "cells: $new_cells new, $changed_cells changed; nets routed again: [dict size $touched]; router violations: $violations"
+  puts $summary "not kept: the routed database stands as the stage's result"
+  close $summary
+  utl::warn FLW 104 "ECO not kept: its route left $violations violations; the routed database stands"
+  report_elapsed 5_3_eco
+  exit
+}
 set unrouted [unrouted_nets]
 if {[llength $unrouted] > 0} {
   utl::error FLW 92 "[llength $unrouted] nets without wires after the ECO, first [lindex $unrouted 0]"
