@@ -12,7 +12,8 @@ set tile_count 8
 # ----------------------------------------------------------------------------
 # Every line of a session report must match one of these forms. The first
 # field of each names its kind, the next two the mode and corner. Skew
-# lines name a scope and the corner and are judged by check_skew.tcl.
+# lines name a scope and the corner, or the pins left out of the skew, and
+# are judged by check_skew.tcl.
 set number {-?[0-9]+(?:\.[0-9]+)?}
 set forms [dict create \
   parasitics {^parasitics (\S+) (\S+) top (read|omitted)$} \
@@ -46,7 +47,7 @@ foreach mode $modes {
     set crossings {}
     foreach line $lines {
       set kind [lindex [split $line] 0]
-      if {[regexp "^skew(_ends|_clock)? \\S+ $corner " $line]} {
+      if {[regexp "^skew(_ends|_clock)? \\S+ $corner " $line] || [regexp {^skew_excluded } $line]} {
         continue
       }
       if {![dict exists $forms $kind]
