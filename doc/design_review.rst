@@ -469,7 +469,47 @@ named.
        miss setup. Anchored beside the register block, it stopped global
        placement's timing repair with an assertion in the timer.
      - high
-     - Open. The divider and the register domain need a placement of
-       their own, and the array's latency budget a target that the
-       register domain does not set.
-     - Array sign-off setup and clocks (signoff/pending)
+     - After placement the divider moves beside the register reset
+       synchronizer at the register block with the gate of its D input and
+       hangs off the tap of pair 0; the register domain's latency fell to
+       771.3 ps and the tiles set the target (802.1 ps). Sign-off lists the
+       divider as the register clock's source for port timing.
+     - Run A12's clock stage and sign-off setup and clocks
+   * - 43
+     - In A11's final netlist the net from tile 0's scan outputs into the
+       register-domain tails of chains 0 and 1 kept the scan output ports'
+       names, which joined the tile's pins to the ports: sign-off's
+       structure check read drivers that can fight, and the shift
+       simulation lost the tails.
+     - medium
+     - The scan stitching gives the link into a tail a net of its own.
+     - Sign-off structure check and ``make check-scan-top`` on A12
+   * - 44
+     - The tree builder moves a tree's root cell to the centre of its
+       sinks. It took the register clock mux away from the divider towards
+       ``clk_reg_out`` (49 um in a trial), so the divider's INVx1 drove the
+       wire: 0.774 ns of slew and 51.7 fF against 46.1 fF in A11.
+     - medium
+     - The mux is held in place while the tree builder runs.
+     - Sign-off electrical check on A12
+   * - 45
+     - The ECO stage's incremental route on A12 ended with 107 end-of-line
+       keep-out violations between rerouted nets and held ones, unchanged
+       through its last 30 passes.
+     - high
+     - The stage takes up the nets named in the violations, both sides, and
+       routes them again for up to three rounds, and routes the whole
+       design again from the global routes if any violation is left.
+     - A12's ECO stage and sign-off routing and DRC
+   * - 46
+     - With the register domain at its registers, the array's setup misses
+       are at the stream ports: ``s_axis_tvalid`` into the stream enable
+       register, which its other 76 sources hold at the spine centre, and
+       ``m_axis_tready`` through the output port's skid logic into its 128
+       data registers, with a hold delay cell on the shared ready net.
+       Moving the enable register to the valid input (trial A13) moved the
+       miss to the parser's state.
+     - high
+     - Open. A registered stage on the valid input and on the ready path in
+       the RTL, which is frozen.
+     - Array sign-off setup (signoff/pending)

@@ -145,8 +145,9 @@ of its own at one target latency. The groups are the two tile clock pins of
 each pair, whose latency counts the tile's own insertion from its routed
 timing view, the top's registers nearest each pair with their gates, and any
 group buffer that the tree builder clones (section 8.3). The register domain
-behind the divider is a group as well, but its buffer hangs off the spine
-buffer. The budget is set at SS without derates and is listed below.
+behind the divider is a group as well; its buffer hangs off the tap of pair
+0, beside the register block. The budget is set at SS without derates and
+is listed below.
 
 ==========================  ===================================================
 Part                        Budget
@@ -166,10 +167,14 @@ Tile registers              Within 40 ps of their mean (80 ps tile skew)
 Two registers of the array are then at most 100 ps apart. The divider's own
 flop is not a register of this budget: it is the register clock's source,
 clocked early by its clock to output, the inverter, the mux and the register
-domain's tree, and its only data path is its own feedback. A register that
-takes a port's signal through logic, such as the stream enable register and
-the test controller, is a top register like the others, at the port
-registers' arrival. The root gate of a tile adds one level to every tile
+domain's tree (about 345 ps at SS without derates, with the extracted
+parasitics of run A12). Its data inputs are its own feedback and the hold of
+both resets, and it stands beside the register reset synchronizer, so that
+these paths stay short. It reaches a port only as the clock forwarded on
+``clk_reg_out``, and sign-off lists it as a register clocked apart for port
+timing. A register that takes a port's signal through logic, such as the
+stream enable register and the test controller, is a top register like the
+others, at the port registers' arrival. The root gate of a tile adds one level to every tile
 register's clock path, which counts in the tile's insertion. The tree is
 placed as described in section 8.3, and the budget is checked on the placed
 array before routing (``make check-clock-budget``).
@@ -873,8 +878,12 @@ the tree builder clones a gate together with its group buffer, the cloned
 buffer is moved to its pair's tap and balanced as a group of its own. Leaf
 buffers more than 20 um from their registers move to them, and the leaves of
 each group that are early by more than 30 ps get delay buffers against the
-latest 97% of the group's leaves. The divider flop hangs off the spine buffer
-through two buffers of its own.
+latest 97% of the group's leaves. After placement the divider flop moves
+beside the register reset synchronizer at the register block, with the gate
+that drives its D input, and the clock inverter and the register clock mux
+stand beside it; the mux is held in place while the tree builder runs,
+which would otherwise move it to the centre of its sinks. The divider hangs
+off the tap of pair 0 through two buffers of its own.
 
 The groups are then brought to one target latency by delay buffers ahead of
 their group buffers (section 2.4). The stream port registers that remain

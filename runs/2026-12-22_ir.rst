@@ -1,5 +1,5 @@
 #################################################
-Static IR drop on the virus workload: T9 and A11
+Static IR drop on the virus workload: T9 and A12
 #################################################
 
 1 Virus vectors
@@ -37,7 +37,18 @@ the 1.5 mW of specification 9.2, so the drop figures below are, if
 anything, high. Power and drop rest on the SRAMs' typical-only model and are
 estimates.
 
-ARRAY_POWER_TABLE
+The sign-off power check at TT on the virus window reads, with the SRAMs
+at their model's power:
+
+===========  =================  ==========================================
+Level        Power at TT        Content
+===========  =================  ==========================================
+mac_tile     46.05 mW           17.09 mW of it the six SRAMs (T9)
+mac_array    384 mW             the eight tiles and the top's cells (A12)
+===========  =================  ==========================================
+
+The array's figure is the total that its IR analysis read on each rail
+(0.384 W); at 0.70 V it is about 550 mA.
 
 3 Drop by level and rail
 ========================
@@ -47,9 +58,41 @@ the level's own grid: the tile from its M6 supply pins, the array from the
 bumps of power_sources.toml (a 50 um array of 20 um pads on M9, VDD and VSS
 alternating), with each tile taken as its own pin currents.
 
-IR_TABLE
+The figures below come from ``make signoff`` at commit 88ccf1d (T9's run)
+and the array's run of A12 at the same commit. The sum is checked by
+``make check-ir-sum``, which multiplies it by 1.25 and holds each rail to
+3%.
+
+=======  ==============  ===============  ===========  ================
+Rail     mac_tile (T9)   mac_array (A12)  Sum          Sum x 1.25
+=======  ==============  ===============  ===========  ================
+VDD      0.367%          1.52%            1.89%        2.36% (limit 3%)
+VSS      0.277%          1.53%            1.81%        2.26% (limit 3%)
+Share    0.4%            2.0%             2.4%
+=======  ==============  ===============  ===========  ================
+
+The array's worst point on each rail is 10.7 mV (VDD 1.52%, VSS 1.53%),
+at the centre of a tile of the outer columns (tiles 4 and 7 on VDD at x =
+107.8 and 729.9 um, y = 53.4 um; tile 4 on VSS), where the tile's pin
+currents meet the M8 and M9 mesh between bumps. The drop maps of both
+levels (doc/figures/mac_tile_ir_vdd.png, mac_tile_ir_vss.png,
+mac_array_ir_vdd.png, mac_array_ir_vss.png) are drawn by
+``scripts/ir_map.py`` from the sign-off runs' voltages. Drop and power rest
+on the SRAMs' typical-only model and are estimates.
 
 4 Hot spots
 ===========
 
-HOT_SPOTS
+Both levels are within their shares on the virus, so A12's sign-off
+found no hot spot to clear. The one hot spot found on this workload's
+predecessor was in the tile: T6 read 3.46 mV on VDD (0.494%, at
+``clock_balance6803``, 185.1, 99.1 um) and 3.06 mV on VSS (0.437%, a row
+beside an SRAM at 80.5, 98.8 um), against the tile's 0.4%. Rows that end
+at an SRAM's halo were fed from one side only. The M5 strap pairs went from
+5.4 to 2.7 um (T7), which brought the tile to 2.04 mV on VDD (0.291%) and
+2.19 mV on VSS (0.312%) with setup and hold unchanged in kind
+(runs/2026-12-21_grid_and_array_clock.rst, section 2); on the virus T9
+reads 2.57 mV (0.367%) and 1.94 mV (0.277%). No strap, via or clock buffer
+was added for the array. Setup and hold of every mode after these runs are
+in the timing record; the array's do not close, for reasons unrelated to
+the grid.

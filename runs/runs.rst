@@ -32,6 +32,7 @@ A9   mac_array  c2c72ff  final, GDS      -70.1   -923.4  -24.1    0         0   
 T9   mac_tile   cbfab19  final, GDS      +14.1   0       +19.6    0         0    7,271     57,918
 A10  mac_array  cbfab19  global route    -180.4  -6,905  -0.2     --        --   6,396     35,801
 A11  mac_array  576e016  final, GDS      -346.9  -21,503 -14.4    0         0    6,953     40,333
+A12  mac_array  52ca927  final, GDS      -152.7  -10,549 -13.6    0         0    6,806     38,687
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -49,10 +50,11 @@ Records of the runs that decided something:
   (T7), the array's clock root and hold settings (A6, A7).
 * 2026-12-22_closure.rst: the last RTL batch, the ECO stage, the tile's
   clock leaves (T9, signed off), the array's anchors and register domain
-  (A10, A11).
+  (A10, A11), the register domain at its registers (A12) and a trial on
+  the stream enable register (A13).
 * 2026-12-22_ir.rst, 2026-12-22_timing.rst, 2026-12-22_power.rst,
   2026-12-22_test.rst: the IR, timing, idle power and test records of the
-  sign-off run of T9 and A11.
+  sign-off run of T9 and A12.
 * 2026-12-21_stream_gate_and_tile_signoff.rst: the registered stream gate
   enable, the array's clock stage repairs and its hold repair with one
   corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run
@@ -60,7 +62,11 @@ Records of the runs that decided something:
 
 A10's figures are those of its clock stage (it was stopped in global
 routing), and T9's RTL column names the batch; its ECO and view stages ran
-with the flow of commit 576e016.
+with the flow of commit 576e016, and T9 was rebuilt from a clean checkout at
+commit 52ca927 with the same figures. A12's column names the commit of its
+flow, whose RTL is T9's; its ECO stage was not kept (its route left
+violations), so its final database is the routed one. A13 was a trial of
+A12's clock stage, stopped at global routing and not listed.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the
