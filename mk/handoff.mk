@@ -19,7 +19,7 @@ handoff-$(1): $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_f
 	for corner in ss tt ff; do cp $$($(1)_DIR)/6_final.spef $(HANDOFF_DIR)/$(2)/$(2)_$$$$corner.spef; done
 	for corner in ss tt ff; do \
 	  $$($(1)_ENV) SDC_FILE=$(3) VIEW_STAGE=6_final VIEW_DIR=$(HANDOFF_DIR)/$(2) VIEW_CORNER=$$$$corner \
-	    $(OPENROAD) flow/lib/abstract.tcl > $(HANDOFF_DIR)/logs/$(2)_view_$$$$corner.log 2>&1 \
+	    $(OPENROAD) flow/lib/handoff_view.tcl > $(HANDOFF_DIR)/logs/$(2)_view_$$$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/logs/$(2)_view_$$$$corner.log; exit 1; }; \
 	done
 	rm -f $(HANDOFF_DIR)/$(2)/*_insertion.tcl
