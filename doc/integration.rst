@@ -61,12 +61,32 @@ with every occupied layer blocked, and the supply mesh covers the whole
 outline on M8 and M9, so no layer over the array is left to the chip. No halo
 around the array is specified for the chip.
 
-Measured figures in these notes come from the array's run A9 (RTL c2c72ff,
-on the views of tile run T8) and its whole sign-off run, unless a figure
-names another run. The RTL changes listed in the Miltenberg-MAC
-Specification, section 11.3, and the later clock distribution of section
-2.4 came after A9 and have not been through a run. Every timing, IR drop and
-power figure rests on the SRAMs' typical-only model and is an estimate.
+Tile figures in these notes come from tile run T9 and its whole sign-off
+run at commit 576e016, which ended SIGNOFF PASS, unless a figure names
+another run. Array figures come from array run A12, built from synthesis
+on T9's views with ``make final-top`` at commit 52ca927, and its whole
+sign-off run at commit 88ccf1d, which ended
+SIGNOFF FAIL on slack and clocks (commit 88ccf1d). Both runs are built from RTL that holds
+every change listed in the Miltenberg-MAC Specification, section 11.3, and
+A12 is clocked as the one distribution of section 2.4. A12's ECO stage was
+not kept (section 7), so its final database is the routed one, with 38,687
+cells and 6,806 um2 of standard cells. Every timing, IR drop and power
+figure rests on the SRAMs' typical-only model and is an estimate.
+
+The tile's figures from T9's sign-off run are listed below.
+
+==========================  ===============================================
+Item                        Value (T9)
+==========================  ===============================================
+Verdict                     SIGNOFF PASS, 28 checks pass and 6 do not apply
+Setup, worst of all modes   +23.2 ps at SS (``result_credit`` to
+                            ``u_packer.result_user[14]``)
+Hold, worst of all modes    +16.7 ps at FF (``load_data[236]`` to
+                            ``load_data_q[236]``)
+Cells                       57,920 placed
+Area                        19,852 um2 outline, 7,271 um2 of standard cells
+                            and 4,213 um2 of SRAMs, 59.0% utilization
+==========================  ===============================================
 
 
 ========
@@ -93,56 +113,96 @@ phase unchanged.
 Inside the array a multiplexer beside the ``clk`` pin selects ``scan_clk``
 under ``test_mode``. A BUFx16f drives the root, which rises through the
 central channel to a spine H-tree with one tap under each tile pair. The
-stream budgets count from the clock arrival at the array's registers, so the
-chip's tree must deliver ``clk`` to each array early by the array's
-insertion delay. The insertion and the skew that the array leaves are listed
-below (run A9, estimates). The mean is that of the 426 port registers, read
-by sign-off's clock check.
+register clock divider is placed beside the register reset synchronizer at
+the register block (about x = 92.4 um, y = 110.4 um) and takes its clock
+from the tap of pair 0 through two buffers. The stream budgets count from
+the clock arrival at the array's registers, so the chip's tree must deliver
+``clk`` to each array early by the array's insertion delay. The insertion
+and the skew that the array leaves are listed below (run A12, estimates).
+The mean is that of the port registers, read by sign-off's clock check.
 
-======  ========================  ======================  ======================
-Corner  Mean port register        Skew through the        Port registers from
-        arrival after ``clk``     hierarchy (limit        their mean (limit
-                                  100 ps)                 50 ps)
-======  ========================  ======================  ======================
-SS      734.9 ps                  464.7 ps                135.2 ps
-TT      not yet measured          351.9 ps                94.5 ps
-FF      not yet measured          292.2 ps                70.7 ps
-======  ========================  ======================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Corner
+     - Mean port register arrival after ``clk``
+     - Skew through the hierarchy (limit 100 ps)
+     - Port registers from their mean (limit 50 ps)
+   * - SS
+     - 749.6 ps
+     - 143.5 ps (fails)
+     - 42.3 ps
+   * - TT
+     - 568.2 ps
+     - 108.6 ps (fails)
+     - 35.4 ps
+   * - FF
+     - 464.5 ps
+     - 89.0 ps
+     - 32.8 ps
 
 The array's views (``make final-abstract-top``) write the mean arrival of
-each clock at SS, TT and FF beside the Liberty files, but no recorded run of
-the array has written them, so the TT and FF insertion are not yet measured.
-On A9's global-route database, read with placement parasitics, the register
-from which the stream budgets count was a result bus register clocked at
-836.6 ps at SS. No skew allowance is specified between arrays or between an
-array and the chip's registers. The budgets of section 4 assume that the
-chip's registers on each stream are clocked at the array's reference arrival,
-so any skew of the chip against it comes out of the chip's own share of the
-budget.
+each clock at SS, TT and FF beside the Liberty files. In A12's clock stage,
+an estimate before routing, the target latency is 802.1 ps at SS without
+derates and the port registers' mean is 803.8 ps. The register from which
+the stream budgets count is the clock pin of
+``u_scheduler.u_plan_table.entries[919]``, which sign-off takes at the port
+registers' mean, 749.6 ps after ``clk`` at SS. No skew allowance is
+specified between arrays or between an array and the chip's registers. The
+budgets of section 4 assume that the chip's registers on each stream are
+clocked at the array's reference arrival, so any skew of the chip against it
+comes out of the chip's own share of the budget.
 
-Since A9 the array is clocked as one distribution with a latency budget at
-SS without derates (Miltenberg-MAC Specification, sections 2.4 and 8.3). The
-budget is listed below.
+The array is clocked as one distribution with a latency budget at SS
+without derates (Miltenberg-MAC Specification, sections 2.4 and 8.3). The
+budget and the figures of A12's clock stage, an estimate before routing,
+are listed below. Latencies count from ``clk``.
 
-==========================  ================================================
-Part                        Budget
-==========================  ================================================
-Root to each pair tap       Same H-tree length to every tap, taps within
-                            25 ps
-Tap to tile clock pin       Tile buffer, delay buffers and 20 um of wire
-Tile insertion              Mean arrival of the tile's registers after its
-                            pin, from the tile's routed view
-Tap to top leaf             Group buffer, delay buffers and the tree below
-Group means                 Within 12.5 ps of the target latency
-Top registers               Within 50 ps of the target
-Tile registers              Within 40 ps of their mean
-==========================  ================================================
+==================  ==================================  ========================
+Part                Budget                              A12, clock stage
+==================  ==================================  ========================
+Root to each pair   Same H-tree length to every tap,    Root 133.0 ps, taps
+tap                 taps within 25 ps                   378.1 to 381.1 ps
+Tap to tile clock   Tile buffer, delay buffers and      Tile pins 412.4 to
+pin                 20 um of wire                       417.6 ps
+Tile insertion      Mean arrival of the tile's          382.4 ps (T9)
+                    registers after its pin, from the
+                    tile's routed view
+Tap to top leaf     Group buffer, delay buffers and     Top group means 807.2
+                    the tree below                      to 812.2 ps, register
+                                                        group 796.8 ps
+Group means         Within 12.5 ps of the target        Target 802.1 ps, tile
+                    latency                             groups 794.8 to
+                                                        800.0 ps, ports 803.8 ps
+Top registers       Within 50 ps of the target          783.4 to 842.2 ps
+                                                        (8,462 registers)
+Tile registers      Within 40 ps of their mean          58.5 ps tile skew (T9)
+==================  ==================================  ========================
 
 Any two registers of the array are then at most 100 ps apart, and the port
 registers sit at the target like every other top register. The budget is
-checked on the placed array by ``make check-clock-budget``. No recorded run
-has been built with this distribution, so none of its figures is measured
-yet.
+checked on the placed array by ``make check-clock-budget``. A tile group's
+mean is its tile pin plus the tile's insertion (800.0 ps for pair 0). In
+A12's clock stage every group mean lies within 10.1 ps of the target and
+every top register within 40.1 ps of it. Before delays the register
+domain's latency is 771.3 ps and the tile groups' means 796.0 to 802.1 ps,
+so the tiles set the target. The tile groups took no delay buffer, the top
+groups 3 to 6 each and the register group one. The check's verdict on A12
+is PASS: every group within 12.5 ps of the 802.1 ps target, and every top register within 50 ps of it.
+
+The tile's clock figures from T9's routed timing views and sign-off run are
+listed below. Its port registers lie within 37.3 ps of their mean at SS
+(limit 50 ps), and its worst clock slew is 45.9 ps at TT (limit 60 ps).
+
+======  =================================  ==================================
+Corner  Tile insertion, mean of every      Mean port register arrival after
+        register after the clock pin       the clock pin
+======  =================================  ==================================
+SS      382.4 ps                           422.0 ps
+TT      285.3 ps                           310.6 ps
+FF      230.1 ps                           247.7 ps
+======  =================================  ==================================
 
 
 ========
@@ -162,7 +222,8 @@ The chip brings an array up as follows:
 #. Hold ``test_mode``, ``scan_en`` and ``mbist_en`` low and run ``clk``.
 #. Assert ``rst_n`` and ``reg_rst_n`` for at least 3 core cycles. The
    AXI4-Lite readies, response valids and ``irq`` are low and known from
-   edge 2 after the pins fall, although ``clk_reg_out`` is held.
+   edge 2 after the pins fall, power-up included, although ``clk_reg_out``
+   is held.
 #. Release both pins. Released together, ``clk_reg`` restarts at edge 4 and
    rises on every second edge, the register logic makes its first update at
    edge 14, and the first register transfer is taken one ``clk_reg`` edge
@@ -202,11 +263,19 @@ Both                   The divider is held from edge 4 after the later pin
                        pins rise together.
 =====================  ======================================================
 
-Known register-port outputs through a reset of both domains come from the
-asynchronous clear added after A9 (Miltenberg-MAC Specification, section
-3.4). On A9's netlist the four-state reset check found the readies, response
-valids and ``irq`` unknown for 3 cycles after a power-up reset, and no
-netlist with the clear has been checked yet.
+The readies, response valids and ``irq`` are known through a reset of both
+domains because their flops take an asynchronous clear from the register
+reset's early tap (Miltenberg-MAC Specification, section 3.4). The bench
+runs ``reg_reset`` and ``both_reset`` pass in T9's sign-off run, in RTL
+simulation and with T9's synthesized and final netlists as the tiles. The
+four-state reset check on the array's netlist gives
+no unknown sample on any control output over the 257 cycles after reset (``make check-xprop``, PASS); the check simulates the synthesized netlists of both levels, not the final ones.
+
+A group packet whose row ends are wrong has already reached its tile, whose
+loading and results are then undefined. The block sets ``ERROR.ROW_ENDS``
+and the sticky ``STATUS.ROW_FAULT`` bit (STATUS [19]) and raises
+``IRQ_STATUS.ERROR``. The bit stays set until a core reset, which is the
+recovery (Miltenberg-MAC Interface, sections 2.3 and 6).
 
 
 =============
@@ -267,8 +336,22 @@ The reference register is the array register whose clock arrival, over
 all corners, lies nearest the mean arrival of the array's own registers on
 that clock. The tiles' registers are not counted in that mean. The
 constraints choose the register once the clock tree is built, so the
-reference moves with each run (section 2 gives A9's). The test ports get a
+reference moves with each run (section 2 gives A12's). The test ports get a
 token share in the functional modes because they carry nothing there.
+
+The register clock divider reaches a port only as the clock forwarded on
+``clk_reg_out``, so sign-off times it apart from the other registers for
+port timing. Its clock pin leads the register domain's registers by about
+345 ps at SS without derates (A12, extracted parasitics).
+
+The stream input's data gate opens on ``s_axis_tready`` alone, so its 257
+data registers take the pins on every edge at which the ready is high,
+whether or not ``s_axis_tvalid`` is, and the parser ignores a beat without
+valid. A beat offered while the ready is low is never captured
+(Miltenberg-MAC Specification, section 11.3).
+
+In A12 the paths from ``s_axis_tvalid`` and ``m_axis_tready`` miss setup
+inside the array with these budgets (section 7).
 
 
 =======
@@ -311,36 +394,63 @@ times the virus power, which is 2.4% at virus power, split between the levels
 as listed below. The drop is taken from ideal sources at the bump sites, so
 the chip's bumps, package and supply above M9 are outside these figures.
 
-=========  =================  ===========================================  =====
-Level      Share at virus     Measured on the benchmark workload           Run
-           power              (estimate)
-=========  =================  ===========================================  =====
-mac_tile   0.4%               VDD 0.294%, VSS 0.316%                       T8
-mac_array  2.0%               VDD 1.344%, VSS 1.354%                       A9
-Sum        2.4%               Not yet measured at virus power
-=========  =================  ===========================================  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 56 14
+
+   * - Level
+     - Share at virus power
+     - Measured at virus power (estimate)
+     - Run
+   * - mac_tile
+     - 0.4%
+     - VDD 0.367% (2.57 mV), VSS 0.277% (1.94 mV)
+     - T9
+   * - mac_array
+     - 2.0%
+     - VDD 1.52% (10.7 mV), VSS 1.53% (10.7 mV)
+     - A12
+   * - Sum
+     - 2.4%
+     - VDD 1.89%, VSS 1.81%; times 1.25: 2.36% and 2.26% against 3%
+     - T9, A12
+
+Power and drop are judged on the virus workload (Miltenberg-MAC
+Specification, section 9.2), over the virus run's window from the first
+vector beat to the last result beat. Each SRAM counts with its model's own
+power, about 2.85 mW at TT on the virus in T9 (17.09 mW for a tile's six),
+above the 1.5 mW that the specification's budget counts, so the drop
+figures are, if anything, high.
 
 The supply power and current are listed below. Power is at TT, and the
 current is the power over the 0.70 V to which the drop figures are referred
-(9.67 mV is 1.38% in run A7). Every figure rests on the SRAMs'
+(2.57 mV is 0.367% in run T9). Every figure rests on the SRAMs'
 typical-only model and is an estimate.
 
-===============================  ==================  =========  ================================
-Condition                        Power               Current    Run
-===============================  ==================  =========  ================================
-Benchmark workload, array        335.8 mW            480 mA     A9 sign-off, each tile at its
-                                                                own 40.76 mW
-Benchmark workload, one tile     40.76 mW            58 mA      T8 sign-off
-Full load, standard cells only   205.9 mW            294 mA     ``check-idle-power``, T8, A9
-Idle, standard cells only        5.44 mW             7.8 mA     ``check-idle-power``, T8, A9
-Virus workload                   Not yet measured    None       None
-===============================  ==================  =========  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 26 20
 
-The virus current has no measured figure yet. The sign-off configurations of
-both levels have taken the virus window as their power workload since A9, and
-neither level has run on it. The sign-off of both levels counts each SRAM
-with its model's own power, 2.8 mW at TT on the virus, where the
-specification's budget counts 1.5 mW.
+   * - Condition
+     - Power
+     - Current
+     - Run
+   * - Virus workload, array
+     - 384 mW
+     - about 550 mA
+     - A12 sign-off
+   * - Virus workload, one tile
+     - 46.05 mW, 17.09 mW of it the six SRAMs
+     - 66 mA
+     - T9 sign-off
+   * - Full load on the benchmark workload, standard cells only
+     - 218.2 mW
+     - 312 mA
+     - ``check-idle-power``, T9, A12
+   * - Idle, standard cells only
+     - 6.43 mW, 2.94% of full load (limit 14%)
+     - 9.2 mA
+     - ``check-idle-power``, T9, A12
 
 
 ==============
@@ -350,20 +460,21 @@ specification's budget counts 1.5 mW.
 6.1 Scan
 --------
 
-In the present RTL every register is on a scan chain except the five
+In the RTL every register is on a scan chain except the five
 register-port flops with an asynchronous clear. Chain c (c = 0 to 15) runs
 from ``scan_in[c]`` to ``scan_out[c]`` and holds chain c mod 2 of tile c/2,
-rounded down, and a share of the top's registers. The chains as built in A9
-are listed below.
+rounded down, and a share of the top's registers. The chains are listed
+below, the tiles' as built in T9 and the array's as built in A12.
 
 =============================  ===========================================
-Item                           Value (A9)
+Item                           Value
 =============================  ===========================================
 Chains                         16
-Flops a chain                  3,497 or 3,506
-Scan flops                     56,087 (8,407 in the top, 8 x 5,960 in the
-                               tiles)
-Tile chains                    2 x 2,980 flops (T8)
+Flops a chain                  3,503 to 3,509
+Scan flops                     8 x 5,960 in the tiles (T9) and
+                               8,458 in
+                               the top
+Tile chains                    2 x 2,980 flops (T9)
 Shift clock                    ``scan_clk``, 100 MHz
 =============================  ===========================================
 
@@ -374,14 +485,16 @@ The chip's test program shifts as follows:
    every clock gate is open.
 #. Clock ``scan_clk`` at 100 MHz. Each ``scan_in`` and ``scan_out`` has
    half the shift period, 5 ns, outside the array (section 4).
-#. Shift at least 3,506 cycles to load or unload every chain.
+#. Shift at least 3,509 cycles to load or unload
+   every chain.
 
-The shift simulation passes through all 16 chains on A9's final netlist. It
-checks the chains' order and length, not their timing. In A9's timing the
-shift mode misses hold by 256.6 ps at SS from the register domain into core
-scan inputs, and ``clk_reg_out`` misses output hold in shift by 265.0 ps. The
-flow now puts the register-domain flops at the tails of their chains, which
-A9 predates. No capture mode is specified or constrained yet.
+The shift simulation checks the chains' order and length on the final
+netlist, not their timing. On A12's it gives every pattern given back through all 16 chains, 56,138 of 56,138 scan flops (``make check-scan-top``, PASS), and sign-off's structure check
+passes on it. The flow puts the register-domain flops at the tails of their
+chains, so no chain link passes from the register domain into a core flop
+(Miltenberg-MAC Specification, section 10.1). The tile meets setup and hold in shift in T9, and the array's shift
+timing is listed in section 7. No capture mode is specified or constrained
+yet.
 
 6.2 Memory BIST
 ---------------
@@ -409,7 +522,9 @@ as follows:
 
 #. With no job unfinished and the streams idle, hold ``test_mode`` and
    ``scan_en`` low, run ``clk`` at 1 GHz and drive ``mbist_en`` high.
-   ``s_axis_tready`` stays low while ``mbist_en`` is high.
+   ``s_axis_tready`` is low after edge 3 once ``mbist_en`` has risen, so
+   the last beat can be taken at edge 3, and it stays low through the run
+   (Miltenberg-MAC Interface, section 4.1).
 #. Wait for ``mbist_done``. Each SRAM takes 2,560 cycles plus a few of
    pipeline, so ``mbist_done`` rises within 3,000 core cycles (3 us). The
    1 GHz rate rests on the typical-only SRAM model and is an estimate.
@@ -417,43 +532,105 @@ as follows:
    SRAMs.
 #. Drive ``mbist_en`` low. The result stays until the next run starts or a
    core reset. A run ended early by ``mbist_en`` falling raises no
-   ``mbist_done``.
+   ``mbist_done``. Once ``mbist_en`` has fallen, ``s_axis_tready`` can rise
+   after edge 3.
 #. Load every job's weights afresh, because the test overwrites the SRAMs.
 
-The test passes in RTL simulation and in gate-level simulation of T8's and
-A9's final netlists. In A9's flat timing the path from the ``mbist_en``
-synchronizer into the tiles misses setup by 120.3 ps at SS. The SRAM model
-has no fault hook, so no simulation has yet shown a failing SRAM reported in
-the fail map.
+A second run is started in the same way once ``mbist_en`` has been low for
+at least two core cycles, and its start clears ``mbist_done``,
+``mbist_fail`` and the BIST fail bits of the previous run (Miltenberg-MAC
+Interface, section 8.1).
+
+The bench runs ``mbist``, ``mbist_fault`` and ``mbist_repeat`` pass in RTL
+simulation (14 of 14 bench runs at commit 39d0c61). ``mbist_fault`` plants
+twelve stuck cells across all eight tiles through the SRAM model's fault
+hook and reads back the expected fail map, and ``mbist_repeat`` follows a
+faulted run with a clean one, which clears the first result and reports no
+fault. The ``mbist`` run passes in gate-level simulation of T9's synthesized
+and final netlists in T9's sign-off run. On A12's netlists it gives
+a pass of the run list ``mbist,mbist_fault`` on the array's final netlist with the tiles' final netlists, among the 24 gate-level runs of sign-off, all of which passed. The flat timing
+of the path from the ``mbist_en`` synchronizer into the tiles is listed in
+section 7.
 
 
 ============
 7 Open items
 ============
 
-The items that the README and the pending list of sign-off hold open are
-listed below. The RTL and flow changes made since A9 address several of
-them and have not been run.
+The items that the README and the pending list of sign-off hold open for
+A12 are listed below, with the figures that A12's sign-off run still has to
+give and the tile's items that T9 now meets.
 
-=================================  ================================================  ==========
-Item                               Figure                                            Run
-=================================  ================================================  ==========
-Array setup, func and mbist        -70.1 ps at SS on 59 endpoints                    A9
-Array hold, func and mbist         -50.6 ps at SS, -24.1 ps at FF                    A9
-Shift hold, ``clk_reg_out``        -256.6 ps at SS, output hold -265.0 ps            A9
-Flat timing across the tiles       setup -120.3 ps at SS, hold -34.1 ps at FF        A9 on T8
-Array clock skew                   464.7 ps at SS against 100 ps                     A9 on T8
-Clock slew, port register spread   134.9 ps at TT (limit 60 ps), 135.2 ps at SS      A9
-                                   (limit 50 ps)
-Signal slew                        28 pins over 0.32 ns at SS, worst 0.3898 ns       A9
-Register port after power-up       readies, valids and ``irq`` unknown for 3 cycles  A9
-Record check of a whole run        figures recorded after the run, not yet judged    A9
-Row ends missing in a group        tile load hangs until a core reset, a host        none
-                                   obligation, flagged as ``ROW_FAULT`` since A9
-Benchmark margin                   29,880 cycles against 30,000, under 1%            T8, A9
-Tile margins                       setup +0.44 ps at SS, skew in the array within    T8 in A9
-                                   2 ps of 80 ps
-ECO stage on routed database       added to the flow since A9, not yet run           T7 trial
-Documents against the RTL          reset edge of idle stream logic, scheduler        none
-                                   planning onto a busy tile, each changed since A9
-=================================  ================================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Item
+     - Figure
+     - Run
+   * - Array setup, func and mbist
+     - -152.7 ps at SS with 5% OCV in the flow (TNS -10.5 ns), at the
+       stream ports.
+       ``s_axis_tvalid`` misses into ``stream_enable_q``, which its other 76
+       sources hold at the spine centre, 390 um from the valid input.
+       ``m_axis_tready`` misses through the output port's skid logic into
+       its 128 ``m_axis_tdata`` registers, with a hold delay cell on the
+       shared ready net. A registered stage on each path needs an RTL
+       change, and the RTL is frozen. In sign-off,
+       -166.8 ps at SS on 171 of 19,070 endpoints (12.63 ns in all) and -4.7 ps at TT on one
+     - A12
+   * - Array hold, func and mbist
+     - -13.6 ps at FF in the flow after routing. The ECO stage, which would
+       repair it, was not kept. In sign-off,
+       -8.6 ps at SS, -5.2 ps at TT and -13.6 ps at FF, all into scan inputs of the top's registers
+     - A12
+   * - Shift hold, ``clk_reg_out``
+     - hold in shift as in the functional mode; the register block's ``s_axil_rdata`` miss output hold against ``clk_reg_out`` by 105.4 ps at SS, 96.1 ps at TT and 88.8 ps at FF on 35 to 36 of 203 endpoints
+     - A12
+   * - Flat timing across the tiles
+     - setup -153.8 ps at SS and hold -13.6 ps at FF, the same misses as sign-off; the worst flat hold paths across the tile boundary pass by 32.8 ps at SS and 15.7 ps at FF; shift hold -74.6 ps at SS (``make check-flat-timing``, FAIL)
+     - A12 on T9
+   * - Array clock skew
+     - 143.5 ps (fails) against 100 ps
+     - A12 on T9
+   * - Clock slew, port register spread
+     - 71.2 ps on 12 of 8,463 pins (fails) (limit 60 ps),
+       42.3 ps (limit 50 ps)
+     - A12
+   * - Signal slew
+     - none (sign-off electrical, 19 of 19 items pass)
+     - A12
+   * - Register port after power-up
+     - readies, valids and ``irq`` low and known from edge 2 by the
+       asynchronous clear, no unknown sample on any control output over the 257 cycles after reset (``make check-xprop``, PASS); the check simulates the synthesized netlists of both levels, not the final ones
+     - A12
+   * - Further items of the array
+     - clock slew at TT 71.2 ps on 12 pins at the result FIFO's pointer registers; the ECO stage, which moves such leaf buffers and repairs hold on the routed database, was not kept for A12 because its route left 107 violations
+     - A12
+   * - Record check of a whole run
+     - 21 figures written to the record by T9's run, not compared
+     - T9
+   * - Row ends wrong in a group
+     - tile loading and results undefined until a core reset, a host
+       obligation, flagged in ``STATUS.ROW_FAULT`` and ``ERROR.ROW_ENDS``
+       with ``IRQ_STATUS.ERROR`` (bench run ``malformed`` passes)
+     - T9
+   * - Benchmark margin
+     - 29,880 cycles against 30,000, under 1%
+     - T9
+   * - Tile margins
+     - met in T9 with setup +23.2 ps at SS, clock slew 45.9 ps at TT
+       (limit 60 ps) and tile skew 58.5 ps (limit 80 ps), skew of the tile's
+       registers inside the array of 92.2 to 93.1 ps at SS (``make check-skew``, 79.9 ps for the tile alone) against 80 ps
+     - T9, A12
+   * - ECO stage on routed database
+     - ran on T9 with 226 new cells, no setup or slew miss and no router
+       violation. On A12 (commit cef1f6c) its incremental route left 107
+       router violations through repeated reroutes, so the stage kept the
+       routed database, which has none
+     - T9, A12
+   * - Documents against the RTL
+     - reset edge of idle stream logic and scheduler planning onto a busy
+       tile follow the RTL in the Miltenberg-MAC Specification, sections
+       2.3 and 4.2
+     - none
