@@ -62,16 +62,18 @@ outline on M8 and M9, so no layer over the array is left to the chip. No halo
 around the array is specified for the chip.
 
 Tile figures in these notes come from tile run T9 and its whole sign-off
-run at commit 576e016, which ended SIGNOFF PASS, unless a figure names
-another run. Array figures come from array run A12, built from synthesis
-on T9's views with ``make final-top`` at commit 52ca927, and its whole
-sign-off run at commit 88ccf1d, which ended
-SIGNOFF FAIL on slack and clocks (commit 88ccf1d). Both runs are built from RTL that holds
-every change listed in the Miltenberg-MAC Specification, section 11.3, and
-A12 is clocked as the one distribution of section 2.4. A12's ECO stage was
-not kept (section 7), so its final database is the routed one, with 38,687
-cells and 6,806 um2 of standard cells. Every timing, IR drop and power
-figure rests on the SRAMs' typical-only model and is an estimate.
+runs at commits 576e016 and 88ccf1d, which both ended SIGNOFF PASS with the
+same figures, unless a figure names another run. Array figures come from
+array run A12, built from synthesis on T9's views with ``make final-top`` at
+commit 52ca927, and its whole sign-off run at commit 88ccf1d, which ended
+SIGNOFF FAIL on slack and clocks (its clocks check, run alone after a name
+in its configuration was corrected, fails on clock slew alone). Both runs
+are built from RTL that holds every change listed in the Miltenberg-MAC
+Specification, section 11.3, and A12 is clocked as the one distribution of
+section 2.4. A12's ECO stage was not kept (section 7), so its final database
+is the routed one, with 38,687 cells and 6,806 um2 of standard cells. Every
+timing, IR drop and power figure rests on the SRAMs' typical-only model and
+is an estimate.
 
 The tile's figures from T9's sign-off run are listed below.
 
@@ -185,11 +187,12 @@ registers sit at the target like every other top register. The budget is
 checked on the placed array by ``make check-clock-budget``. A tile group's
 mean is its tile pin plus the tile's insertion (800.0 ps for pair 0). In
 A12's clock stage every group mean lies within 10.1 ps of the target and
-every top register within 40.1 ps of it. Before delays the register
-domain's latency is 771.3 ps and the tile groups' means 796.0 to 802.1 ps,
-so the tiles set the target. The tile groups took no delay buffer, the top
-groups 3 to 6 each and the register group one. The check's verdict on A12
-is PASS: every group within 12.5 ps of the 802.1 ps target, and every top register within 50 ps of it.
+every top register within 40.1 ps of it. Before delays the register domain's
+latency is 771.3 ps and the tile groups' means 796.0 to 802.1 ps, so the
+tiles set the target. The tile groups took no delay buffer, the top groups 3
+to 6 each and the register group one. The check's verdict on A12 is PASS:
+every group within 12.5 ps of the 802.1 ps target, and every top register
+within 50 ps of it.
 
 The tile's clock figures from T9's routed timing views and sign-off run are
 listed below. Its port registers lie within 37.3 ps of their mean at SS
@@ -268,8 +271,10 @@ domains because their flops take an asynchronous clear from the register
 reset's early tap (Miltenberg-MAC Specification, section 3.4). The bench
 runs ``reg_reset`` and ``both_reset`` pass in T9's sign-off run, in RTL
 simulation and with T9's synthesized and final netlists as the tiles. The
-four-state reset check on the array's netlist gives
-no unknown sample on any control output over the 257 cycles after reset (``make check-xprop``, PASS); the check simulates the synthesized netlists of both levels, not the final ones.
+four-state reset check on the array's netlist gives no unknown sample on any
+control output over the 257 cycles after reset (``make check-xprop``, PASS);
+the check simulates the synthesized netlists of both levels, not the final
+ones.
 
 A group packet whose row ends are wrong has already reached its tile, whose
 loading and results are then undefined. The block sets ``ERROR.ROW_ENDS``
@@ -489,19 +494,21 @@ The chip's test program shifts as follows:
    every chain.
 
 The shift simulation checks the chains' order and length on the final
-netlist, not their timing. On A12's it gives every pattern given back through all 16 chains, 56,138 of 56,138 scan flops (``make check-scan-top``, PASS), and sign-off's structure check
-passes on it. The flow puts the register-domain flops at the tails of their
-chains, so no chain link passes from the register domain into a core flop
-(Miltenberg-MAC Specification, section 10.1). The tile meets setup and hold in shift in T9, and the array's shift
-timing is listed in section 7. No capture mode is specified or constrained
-yet.
+netlist, not their timing. On A12's it gives every pattern given back
+through all 16 chains, 56,138 of 56,138 scan flops (``make check-scan-top``,
+PASS), and sign-off's structure check passes on it. The flow puts the
+register-domain flops at the tails of their chains, so no chain link passes
+from the register domain into a core flop (Miltenberg-MAC Specification,
+section 10.1). The tile meets setup and hold in shift in T9, and the array's
+shift timing is listed in section 7. No capture mode is specified or
+constrained yet.
 
 6.2 Memory BIST
 ---------------
 
 Each tile tests its six SRAMs in parallel with March C-, and every tile runs
-at once, so all 48 SRAMs are tested together. The ports and registers of the test are
-listed below.
+at once, so all 48 SRAMs are tested together. The ports and registers of the
+test are listed below.
 
 =================  ==========================================================
 Port or register   Use
@@ -547,19 +554,20 @@ twelve stuck cells across all eight tiles through the SRAM model's fault
 hook and reads back the expected fail map, and ``mbist_repeat`` follows a
 faulted run with a clean one, which clears the first result and reports no
 fault. The ``mbist`` run passes in gate-level simulation of T9's synthesized
-and final netlists in T9's sign-off run. On A12's netlists it gives
-a pass of the run list ``mbist,mbist_fault`` on the array's final netlist with the tiles' final netlists, among the 24 gate-level runs of sign-off, all of which passed. The flat timing
-of the path from the ``mbist_en`` synchronizer into the tiles is listed in
-section 7.
+and final netlists in T9's sign-off run. On A12's netlists it gives a pass
+of the run list ``mbist,mbist_fault`` on the array's final netlist with the
+tiles' final netlists, among the 24 gate-level runs of sign-off, all of
+which passed. The flat timing of the path from the ``mbist_en`` synchronizer
+into the tiles is listed in section 7.
 
 
 ============
 7 Open items
 ============
 
-The items that the README and the pending list of sign-off hold open for
-A12 are listed below, with the figures that A12's sign-off run still has to
-give and the tile's items that T9 now meets.
+The items that the README and the pending list of sign-off hold open for A12
+are listed below, with their figures from A12's sign-off run and the tile's
+items that T9 now meets.
 
 .. list-table::
    :header-rows: 1
@@ -585,10 +593,15 @@ give and the tile's items that T9 now meets.
        -8.6 ps at SS, -5.2 ps at TT and -13.6 ps at FF, all into scan inputs of the top's registers
      - A12
    * - Shift hold, ``clk_reg_out``
-     - hold in shift as in the functional mode; the register block's ``s_axil_rdata`` miss output hold against ``clk_reg_out`` by 105.4 ps at SS, 96.1 ps at TT and 88.8 ps at FF on 35 to 36 of 203 endpoints
+     - hold in shift as in the functional mode; the register block's
+       ``s_axil_rdata`` miss output hold against ``clk_reg_out`` by 105.4 ps
+       at SS, 96.1 ps at TT and 88.8 ps at FF on 35 to 36 of 203 endpoints
      - A12
    * - Flat timing across the tiles
-     - setup -153.8 ps at SS and hold -13.6 ps at FF, the same misses as sign-off; the worst flat hold paths across the tile boundary pass by 32.8 ps at SS and 15.7 ps at FF; shift hold -74.6 ps at SS (``make check-flat-timing``, FAIL)
+     - setup -153.8 ps at SS and hold -13.6 ps at FF, the same misses as
+       sign-off; the worst flat hold paths across the tile boundary pass by
+       32.8 ps at SS and 15.7 ps at FF; shift hold -74.6 ps at SS (``make
+       check-flat-timing``, FAIL)
      - A12 on T9
    * - Array clock skew
      - 143.5 ps (fails) against 100 ps
@@ -602,10 +615,15 @@ give and the tile's items that T9 now meets.
      - A12
    * - Register port after power-up
      - readies, valids and ``irq`` low and known from edge 2 by the
-       asynchronous clear, no unknown sample on any control output over the 257 cycles after reset (``make check-xprop``, PASS); the check simulates the synthesized netlists of both levels, not the final ones
+       asynchronous clear, no unknown sample on any control output over the
+       257 cycles after reset (``make check-xprop``, PASS); the check
+       simulates the synthesized netlists of both levels, not the final ones
      - A12
    * - Further items of the array
-     - clock slew at TT 71.2 ps on 12 pins at the result FIFO's pointer registers; the ECO stage, which moves such leaf buffers and repairs hold on the routed database, was not kept for A12 because its route left 107 violations
+     - clock slew at TT 71.2 ps on 12 pins at the result FIFO's pointer
+       registers; the ECO stage, which moves such leaf buffers and repairs
+       hold on the routed database, was not kept for A12 because its route
+       left 107 violations
      - A12
    * - Record check of a whole run
      - 21 figures written to the record by T9's run, not compared
@@ -619,9 +637,10 @@ give and the tile's items that T9 now meets.
      - 29,880 cycles against 30,000, under 1%
      - T9
    * - Tile margins
-     - met in T9 with setup +23.2 ps at SS, clock slew 45.9 ps at TT
-       (limit 60 ps) and tile skew 58.5 ps (limit 80 ps), skew of the tile's
-       registers inside the array of 92.2 to 93.1 ps at SS (``make check-skew``, 79.9 ps for the tile alone) against 80 ps
+     - met in T9 with setup +23.2 ps at SS, clock slew 45.9 ps at TT (limit
+       60 ps) and tile skew 58.5 ps (limit 80 ps), skew of the tile's
+       registers inside the array of 92.2 to 93.1 ps at SS (``make
+       check-skew``, 79.9 ps for the tile alone) against 80 ps
      - T9, A12
    * - ECO stage on routed database
      - ran on T9 with 226 new cells, no setup or slew miss and no router
