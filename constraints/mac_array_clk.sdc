@@ -10,16 +10,7 @@ create_clock -name clk -period 1000 [get_ports clk]
 # ----------------------------------------------------------------------------
 # Register clock
 # ----------------------------------------------------------------------------
-# Output pin of the cell that drives a port, traced back through buffers. The
-# net on a port carries the port's name.
-proc port_clock_source {port} {
-  set pin [get_pins -of_objects [get_nets $port] -filter "direction == output"]
-  while {[regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
-    set pin [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-  }
-  return $pin
-}
+source [file join [file dirname [info script]] mac_array_clock_source.sdc]
 
 # clk_reg is created on the output of the register clock mux, the first cell
 # after the divider flop. A generated clock on the flop's own output crashes

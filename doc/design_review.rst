@@ -510,6 +510,29 @@ named.
        Moving the enable register to the valid input (trial A13) moved the
        miss to the parser's state.
      - high
-     - Open. A registered stage on the valid input and on the ready path in
-       the RTL, which is frozen.
-     - Array sign-off setup (signoff/pending)
+     - The enable register is split in two with the same value, one at the
+       valid input for accepted beats and one at the centre for the other
+       sources. The stream output holds its beats in a two-entry buffer
+       read through a multiplexer on a registered pointer, so the ready pin
+       drives only the pointer, the entry flags and the sent flag.
+     - Array sign-off setup on A14, bench run ``backpressure``
+   * - 47
+     - In shift, the register port and ``irq`` counted their budget from
+       the mean clock arrival of every register on ``scan_clk``, mostly the
+       tiles'. The register block's read data left the port 105.4 ps ahead
+       of that mean at SS in A12, an output hold miss.
+     - medium
+     - The shift mode names the register clock at the mux's output, as the
+       other modes do, and the register port counts from the register
+       domain's own registers.
+     - Sign-off output hold in shift on A14
+   * - 48
+     - Every hold miss in A12's sign-off (up to 13.6 ps at FF on 306
+       endpoints) was into a scan input of a top register from its chain
+       neighbour. Hold was repaired to 0 ps after the tree, and routing took
+       the rest, while the functional paths kept their repair.
+     - medium
+     - After the tree, the scan links get a hold margin of 20 ps in a pass
+       of their own, where every other endpoint is cut, so that no
+       functional path takes a delay cell.
+     - Sign-off hold on A14

@@ -9,9 +9,10 @@ Miltenberg-MAC Interface
 Miltenberg-MAC connects to the NPU through a 256-bit AXI4-Stream input for
 weights and activations, a 128-bit AXI4-Stream output for partial sums, a
 32-bit AXI4-Lite register port with one interrupt, and clock, reset and test
-pins. Every stream and AXI4-Lite port is registered next to its pin. Every
-ready output is a flip-flop, and a ready input feeds only one local skid
-buffer.
+pins. Every stream and AXI4-Lite port is registered next to its pin, and the
+stream outputs come from a two-entry buffer through a multiplexer on its
+registered read pointer. Every ready output is a flip-flop, and a ready input
+feeds only the flags of one local buffer.
 
 A budget is the delay allowed outside the block, the same in each direction.
 For an input it runs from the launching clock edge to the pin, and for an

@@ -618,7 +618,8 @@ The units of the top are listed below.
    * - Output FIFO
      - 13 result beats at the east end.
    * - Stream-out buffer
-     - Output registers and a skid buffer at the east pins.
+     - Two entries at the east pins, read through a multiplexer on a
+       registered pointer.
    * - Register block
      - AXI4-Lite slave on ``clk_reg`` with control, status, interrupt,
        counters, BIST status and identification.
@@ -1115,6 +1116,21 @@ once, with the reasons below.
   300 ps ahead of the port registers. A beat offered while ready is low is
   never captured, and the flops take the pins while ready is high whether or
   not a beat is valid, which the parser ignores (design review row 39).
+
+Two later changes at the array's stream ports follow the sign-off of run
+A12, where both ports missed their budgets at SS (design review row 46).
+
+* The stream gate's enable register is split in two, with the same value. A
+  beat accepted at the stream input enters a register of its own beside the
+  valid input, and the other sources one at the spine centre. With one
+  register, ``s_axis_tvalid`` crossed 390 um before five levels of logic and
+  missed setup by 166.8 ps at SS.
+* The stream output holds its beats in a two-entry buffer, read through a
+  multiplexer on a registered read pointer, in place of an output register
+  with a skid entry. ``m_axis_tready`` then drives only the pointer, the
+  entry flags and the sent flag, where it steered the hold multiplexers of
+  all 146 output flops. The ports behave as before in every cycle (bench
+  run ``backpressure``).
 
 Section 4.2 was corrected to the scheduler's real refresh of each tile's
 remaining work, with an RTL assertion, rather than changing the scheduler.

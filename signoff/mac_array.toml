@@ -48,6 +48,15 @@ lef  = "$tile_views/mac_tile.lef"
 gds  = "build/mac_tile/6_final.gds"
 lib  = { slow = "$tile_views/mac_tile_ss.lib", typical = "$tile_views/mac_tile_tt.lib", fast = "$tile_views/mac_tile_ff.lib" }
 
+# In shift the register clock mux passes scan_clk on to the register
+# domain under its own name, so that the register port counts from the
+# register domain's registers as in the other modes.
+[[timing.clock]]
+name           = "scan_clk_reg"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # In shift the register clock mux passes scan_clk on to clk_reg_out, which
 # stays a forwarded clock there under its own name.
 [[timing.clock]]

@@ -27,6 +27,32 @@ set_clock_wire_rc
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+# Hold endpoints other than the scan flops' scan inputs: register data and
+# scan enable pins, clock gate enables, the blocks' inputs, output ports
+proc non_scan_endpoints {} {
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      lappend pins $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} {
+      lappend pins $pin
+    }
+  }
+  foreach cell [get_cells *] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[string tolower [get_property $pin lib_pin_name]] ne "clk"} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return [concat $pins [all_outputs]]
+}
+
 set report_file $build_dir/reports/${stage}_hold_$corner.rpt
 set report [open $report_file w]
 
@@ -61,6 +87,19 @@ if {[llength $held] > 0} {
   repair_hold
   estimate_parasitics -placement
   hold_line "test inputs free"
+  # A level may give the scan inputs a margin of their own, above the
+  # corner's. Every other endpoint is cut for this pass, so that the delay
+  # cells go on the scan links alone and no functional path takes one.
+  if {[info exists corner_scan_hold_margin_ps] && $corner_scan_hold_margin_ps > $hold_margin_ps} {
+    set_false_path -hold -to [non_scan_endpoints]
+    set hold_margin_ps $corner_scan_hold_margin_ps
+    estimate_parasitics -placement
+    hold_line "scan inputs, before"
+    repair_hold
+    set hold_margin_ps $corner_hold_margin_ps
+    estimate_parasitics -placement
+    hold_line [format "scan inputs, %d ps margin" $corner_scan_hold_margin_ps]
+  }
   read_constraints
   set_propagated_clock [all_clocks]
   set_clock_wire_rc

@@ -169,9 +169,11 @@ proc seed_guide {name x_low x_high members} {
     $name $x_low $x_high $count]
 }
 
+# The stream gate's beat register takes the valid input through one gate,
+# so it starts beside the stream-in port.
 set west_members [guide_members {
-  u_stream_in.* u_parser.* u_scheduler.* u_tile_tracker.* u_job_tracker.*
-  u_reg_block.* u_event_hold.*
+  u_stream_in.* stream_enable_beat_q* u_parser.* u_scheduler.* u_tile_tracker.*
+  u_job_tracker.* u_reg_block.* u_event_hold.*
 }]
 set west_end [expr {max($west_channel + $tile_width / 2.0, [guide_length $west_members])}]
 seed_guide west 0.0 [on_sites $west_end] $west_members

@@ -102,6 +102,14 @@ set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 # thousands of paths that the earlier repair had left at 0 to 20 ps.
 set corner_hold_margin_ps $hold_margin_ps
 
+# Every hold miss of run A12's sign-off, up to 13.6 ps at FF on 306
+# endpoints, was into a scan input of the top's registers from its chain
+# neighbour: hold was repaired to 0 ps at the tree, and the routed wires
+# took the rest, while every functional path kept its repair. The scan
+# links alone get a margin for routing, in a pass where every other
+# endpoint is cut (flow/lib/hold_corner.tcl).
+set corner_scan_hold_margin_ps 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -98,32 +98,45 @@ module mac_array
 
   // Stream logic clock, stopped when the array is idle
   //
-  // The gate's enable comes from one register on the core clock. Its input
+  // The gate's enable comes from registers on the core clock. Their input
   // is the stream work of this cycle, the busy flags of the core-clock logic
   // one cycle ahead (a beat accepted at the stream port, tile status and the
   // result beats one stage before the east end), BIST and both resets, so
-  // the register holds in every cycle at least the work of that cycle, and
+  // the registers hold in every cycle at least the work of that cycle, and
   // the gate stays open for one edge after the work ends. Stream logic with
   // no work holds its state on that edge. The enable was formed without
   // the register before: its OR of busy flags from both ends of the spine
   // reached the gate, which is clocked some 550 ps ahead of the registers
   // behind it, 404 ps late at SS after routing (run A7).
   //
-  // The resets enter through the same register, because the synchronizers
+  // The resets enter through the centre register, because the synchronizers
   // sit at the west pins and the gate's loads span the spine. The core reset
   // enters from both taps. The early tap, one edge ahead of the logic's
   // reset, opens the gate for the first reset edge, and the late tap keeps
   // it open for one edge after the reset ends.
+  //
+  // The register is split in two, with the same value as one register of
+  // the whole OR. A beat accepted at the stream port enters a register of
+  // its own beside the valid input; the other sources enter one at the
+  // spine centre. With one register the valid input crossed 390 um before
+  // five levels of logic and missed its port budget by 166.8 ps at SS
+  // (run A12), and that register placed at the pin missed from the
+  // parser's state instead (trial A13).
   logic beat_accept;
   logic bus_wake;
   logic stream_enable_q;
+  logic stream_enable_beat_q;
 
   always_ff @(posedge core_clk) begin
-    stream_enable_q <= stream_work || beat_accept || bus_wake || bist_run ||
+    stream_enable_q <= stream_work || bus_wake || bist_run ||
                        !core_early_rst_n || !core_rst_n || !reg_logic_rst_n;
   end
 
-  assign stream_enable = stream_enable_q || bist_run;
+  always_ff @(posedge core_clk) begin
+    stream_enable_beat_q <= beat_accept;
+  end
+
+  assign stream_enable = stream_enable_q || stream_enable_beat_q || bist_run;
 
   clock_gate u_stream_gate (
     .clk         (core_clk),

@@ -1,5 +1,5 @@
 // ============================================================================
-// stream_out_port.sv  Stream-out output registers and skid buffer
+// stream_out_port.sv  Stream-out two-entry output buffer
 // ============================================================================
 
 module stream_out_port (
@@ -22,87 +22,92 @@ module stream_out_port (
   output logic         packet_tag
 );
 
-  logic         out_tag;
-  logic         skid_valid;
-  logic [128:0] skid_data;
-  logic [16:0]  skid_control;
-  logic         out_free;
-  logic         out_load;
-  logic         out_fill;
-  logic         skid_fill;
-  logic         out_clk;
-  logic         skid_clk;
+  // Each beat is written into one of two entries and read out through a
+  // multiplexer on the registered read pointer. The ready pin then drives
+  // only the pointer, the entry flags and the sent flag. With an output
+  // register and a skid entry it steered the hold multiplexers of all 146
+  // output registers, and missed its port budget at SS (run A12).
+  logic [1:0]   entry_valid;
+  logic [1:0][128:0] entry_data;
+  logic [1:0][16:0]  entry_control;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic         push;
+  logic         pop;
+  logic [1:0]   entry_clk;
+  logic [1:0]   entry_write;
 
-  // The ready pin drives only this buffer and the sent flag beside it. The
-  // gates open on held and offered beats alone and the pin steers only the
-  // hold multiplexers, because the port budget leaves no time for an enable.
-  assign in_ready  = !skid_valid;
-  assign out_free  = !m_axis_tvalid || m_axis_tready;
-  assign out_fill  = skid_valid || in_valid;
-  assign out_load  = out_free && out_fill;
-  assign skid_fill = m_axis_tvalid && in_valid && in_ready;
+  assign in_ready = !(entry_valid[0] && entry_valid[1]);
+  assign push     = in_valid && in_ready;
+  assign pop      = m_axis_tvalid && m_axis_tready;
 
+  // Entry flags and pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      skid_valid    <= 1'b0;
-    end else if (out_free) begin
-      m_axis_tvalid <= skid_valid || in_valid;
-      skid_valid    <= 1'b0;
-    end else if (in_valid && in_ready) begin
-      skid_valid <= 1'b1;
+      entry_valid   <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+      for (int entry = 0; entry < 2; entry++) begin
+        if (entry_write[entry]) begin
+          entry_valid[entry] <= 1'b1;
+        end else if (pop && read_pointer == entry[0]) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
     end
   end
 
-  // Output registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_axis_tuser <= 16'd0;
-      m_axis_tlast <= 1'b0;
-    end else if (out_load) begin
-      m_axis_tuser <= skid_valid ? skid_control[15:0] : in_data[143:128];
-      m_axis_tlast <= skid_valid ? skid_control[16] : in_data[144];
+  // Entries
+  assign entry_write[0] = push && !write_pointer;
+  assign entry_write[1] = push && write_pointer;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[entry] || !rst_n || bist_active),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (entry_write[entry]) begin
+        entry_data[entry] <= {in_data[145], in_data[127:0]};
+      end
+    end
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (!rst_n) begin
+        entry_control[entry] <= 17'd0;
+      end else if (entry_write[entry]) begin
+        entry_control[entry] <= in_data[144:128];
+      end
     end
   end
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_fill || !rst_n || bist_active),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (out_load) begin
-      m_axis_tdata <= skid_valid ? skid_data[127:0] : in_data[127:0];
-      out_tag      <= skid_valid ? skid_data[128] : in_data[145];
-    end
-  end
-
-  // Skid entry
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_fill || !rst_n || bist_active),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data    <= {in_data[145], in_data[127:0]};
-    skid_control <= in_data[144:128];
-  end
+  // Output
+  assign m_axis_tvalid = entry_valid[read_pointer];
+  assign m_axis_tdata  = entry_data[read_pointer][127:0];
+  assign m_axis_tuser  = entry_control[read_pointer][15:0];
+  assign m_axis_tlast  = entry_control[read_pointer][16];
 
   // Packet accepted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_sent <= 1'b0;
     end else begin
-      packet_sent <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+      packet_sent <= pop && m_axis_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    packet_tag <= out_tag;
+    packet_tag <= entry_data[read_pointer][128];
   end
 
 endmodule
