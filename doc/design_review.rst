@@ -510,9 +510,10 @@ named.
        Moving the enable register to the valid input (trial A13) moved the
        miss to the parser's state.
      - high
-     - The enable register is split in two with the same value, one at the
-       valid input for accepted beats and one at the centre for the other
-       sources. The stream output holds its beats in a two-entry buffer
+     - The enable register is split by the place of its sources with the
+       same value: accepted beats at the valid input, the busy flags of
+       each end at that end, the spine's flags, BIST and the resets at the
+       centre. The stream output holds its beats in a two-entry buffer
        read through a multiplexer on a registered pointer, so the ready pin
        drives only the pointer, the entry flags and the sent flag.
      - Array sign-off setup on A14, bench run ``backpressure``

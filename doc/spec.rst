@@ -119,11 +119,14 @@ Every enable is the unit's work OR reset OR BIST active, computed on the
 ungated side, so that gated registers receive edges during reset and MBIST
 reaches idle tiles. The top's stream gate (``u_stream_gate``) is the one exception in
 form: its loads span the spine and the gate stands high in the tree, so its
-enable comes from a register on the core clock. That register takes the
-stream work of the cycle, the core-clock flags one cycle ahead (a beat
-accepted at the input port, the tiles' status and the result beat one stage
-before the east end), BIST, the register reset and both taps of the core
-reset (3.1). It therefore holds at least the work of every cycle, and the gate
+enable comes from registers on the core clock. They take the stream work of
+the cycle, the core-clock flags one cycle ahead (a beat accepted at the input
+port, the tiles' status and the result beat one stage before the east end),
+BIST, the register reset and both taps of the core reset (3.1). The sources
+are split by place over four registers whose outputs are ORed at the gate:
+accepted beats at the valid input, the busy flags of the west end, those of
+the east end, and the spine's flags with BIST and the resets at the centre.
+Their OR therefore holds at least the work of every cycle, and the gate
 stays open for one edge after the work ends, on which the idle stream logic
 holds its state. The early tap opens the gate one edge before the core logic
 enters reset, so the stream logic takes its reset values on the same edge as
@@ -1120,11 +1123,14 @@ once, with the reasons below.
 Two later changes at the array's stream ports follow the sign-off of run
 A12, where both ports missed their budgets at SS (design review row 46).
 
-* The stream gate's enable register is split in two, with the same value. A
-  beat accepted at the stream input enters a register of its own beside the
-  valid input, and the other sources one at the spine centre. With one
-  register, ``s_axis_tvalid`` crossed 390 um before five levels of logic and
-  missed setup by 166.8 ps at SS.
+* The stream gate's enable register is split by the place of its sources,
+  with the same value. A beat accepted at the stream input enters a
+  register beside the valid input, the busy flags of each end of the spine
+  a register at that end, and the spine's flags, BIST and the resets one at
+  the centre. With one register, ``s_axis_tvalid`` crossed 390 um before
+  five levels of logic and missed setup by 166.8 ps at SS. With only the
+  valid input split off, the result arbiter's state crossed 370 um into six
+  levels of logic and missed by 92.6 ps at SS at placement.
 * The stream output holds its beats in a two-entry buffer, read through a
   multiplexer on a registered read pointer, in place of an output register
   with a skid entry. ``m_axis_tready`` then drives only the pointer, the

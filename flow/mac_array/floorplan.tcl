@@ -169,11 +169,11 @@ proc seed_guide {name x_low x_high members} {
     $name $x_low $x_high $count]
 }
 
-# The stream gate's beat register takes the valid input through one gate,
-# so it starts beside the stream-in port.
+# The stream gate's enable registers for accepted beats and for the busy
+# flags of each end start at their end.
 set west_members [guide_members {
-  u_stream_in.* stream_enable_beat_q* u_parser.* u_scheduler.* u_tile_tracker.*
-  u_job_tracker.* u_reg_block.* u_event_hold.*
+  u_stream_in.* stream_enable_beat_q* stream_enable_west_q* u_parser.* u_scheduler.*
+  u_tile_tracker.* u_job_tracker.* u_reg_block.* u_event_hold.*
 }]
 set west_end [expr {max($west_channel + $tile_width / 2.0, [guide_length $west_members])}]
 seed_guide west 0.0 [on_sites $west_end] $west_members
@@ -188,7 +188,9 @@ set die_middle  [expr {$die_width / 2.0}]
 seed_guide centre [on_sites [expr {$die_middle - $centre_half}]] \
   [on_sites [expr {$die_middle + $centre_half}]] $centre_members
 
-set east_members [guide_members {u_result_arbiter.* u_result_fifo.* u_stream_out.*}]
+set east_members [guide_members {
+  u_result_arbiter.* u_result_fifo.* u_stream_out.* stream_enable_east_q*
+}]
 set east_end [expr {$die_width - max($column_channel + $tile_width / 4.0, [guide_length $east_members])}]
 seed_guide east [on_sites $east_end] $die_width $east_members
 

@@ -115,28 +115,26 @@ module mac_array
   // reset, opens the gate for the first reset edge, and the late tap keeps
   // it open for one edge after the reset ends.
   //
-  // The register is split in two, with the same value as one register of
-  // the whole OR. A beat accepted at the stream port enters a register of
-  // its own beside the valid input; the other sources enter one at the
-  // spine centre. With one register the valid input crossed 390 um before
-  // five levels of logic and missed its port budget by 166.8 ps at SS
-  // (run A12), and that register placed at the pin missed from the
-  // parser's state instead (trial A13).
+  // The register is split by the place of its sources, and the parts have
+  // the value of one register of the whole OR. A beat accepted at the
+  // stream port enters a register beside the valid input, the busy flags of
+  // the west end one at the west end, those of the east end one at the east
+  // end, and the spine's flags, BIST and the resets one at the centre. With
+  // one register the valid input crossed 390 um before five levels of logic
+  // and missed its port budget by 166.8 ps at SS (run A12), and that
+  // register placed at the pin missed from the parser's state instead
+  // (trial A13). With the valid input split off, the result arbiter's
+  // state crossed 370 um into six levels of logic and missed by 92.6 ps at
+  // SS at placement.
   logic beat_accept;
   logic bus_wake;
   logic stream_enable_q;
   logic stream_enable_beat_q;
+  logic stream_enable_west_q;
+  logic stream_enable_east_q;
 
-  always_ff @(posedge core_clk) begin
-    stream_enable_q <= stream_work || bus_wake || bist_run ||
-                       !core_early_rst_n || !core_rst_n || !reg_logic_rst_n;
-  end
-
-  always_ff @(posedge core_clk) begin
-    stream_enable_beat_q <= beat_accept;
-  end
-
-  assign stream_enable = stream_enable_q || stream_enable_beat_q || bist_run;
+  assign stream_enable = stream_enable_q || stream_enable_beat_q || stream_enable_west_q ||
+                         stream_enable_east_q || bist_run;
 
   clock_gate u_stream_gate (
     .clk         (core_clk),
@@ -528,6 +526,25 @@ module mac_array
 
   assign stream_work = beat_valid || parser_active || scheduler_busy || tracker_busy || bus_busy ||
                        (slot_busy != 2'd0) || done_event || result_busy || (pair_active != 4'd0);
+
+  // Enable registers by place
+  always_ff @(posedge core_clk) begin
+    stream_enable_beat_q <= beat_accept;
+  end
+
+  always_ff @(posedge core_clk) begin
+    stream_enable_west_q <= beat_valid || parser_active || scheduler_busy || tracker_busy ||
+                            (slot_busy != 2'd0) || done_event;
+  end
+
+  always_ff @(posedge core_clk) begin
+    stream_enable_east_q <= result_busy;
+  end
+
+  always_ff @(posedge core_clk) begin
+    stream_enable_q <= bus_busy || (pair_active != 4'd0) || bus_wake || bist_run ||
+                       !core_early_rst_n || !core_rst_n || !reg_logic_rst_n;
+  end
 
   `ifndef SYNTHESIS
   // Every edge on which the stream logic has work or its reset passes the
