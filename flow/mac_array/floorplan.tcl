@@ -148,7 +148,7 @@ foreach row [$block getRows] {
 set spine_rows [lsort -integer -index 0 -unique $spine_rows]
 
 proc seed_guide {name x_low x_high members} {
-  global dbu spine spine_rows site_width
+  global dbu spine spine_rows site_width core_margin die_width
   set count [llength $members]
   if {$count == 0} {
     utl::warn FLW 44 "guide $name has no registers"
@@ -159,6 +159,9 @@ proc seed_guide {name x_low x_high members} {
   set index 0
   foreach inst $members {
     set x [expr {$x_low + ($index % $columns + 0.5) * ($x_high - $x_low) / $columns}]
+    # A seed at the die's edge would stand past the row ends.
+    set x [expr {min(max($x, $core_margin),
+      $die_width - $core_margin - $site_width - double([[$inst getMaster] getWidth]) / $dbu)}]
     set row [lindex $spine_rows [expr {int(($index / $columns + 0.5) * [llength $spine_rows] / $rows)}]]
     $inst setOrient [lindex $row 1]
     $inst setLocation [expr {round(round($x / $site_width) * $site_width * $dbu)}] [lindex $row 0]
