@@ -319,7 +319,10 @@ for {set round 0} {$violations > 0 && $round < 3} {incr round} {
     break
   }
 }
-if {$violations > 0} {
+# The routed database stands as the stage's result where the ECO is not
+# kept.
+proc keep_routed {reason figures} {
+  global build_dir before new_cells changed_cells touched violations
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   file copy -force $build_dir/5_2_route.spef $build_dir/5_3_eco.spef
   foreach copy {5_3_eco.odb 5_3_eco.spef} {
@@ -327,13 +330,21 @@ if {$violations > 0} {
   }
   set summary [open $build_dir/reports/5_3_eco.txt w]
   puts $summary [format "%-8s %10s %10s %10s %10s %6s" "" "setup ss" "tns ss" "hold ff" "tns ff" "slew"]
-  puts $summary [format "%-8s %10.1f %10.1f %10.1f %10.1f %6d" before {*}$before]
+  foreach label {before after} values [list $before $figures] {
+    if {[llength $values] > 0} {
+      puts $summary [format "%-8s %10.1f %10.1f %10.1f %10.1f %6d" $label {*}$values]
+    }
+  }
   puts $summary "cells: $new_cells new, $changed_cells changed; nets routed again: [dict size $touched]; router violations: $violations"
-  puts $summary "not kept: the routed database stands as the stage's result"
+  puts $summary "not kept: $reason; the routed database stands as the stage's result"
   close $summary
-  utl::warn FLW 104 "ECO not kept: its route left $violations violations; the routed database stands"
+  utl::warn FLW 104 "ECO not kept: $reason; the routed database stands"
   report_elapsed 5_3_eco
   exit
+}
+
+if {$violations > 0} {
+  keep_routed "its route left $violations violations" {}
 }
 set unrouted [unrouted_nets]
 if {[llength $unrouted] > 0} {
@@ -350,6 +361,13 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 \
   > $build_dir/reports/5_3_eco_setup_after.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 \
   > $build_dir/reports/5_3_eco_hold_after.rpt
+
+# An ECO that leaves the worst setup or hold slack worse than the routed
+# database is not kept. On A14 the rerouted clock leaves and new cells took
+# setup from -22.3 to -53.1 ps and hold from -10.3 to -20.1 ps.
+if {[lindex $after 0] < [lindex $before 0] || [lindex $after 2] < [lindex $before 2]} {
+  keep_routed "its worst setup or hold slack is worse than the routed database's" $after
+}
 set summary [open $build_dir/reports/5_3_eco.txt w]
 puts $summary [format "%-8s %10s %10s %10s %10s %6s" "" "setup ss" "tns ss" "hold ff" "tns ff" "slew"]
 foreach label {before after} figures [list $before $after] {
