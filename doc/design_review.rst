@@ -537,3 +537,11 @@ named.
        of their own, where every other endpoint is cut, so that no
        functional path takes a delay cell.
      - Sign-off hold on A14
+   * - 49
+     - A14's ECO stage routed clean, but its moved clock leaves and new
+       cells took the worst setup slack from -22.3 to -53.1 ps and hold
+       from -10.3 to -20.1 ps at FF, and the stage kept that database.
+     - medium
+     - The stage keeps an ECO only where neither worst slack gets worse,
+       and otherwise leaves the routed database as its result.
+     - A14's ECO stage (runs record of 2026-12-22, stream ports)

@@ -355,8 +355,10 @@ whether or not ``s_axis_tvalid`` is, and the parser ignores a beat without
 valid. A beat offered while the ready is low is never captured
 (Miltenberg-MAC Specification, section 11.3).
 
-In A12 the paths from ``s_axis_tvalid`` and ``m_axis_tready`` miss setup
-inside the array with these budgets (section 7).
+In A14 the paths from ``s_axis_tvalid`` and ``m_axis_tready`` meet these
+budgets at every corner (the stream outputs by 22.4 ps at SS), after the
+stream gate's enable register was split by place and the stream output
+given a two-entry buffer (Miltenberg-MAC Specification, section 11.3).
 
 
 =======
@@ -565,9 +567,11 @@ into the tiles is listed in section 7.
 7 Open items
 ============
 
-The items that the README and the pending list of sign-off hold open for A12
-are listed below, with their figures from A12's sign-off run and the tile's
-items that T9 now meets.
+The items that the README and the pending list of sign-off hold open are
+listed below, with their figures from A14's sign-off run (commit 4d9b16b)
+and the tile's items that T9 meets. Sections 1 to 6 give A12's figures
+where they name that run; A14 was built on the same floorplan, grid and
+clock distribution.
 
 .. list-table::
    :header-rows: 1
@@ -577,42 +581,33 @@ items that T9 now meets.
      - Figure
      - Run
    * - Array setup, func and mbist
-     - -152.7 ps at SS with 5% OCV in the flow (TNS -10.5 ns), at the
-       stream ports.
-       ``s_axis_tvalid`` misses into ``stream_enable_q``, which its other 76
-       sources hold at the spine centre, 390 um from the valid input.
-       ``m_axis_tready`` misses through the output port's skid logic into
-       its 128 ``m_axis_tdata`` registers, with a hold delay cell on the
-       shared ready net. A registered stage on each path needs an RTL
-       change, and the RTL is frozen. In sign-off,
-       -166.8 ps at SS on 171 of 19,070 endpoints (12.63 ns in all) and -4.7 ps at TT on one
-     - A12
-   * - Array hold, func and mbist
-     - -13.6 ps at FF in the flow after routing. The ECO stage, which would
-       repair it, was not kept. In sign-off,
-       -8.6 ps at SS, -5.2 ps at TT and -13.6 ps at FF, all into scan inputs of the top's registers
-     - A12
-   * - Shift hold, ``clk_reg_out``
-     - hold in shift as in the functional mode; the register block's
-       ``s_axil_rdata`` miss output hold against ``clk_reg_out`` by 105.4 ps
-       at SS, 96.1 ps at TT and 88.8 ps at FF on 35 to 36 of 203 endpoints
-     - A12
+     - -22.3 ps at SS on 25 endpoints (0.15 ns in all), passing at TT and
+       FF: a scheduler flag into the load bus stage gate of pair 0, the
+       register reset into the register clock divider and the parser's
+       group count into the scheduler. The stream ports pass.
+     - A14
+   * - Array hold, every mode
+     - -12.8 ps at SS, -8.1 ps at TT and -10.3 ps at FF on functional paths
+       inside the scheduler whose capture clock arrives 88 ps after the
+       launch clock. The scan links and the register port's output hold in
+       shift pass.
+     - A14
    * - Flat timing across the tiles
-     - setup -153.8 ps at SS and hold -13.6 ps at FF, the same misses as
-       sign-off; the worst flat hold paths across the tile boundary pass by
-       32.8 ps at SS and 15.7 ps at FF; shift hold -74.6 ps at SS (``make
-       check-flat-timing``, FAIL)
-     - A12 on T9
+     - the same misses as sign-off; the worst flat hold path across the
+       tile boundary passes by 7.3 ps at FF (``make check-flat-timing``,
+       FAIL)
+     - A14 on T9
    * - Array clock skew
-     - 143.5 ps (fails) against 100 ps
-     - A12 on T9
+     - 142.7 ps at SS (fails) against 100 ps
+     - A14 on T9
    * - Clock slew, port register spread
-     - 71.2 ps on 12 of 8,463 pins (fails) (limit 60 ps),
-       42.3 ps (limit 50 ps)
-     - A12
+     - 63.4 ps on 5 of 8,468 pins (fails) (limit 60 ps), the core reset
+       history registers; 46.7 ps (limit 50 ps)
+     - A14
    * - Signal slew
-     - none (sign-off electrical, 19 of 19 items pass)
-     - A12
+     - 0.349 ns on one pin at SS (limit 0.32 ns), the result bus stage of
+       pair 3
+     - A14
    * - Register port after power-up
      - readies, valids and ``irq`` low and known from edge 2 by the
        asynchronous clear, no unknown sample on any control output over the
@@ -620,11 +615,10 @@ items that T9 now meets.
        simulates the synthesized netlists of both levels, not the final ones
      - A12
    * - Further items of the array
-     - clock slew at TT 71.2 ps on 12 pins at the result FIFO's pointer
-       registers; the ECO stage, which moves such leaf buffers and repairs
-       hold on the routed database, was not kept for A12 because its route
-       left 107 violations
-     - A12
+     - the ECO stage, which repairs hold, setup and slew on the routed
+       database, was not kept for A14 because its rerouted result was
+       worse (setup -53.1 ps, hold -20.1 ps)
+     - A14
    * - Record check of a whole run
      - 21 figures written to the record by T9's run, not compared
      - T9
@@ -639,15 +633,15 @@ items that T9 now meets.
    * - Tile margins
      - met in T9 with setup +23.2 ps at SS, clock slew 45.9 ps at TT (limit
        60 ps) and tile skew 58.5 ps (limit 80 ps), skew of the tile's
-       registers inside the array of 92.2 to 93.1 ps at SS (``make
+       registers inside the array of 92.7 to 92.9 ps at SS (``make
        check-skew``, 79.9 ps for the tile alone) against 80 ps
-     - T9, A12
+     - T9, A14
    * - ECO stage on routed database
      - ran on T9 with 226 new cells, no setup or slew miss and no router
-       violation. On A12 (commit cef1f6c) its incremental route left 107
-       router violations through repeated reroutes, so the stage kept the
-       routed database, which has none
-     - T9, A12
+       violation. On A12 its incremental route left 107 router violations,
+       and on A14 its route was clean but its slack worse, so in both the
+       stage kept the routed database
+     - T9, A12, A14
    * - Documents against the RTL
      - reset edge of idle stream logic and scheduler planning onto a busy
        tile follow the RTL in the Miltenberg-MAC Specification, sections

@@ -33,6 +33,7 @@ T9   mac_tile   cbfab19  final, GDS      +14.1   0       +19.6    0         0   
 A10  mac_array  cbfab19  global route    -180.4  -6,905  -0.2     --        --   6,396     35,801
 A11  mac_array  576e016  final, GDS      -346.9  -21,503 -14.4    0         0    6,953     40,333
 A12  mac_array  52ca927  final, GDS      -152.7  -10,549 -13.6    0         0    6,806     38,687
+A14  mac_array  ac776f6  final, GDS      -22.3   -150.6  -10.3    0         0    7,217     44,716
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -55,6 +56,10 @@ Records of the runs that decided something:
 * 2026-12-22_ir.rst, 2026-12-22_timing.rst, 2026-12-22_power.rst,
   2026-12-22_test.rst: the IR, timing, idle power and test records of the
   sign-off run of T9 and A12.
+* 2026-12-22_stream_ports.rst: the stream gate's enable split by place,
+  the two-entry stream output, the scan links' hold margin and the register
+  port in shift (A14), the ECO stage kept only when it improves, T9 built
+  again with the same figures, and the sign-off of A14.
 * 2026-12-21_stream_gate_and_tile_signoff.rst: the registered stream gate
   enable, the array's clock stage repairs and its hold repair with one
   corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run
@@ -66,7 +71,9 @@ with the flow of commit 576e016, and T9 was rebuilt from a clean checkout at
 commit 52ca927 with the same figures. A12's column names the commit of its
 flow, whose RTL is T9's; its ECO stage was not kept (its route left
 violations), so its final database is the routed one. A13 was a trial of
-A12's clock stage, stopped at global routing and not listed.
+A12's clock stage, stopped at global routing and not listed. A14's column
+names the commit of its RTL; its flow is that of commit 4d9b16b, its ECO
+stage was not kept (worse slack), and its final database is the routed one.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the

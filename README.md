@@ -11,20 +11,19 @@ them, merges the partial sums onto the 128-bit output stream and holds the
 AXI4-Lite registers on a divided clock.
 
 This commit is release 1.0 of Miltenberg-MAC. It is not signed off as a
-whole: the tile is, and the array is not. Both levels were built in one
-checkout from an empty build folder by the flow's make stages (the
-array's last ECO stage ran its script with make's command line, beside a
-rebuild of the tile's ECO stage that gave the same database), and
-`make signoff` at commit 88ccf1d with `--record` found them up to date and
-judged them. The tile (run T9) ends SIGNOFF PASS, with setup met by
-23.2 ps at SS and hold by 16.7 ps at FF. The array's run inside
-`make signoff` was killed twice for want of memory beside the other runs
-and ran alone at the same commit (`make signoff-top`); the array (run A12,
-on T9's views) ends SIGNOFF FAIL, on slack and on clocks; its clocks check could not read the divider's name in that run, and run alone after the name was corrected it fails on clock slew alone. Its register clock domain, which set
-A11's clock target and its worst paths, now sits at its registers, and the
-remaining setup misses are at the stream ports, where the frozen RTL takes
-an input through logic into a register across the spine. The misses, with
-their figures and causes, stand in signoff/pending and in the list below.
+whole: the tile is, and the array is not. Both levels were built again from
+an empty build folder by the flow's make stages. The tile (run T9, the same
+database as before, bit for bit) ends SIGNOFF PASS, with setup met by
+23.2 ps at SS and hold by 16.7 ps at FF. The array (run A14, on T9's views)
+ends SIGNOFF FAIL, on slack and on one pin's slew: setup misses by 22.3 ps
+at SS on 25 endpoints and passes at TT and FF, and hold misses by up to
+12.8 ps inside the scheduler. The stream ports, which missed by 166.8 ps in
+A12, now pass with margin, and the register port's output hold in shift
+passes. Each level's sign-off ran alone (`make signoff-tile`,
+`make signoff-top` with `--record`), with the project's own checks beside
+the array's run, since the runs inside one `make signoff` were killed for
+want of memory in the session before. The misses, with their figures and
+causes, stand in signoff/pending and in the list below.
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
@@ -43,35 +42,34 @@ voltages) sit beside them.
 
 The table lists each target of the specification against the measured
 figure, with the run and the commit that produced it. Tile figures come
-from the whole sign-off run of `make signoff` on run T9 and array figures
-from the same run on run A12 (on T9's views), at commit 88ccf1d,
-and the project's own checks ran in that `make signoff`, unless the row
-says otherwise. Every figure that rests on the SRAMs' typical-only timing
+from the sign-off run of T9 (`make signoff-tile`) and array figures from
+the sign-off run of A14 on T9's views (`make signoff-top`, commit 4d9b16b),
+with the project's own checks beside it, unless the row says otherwise. Every figure that rests on the SRAMs' typical-only timing
 or power view is an estimate: every timing, IR and power figure below.
 
-| Target (specification) | Limit | mac_tile (T9) | mac_array (A12) |
+| Target (specification) | Limit | mac_tile (T9) | mac_array (A14) |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +23.2 ps | -166.8 ps on 171 endpoints (stream ports); -4.7 ps at TT |
-| Hold at SS, TT and FF, every mode | slack >= 0 | +16.7 ps at FF | -13.6 ps at FF, -8.6 ps at SS (scan inputs); shift output hold -105.4 ps |
-| Skew within a tile | 80 ps | 58.5 ps at SS (sign-off); 79.9 ps (`check-skew`) | 92.2 to 93.1 ps at SS inside the array (`check-skew`) |
-| Skew through the hierarchy | 100 ps | -- | 143.5 ps at SS, 108.6 ps at TT, 89.0 ps at FF (`check-skew`) |
-| Clock slew at TT | 60 ps | 45.9 ps | 71.2 ps on 12 of 8,463 pins, the result FIFO's pointers (clocks check run alone) |
-| Port registers from their mean | 50 ps | 37.3 ps at SS | 42.3 ps at SS over 425 port registers (clocks check run alone) |
-| Signal slew at SS | 0.32 ns | met (sign-off electrical) | met, 19 of 19 items (sign-off electrical) |
-| SLVT share of cells | 25% | 5.9% | 7.9% (`check-vt`) |
-| Idle power against full load | 14% | -- | 2.94%: 6.43 mW against 218.2 mW (`check-idle-power`) |
+| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +23.2 ps | -22.3 ps on 25 endpoints at SS (a scheduler flag into a load bus stage gate's enable); +126.5 ps at TT |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +16.7 ps at FF | -12.8 ps at SS, -8.1 ps at TT, -10.3 ps at FF (inside the scheduler); shift output hold +46.4 ps |
+| Skew within a tile | 80 ps | 58.5 ps at SS (sign-off); 79.9 ps (`check-skew`) | 92.7 to 92.9 ps at SS inside the array (`check-skew`) |
+| Skew through the hierarchy | 100 ps | -- | 142.7 ps at SS, 111.3 ps at TT, 98.7 ps at FF (`check-skew`) |
+| Clock slew at TT | 60 ps | 45.9 ps | 63.4 ps on 5 of 8,468 pins, the core reset history registers |
+| Port registers from their mean | 50 ps | 37.3 ps at SS | 46.7 ps at SS over 571 port registers |
+| Signal slew at SS | 0.32 ns | met (sign-off electrical) | 0.349 ns on one pin (`u_result_bus` pair 3 data bit 97) |
+| SLVT share of cells | 25% | 5.9% | 4.9% (`check-vt`) |
+| Idle power against full load | 14% | -- | 2.94%: 6.43 mW against 218.2 mW (`check-idle-power` on A12) |
 | Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.52% VDD, 1.53% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26% |
-| Power on the virus at TT | -- | 46.05 mW (SRAMs at their model's 2.85 mW) | 384 mW |
+| Power on the virus at TT | -- | 46.05 mW (SRAMs at their model's 2.85 mW) | 383.7 mW |
 | Outline | tile 19,860 um2, array 207,200 um2 | 19,852 um2 (199.26 x 99.63 um) | 207,167 um2 (837.648 x 247.320 um) |
-| Placed cells | -- | 57,920 standard cells, 6 SRAMs | 38,687 standard cells and 8 tiles; 502,095 cells flat with 48 SRAMs |
+| Placed cells | -- | 57,920 standard cells, 6 SRAMs | 44,716 standard cells and 8 tiles; 508,124 cells flat with 48 SRAMs |
 | Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | 29,880 cycles (bench `benchmark`) |
 | DRC, LVS, routing | clean | clean | clean: DRC on the 420 windows drawn, LVS trace, routing (sign-off) |
-| Scan shift, all chains, final netlist | pass | 2 chains of 2,980 | 16 chains of 3,503 to 3,509, 56,138 flops (`check-scan-top`) |
+| Scan shift, all chains, final netlist | pass | 2 chains of 2,980 | 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`) |
 | Memory BIST, 48 SRAMs, final netlist | pass | -- | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs) |
 | Four-state reset, control outputs known | pass | -- | pass (`check-xprop`) |
 | Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% (survivors below) |
 | Line and branch coverage | sign-off | 98.8%, 98.6% | 98.1%, 96.7% |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack, clocks) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical; clocks open) |
 
 Every timing, IR and power figure is an estimate (typical-only SRAM
 model). Tile and array timing and power come from the sign-off runs; the
@@ -86,39 +84,42 @@ mutants in CI), constraints for the functional, shift and memory-BIST modes,
 the Tcl flow from synthesis through the ECO stage to GDS and timing views,
 the hand-off views (`make handoff`), and the project's own checks, each with
 the bad case that it rejects. The tile is signed off (T9). At the array
-the global and detailed routing, DRC, the LVS trace,
-equivalence, crossings, the electrical limits, IR drop on the virus and the
-combined IR check, the four-state reset, idle power, Vt mix, the clock
-budget, scan shift through all 16 chains, gate-level simulation including
-the MBIST runs, the planted SRAM fault, mutants and coverage are met.
+(A14) the global and detailed routing, DRC, the LVS trace, equivalence,
+crossings, the stream port budgets, the port register spread, IR drop on
+the virus and the combined IR check, the four-state reset, Vt mix, scan
+shift through all 16 chains, gate-level simulation including the MBIST
+runs, the planted SRAM fault, mutants and coverage are met. Idle power and
+the clock budget were met on A12 and had not been run again on A14 when
+this was written.
 
 Open, with a row in signoff/pending for each miss of a check:
 
-- Array setup misses by 166.8 ps at SS on 171 endpoints (12.63 ns in all)
-  and by 4.7 ps at TT on one, at the stream ports: `s_axis_tvalid` into
-  the stream enable register, which its other sources hold at the spine
-  centre, and `m_axis_tready` through the output port's skid logic into
-  its 128 data registers. Each needs a registered stage in the RTL, which
-  is frozen; moving the register to the valid input (trial A13) moved the
-  miss to the parser's state (runs/2026-12-22_closure.rst, section 6).
-- Array hold misses by 8.6 ps at SS and 13.6 ps at FF, all into scan
-  inputs of the top's registers. The ECO stage, which repairs hold on the
-  routed database, was not kept for A12: its incremental route left 107
-  violations that neither a reroute of the nets in them nor a full
-  reroute cleared.
-- In shift, the register block's read data miss output hold against the
-  forwarded `clk_reg_out` by 105.4 ps at SS (484.0 ps in A11).
-- Skew through the hierarchy is 143.5 ps at SS against 100 ps, and each
-  tile's spread inside the array 92.2 to 93.1 ps at SS against 80 ps
+- Array setup misses by 22.3 ps at SS on 25 endpoints (0.15 ns in all) and
+  passes at TT and FF: a scheduler flag into the enable of the load bus
+  stage gate of pair 0, the register reset into the register clock
+  divider and the parser's group count into the scheduler. The stream
+  ports, which missed by 166.8 ps in A12, pass after the stream gate's
+  enable register was split by place and the stream output given a
+  two-entry buffer (runs/2026-12-22_stream_ports.rst).
+- Array hold misses by 12.8 ps at SS, 8.1 ps at TT and 10.3 ps at FF on
+  functional paths inside the scheduler whose capture clock arrives 88 ps
+  after the launch clock. The scan links, where every A12 miss lay, pass
+  with their own 20 ps margin.
+- One pin's slew, 0.349 ns against 0.32 ns at SS, in the result bus stage
+  of pair 3.
+- The ECO stage, which repairs these on the routed database, was not kept
+  for A14: its rerouted result read setup -53.1 ps and hold -20.1 ps, worse
+  than the routed database. A trial of the stage without its clock leaf
+  moves read the same hold, on a scan link whose clocks differ by 94 ps,
+  so the loss comes from the slew and timing repair's new buffers rather
+  than from the clock.
+- Skew through the hierarchy is 142.7 ps at SS against 100 ps, and each
+  tile's spread inside the array 92.7 to 92.9 ps at SS against 80 ps
   (79.9 ps for the tile alone) (`make check-skew`).
 - Flat timing across the hierarchy shows the same misses as sign-off
   (`make check-flat-timing`).
-- Clock slew at TT is 71.2 ps on 12 of 8,463 clock pins against 60 ps,
-  at the result FIFO's pointer registers. The ECO stage moves such leaf
-  buffers to their registers, and was not kept for A12.
-- The ECO stage on the array: its incremental route left 107 violations
-  near its new cells, unchanged by rerouting, so the stage keeps the
-  routed database. The cause in the new cells' placement was not found.
+- Clock slew at TT is 63.4 ps on 5 of 8,468 clock pins against 60 ps, at
+  the core reset history registers.
 - The benchmark margin is under 1% and depends on the random draw (the
   model gives 29,212 to 29,975 over three draws;
   runs/2026-12-20_throughput.rst).
@@ -130,15 +131,15 @@ different limit.
 
 The tile's sign-off run on T9 caught 30 of 30 mutants over all modules
 and 18 of 20 in control logic (100% and 90%). The array's mutant check,
-which draws its mutants from the RTL as it stands (the same draw in CI at
-commit cef1f6c and in A12's sign-off run at 88ccf1d), caught 28 of 30 and
-19 of 20 (93.3% and 95%). The survivors are:
+which draws its mutants from the RTL as it stands, caught 28 of 30 and
+19 of 20 (93.3% and 95%) in A14's sign-off run at commit 4d9b16b. The
+survivors are:
 
 | Level | Place | Mutant |
 |---|---|---|
 | tile | rtl/tile/mac_lane.sv:218 | `rst \|\| start` stuck at 0 in the logic of `multiply_valid` (lanes 1/3 of quads 2 and 1) |
 | array | rtl/top/reg_block.sv:109 | `port_rst` stuck at 0 as the condition that clears `write_pending` |
-| array | rtl/top/mac_array.sv:122 | `stream_work` stuck at 1 in the logic of `stream_enable_q` |
+| array | rtl/top/mac_array.sv:136 | the OR of the stream gate's enable registers stuck at 1 |
 | array | rtl/tile/lane_quad.sv:72 | tile 3 slot 0 lane 0 start address bit 3 stuck at 0 |
 
 Each was worked through against the RTL and the bench:
@@ -155,7 +156,8 @@ Each was worked through against the RTL and the bench:
   `write_pending` is 0 from the first register clock edge in reset either
   way, and no sequence at the pins tells the two apart. This was reasoned
   from the RTL; no equivalence proof was run.
-- `mac_array.sv:122`: the stream clock gate stays open at all times. Idle
+- `mac_array.sv:136` (`mac_array.sv:122` before the enable register was
+  split): the stream clock gate stays open at all times. Idle
   stream logic holds its state on an open edge, since its registered enable
   already keeps the gate open for one edge after the work ends (design
   review row 26). With the gate held open all bench runs pass with
