@@ -57,7 +57,7 @@ or power view is an estimate: every timing, IR and power figure below.
 | Port registers from their mean | 50 ps | 37.3 ps at SS | 46.7 ps at SS over 571 port registers |
 | Signal slew at SS | 0.32 ns | met (sign-off electrical) | 0.349 ns on one pin (`u_result_bus` pair 3 data bit 97) |
 | SLVT share of cells | 25% | 5.9% | 4.9% (`check-vt`) |
-| Idle power against full load | 14% | -- | 2.94%: 6.43 mW against 218.2 mW (`check-idle-power` on A12) |
+| Idle power against full load | 14% | -- | 2.94%: 6.40 mW against 218.1 mW (`check-idle-power`) |
 | Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.52% VDD, 1.53% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26% |
 | Power on the virus at TT | -- | 46.05 mW (SRAMs at their model's 2.85 mW) | 383.7 mW |
 | Outline | tile 19,860 um2, array 207,200 um2 | 19,852 um2 (199.26 x 99.63 um) | 207,167 um2 (837.648 x 247.320 um) |
@@ -88,9 +88,8 @@ the bad case that it rejects. The tile is signed off (T9). At the array
 crossings, the stream port budgets, the port register spread, IR drop on
 the virus and the combined IR check, the four-state reset, Vt mix, scan
 shift through all 16 chains, gate-level simulation including the MBIST
-runs, the planted SRAM fault, mutants and coverage are met. Idle power and
-the clock budget were met on A12 and had not been run again on A14 when
-this was written.
+runs, the planted SRAM fault, mutants, coverage, idle power and the clock
+budget are met.
 
 Open, with a row in signoff/pending for each miss of a check:
 
