@@ -300,10 +300,17 @@ $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef &: $$($(1)_DIR)/stamps/de
 
 # The ECO stage mends the last setup, hold and slew misses on the routed
 # database with the extracted parasitics.
-$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/lib/eco.tcl $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/lib/eco.tcl $(wildcard flow/$(2)/eco.tcl) $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)
+# It runs in rounds, each in a session of its own; a level's ECO settings
+# give their number (at most four), and a round past it ends at once.
 $$($(1)_DIR)/5_3_eco.odb $$($(1)_DIR)/5_3_eco.spef &: $$($(1)_DIR)/stamps/eco
-	$$(call run_openroad,$$($(1)_ENV),flow/lib/eco.tcl,5_3_eco)
+	@mkdir -p $$(@D)/logs
+	@for round in 1 2 3 4; do \
+	  $$($(1)_ENV) ECO_ROUND=$$$$round $(OPENROAD) flow/lib/eco.tcl > $$(@D)/logs/5_3_eco_$$$$round.log 2>&1 \
+	    || { tail -20 $$(@D)/logs/5_3_eco_$$$$round.log; exit 1; }; \
+	done
+	@test -f $$(@D)/5_3_eco.done || { echo "ECO stage ended without a result"; exit 1; }
 
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_3_eco.odb flow/lib/final.tcl $(CLOSURE) $(3) $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)

@@ -542,6 +542,46 @@ named.
        cells took the worst setup slack from -22.3 to -53.1 ps and hold
        from -10.3 to -20.1 ps at FF, and the stage kept that database.
      - medium
-     - The stage keeps an ECO only where neither worst slack gets worse,
-       and otherwise leaves the routed database as its result.
+     - The stage keeps an ECO only where it ranks above the routed
+       database (fewer classes missed, then smaller misses), and otherwise
+       leaves the routed database as its result; row 51 gives its rounds.
      - A14's ECO stage (runs record of 2026-12-22, stream ports)
+   * - 50
+     - The register clock divider's hold term, both resets asserted, is one
+       gate that also feeds the stretch counter, and placement put it beside
+       the core reset at the centre. In A14 the register reset ran 325 um
+       from the divider to that gate and back, and missed setup into the
+       divider by 17.6 ps at SS, with the divider clocked 440 ps ahead of the
+       reset synchronizer.
+     - medium
+     - After placement the divider gets a copy of that gate beside it, whose
+       inputs take the nets nearest the divider on the buffer chains of the
+       original's inputs; the original keeps its other loads (2.4).
+     - The tree stage of A15 (the path at +182.6 ps at SS after the tree)
+   * - 51
+     - The ECO stage repaired slew with the placement stages' 25% margin and
+       read 79 nets as slew misses where sign-off saw one; a BUFx2 that it
+       put on the register reset's way into the divider took that path from
+       -17.6 to -44.0 ps (A14). A net whose cells it changed lost its
+       extracted parasitics and was timed as a bare pin load, so a round's
+       repair read +10.2 ps of setup where its routed result read -34.6 ps
+       (A15). A second round in the same session stopped the resizer on
+       nets whose global routes no longer reached their pins (RSZ-0074).
+     - medium
+     - The array's ECO keeps a 5% slew margin, judges hold at SS and FF with
+       a 5 ps margin, estimates every net from placement before reading the
+       extracted parasitics over them, and keeps a 20 ps setup margin. It
+       runs in rounds, each in a session of its own from the one before,
+       and the best ranked of the routed database and the rounds stands as
+       the stage's result. A net named in RSZ-0074 is kept from the repair.
+     - A15's ECO stage (runs record of 2026-12-23)
+   * - 52
+     - An incremental route of the ECO's changed nets can stall on
+       violations beside the new cells: A15's first round stood at 89
+       (shorts and end-of-line keep-outs on M2) from its 5th pass to its
+       64th, and through three rounds on the nets in them.
+     - medium
+     - The array's ECO ends an incremental route after 24 passes and, where
+       violations remain after the rounds on their nets, takes up every
+       signal wire and routes the design again from the global routes.
+     - A15's ECO stage

@@ -884,7 +884,10 @@ buffers more than 20 um from their registers move to them, and the leaves of
 each group that are early by more than 30 ps get delay buffers against the
 latest 97% of the group's leaves. After placement the divider flop moves
 beside the register reset synchronizer at the register block, with the gate
-that drives its D input, and the clock inverter and the register clock mux
+that drives its D input and a copy of the gate that holds it while both
+resets are asserted (the original, which also feeds the stretch counter,
+stays beside the core reset at the centre), and the clock inverter and the
+register clock mux
 stand beside it; the mux is held in place while the tree builder runs,
 which would otherwise move it to the centre of its sinks. The divider hangs
 off the tap of pair 0 through two buffers of its own.

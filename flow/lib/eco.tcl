@@ -1,36 +1,142 @@
 # ============================================================================
 # eco.tcl  Last setup, hold and slew repair on the routed database
 # ============================================================================
+# The stage runs in rounds, each in a session of its own (ECO_ROUND): the
+# first starts from the routed database, each later one from the round
+# before and its extracted parasitics. A round run in the same session as
+# the one before stopped the resizer on one net after another whose global
+# route no longer reached all its pins (RSZ-0074). The last round ranks the
+# routed database and the rounds and copies the best to 5_3_eco.
 
 source flow/lib/common.tcl
 source flow/lib/closure.tcl
-
-load_clocked_design 5_2_route
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
-}
-set block [ord::get_db_block]
 
 # A level's setup may give the repair its own setup margin
 if {![info exists eco_setup_margin_ps]} {
   set eco_setup_margin_ps 10
 }
+# A level's ECO settings (flow/LEVEL/eco.tcl) may give it its own slew and
+# hold margins, the corners whose hold it judges, a number of rounds and the
+# lead of a register's clock over the mean from which its clock is delayed.
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+if {![info exists eco_slew_margin_pct]} {
+  set eco_slew_margin_pct $slew_margin_pct
+}
+if {![info exists eco_hold_margin_ps]} {
+  set eco_hold_margin_ps $hold_margin_ps
+}
+if {![info exists eco_hold_corners]} {
+  set eco_hold_corners {ff}
+}
+if {![info exists eco_rounds]} {
+  set eco_rounds 1
+}
+if {![info exists eco_early_clock_ps]} {
+  set eco_early_clock_ps {}
+}
+if {![info exists eco_route_end_iter]} {
+  set eco_route_end_iter {}
+}
+if {![info exists eco_full_reroute]} {
+  set eco_full_reroute 0
+}
+if {![info exists eco_pad_sites]} {
+  set eco_pad_sites 0
+}
+
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set rounds_file $build_dir/reports/5_3_eco_rounds.txt
+set done_file   $build_dir/5_3_eco.done
+if {$round == 1} {
+  file delete -force $rounds_file $done_file
+  foreach old [glob -nocomplain $build_dir/5_3_eco_\[0-9\].odb $build_dir/5_3_eco_\[0-9\].spef] {
+    file delete -force $old
+  }
+} elseif {$round > $eco_rounds || [file exists $done_file]} {
+  exit
+}
+set source_stage [expr {$round == 1 ? "5_2_route" : "5_3_eco_[expr {$round - 1}]"}]
+load_clocked_design $source_stage
+# A net whose driver or loads the repair changes loses its extracted
+# parasitics. With nothing to estimate it from, the resizer timed such a
+# net as a bare pin load: in a trial on A15 a first round's repair read
+# +10.2 ps of setup and its routed result -34.6 ps, and a second round read
+# 7 resized cells as taking -34.6 ps to +10.3 ps. Where a level's ECO
+# settings ask for it, every net is
+# first estimated from placement, so that a changed net keeps an estimate
+# of its wire, and the extracted parasitics are then read over the rest.
+if {![info exists eco_estimate_changed_nets]} {
+  set eco_estimate_changed_nets 0
+}
+if {$eco_estimate_changed_nets} {
+  estimate_parasitics -placement
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/$source_stage.spef
+}
+set block [ord::get_db_block]
 
 proc slew_violations {} {
   with_output_to_variable text {report_check_types -max_slew -violators}
   return [regexp -all -line {VIOLATED} $text]
 }
 
-proc eco_figures {} {
-  return [list [worst_slack_ps ss max] [total_negative_slack_ps ss max] \
-    [worst_slack_ps ff min] [total_negative_slack_ps ff min] [slew_violations]]
+proc worst_hold_ps {} {
+  global eco_hold_corners
+  return [tcl::mathfunc::min {*}[lmap corner $eco_hold_corners {worst_slack_ps $corner min}]]
 }
 
-set before [eco_figures]
-report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 \
-  > $build_dir/reports/5_3_eco_setup_before.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 \
-  > $build_dir/reports/5_3_eco_hold_before.rpt
+proc total_hold_ps {} {
+  global eco_hold_corners
+  return [tcl::mathop::+ {*}[lmap corner $eco_hold_corners {total_negative_slack_ps $corner min}]]
+}
+
+proc eco_figures {} {
+  return [list [worst_slack_ps ss max] [total_negative_slack_ps ss max] \
+    [worst_hold_ps] [total_hold_ps] [slew_violations]]
+}
+
+proc report_paths {suffix} {
+  global build_dir eco_hold_corners
+  report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 \
+    > $build_dir/reports/5_3_eco_setup_$suffix.rpt
+  report_checks -path_delay min -scenes $eco_hold_corners -group_path_count 5 -digits 1 \
+    > $build_dir/reports/5_3_eco_hold_$suffix.rpt
+}
+
+# Results are ranked by the number of classes they miss (setup, hold, slew),
+# then by the sum of their worst setup and hold misses, then by their slew
+# misses; slack above zero is not weighed. Of equal results the later one,
+# with more repaired, ranks first.
+proc rank {figures} {
+  lassign $figures setup - hold - slew
+  set classes [expr {($setup < 0.0) + ($hold < 0.0) + ($slew > 0)}]
+  return [list $classes [expr {-(min($setup, 0.0) + min($hold, 0.0))}] $slew]
+}
+
+proc better_or_equal {figures than} {
+  foreach a [rank $figures] b [rank $than] {
+    if {$a < $b} {
+      return 1
+    }
+    if {$a > $b} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc all_met {figures} {
+  lassign $figures setup - hold - slew
+  return [expr {$setup >= 0.0 && $hold >= 0.0 && $slew == 0}]
+}
+
+if {$round == 1} {
+  set before [eco_figures]
+  report_paths before
+}
 
 # ----------------------------------------------------------------------------
 # Cells and nets before the repair
@@ -38,62 +144,78 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 \
 # Every cell's master, place and status, and every net's pin count, are
 # noted, so that only new and changed cells move and only the nets whose
 # pins changed are routed again.
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getPlacementStatus]]
+# A cell's pins are noted with their nets as well, since the repair can
+# swap the nets on a gate's inputs and leave its master and place as they
+# were: A15's rounds swapped pins on 3 to 6 cells each, whose old wires
+# would still have reached the old pins.
+proc pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
 }
-set nets_before {}
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [llength [$net getITerms]]
+
+proc note_design {} {
+  global block cells_before nets_before
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getPlacementStatus] [pin_nets $inst]]
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [llength [$net getITerms]]
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# The global router's state is built from the routed design first, so that
-# the changed nets can be routed again incrementally.
-global_route -start_incremental
-
 # Clock leaves
+# ----------------------------------------------------------------------------
 # The tile's output registers move to their pins after the tree is built,
 # and a leaf buffer left at the centre of its old cluster drove seven of
 # them over 86 um of wire (88.5 ps of clock slew at TT in run T9, against
 # 60 ps). A clock buffer whose loads are all register clock pins, and which
 # stands more than 20 um from their centre, moves to that centre.
-set leaves_moved 0
-foreach inst [$block getInsts] {
-  if {![is_clock_buffer $inst] || [set out [output_iterm $inst]] eq "NULL"
-      || [set net [$out getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+proc move_clock_leaves {} {
+  global block
+  set leaves_moved 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst] || [set out [output_iterm $inst]] eq "NULL"
+        || [set net [$out getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
-      set xs {}
-      break
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential]} {
+        set xs {}
+        break
+      }
+      lassign [iterm_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
     }
-    lassign [iterm_xy $iterm] x y
-    lappend xs $x
-    lappend ys $y
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set box [$inst getBBox]
+    if {abs([$box xMin] - $centre_x) + abs([$box yMin] - $centre_y) > 20.0 * [$block getDbUnitsPerMicron]} {
+      $inst setLocation $centre_x $centre_y
+      incr leaves_moved
+    }
   }
-  if {[llength $xs] == 0} {
-    continue
-  }
-  set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  set box [$inst getBBox]
-  if {abs([$box xMin] - $centre_x) + abs([$box yMin] - $centre_y) > 20.0 * [$block getDbUnitsPerMicron]} {
-    $inst setLocation $centre_x $centre_y
-    incr leaves_moved
-  }
+  utl::info FLW 96 "$leaves_moved clock leaf buffers moved to the centre of their registers"
 }
-utl::info FLW 96 "$leaves_moved clock leaf buffers moved to the centre of their registers"
 
 proc output_iterm_of_net {net} {
   foreach iterm [$net getITerms] {
@@ -108,57 +230,240 @@ proc output_iterm_of_net {net} {
 # an output register at its pin whose leaf serves registers in the core
 # (``u_control.busy``, 108 um away, 67.6 ps of clock slew at TT in run T9),
 # gets a buffer of its own beside it.
-set far_pins {}
-foreach inst [$block getInsts] {
-  if {![is_clock_buffer $inst] || [set out [output_iterm $inst]] eq "NULL"
-      || [set net [$out getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  lassign [iterm_xy $out] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]
-        || [string match ICG* [$master getName]]} {
+proc reach_far_registers {} {
+  global block
+  set far_pins {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst] || [set out [output_iterm $inst]] eq "NULL"
+        || [set net [$out getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
-    lassign [iterm_xy $iterm] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 50.0 * [$block getDbUnitsPerMicron]} {
-      lappend far_pins [list [$net getName] [$iterm getInst] [[$iterm getMTerm] getName]]
+    lassign [iterm_xy $out] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]
+          || [string match ICG* [$master getName]]} {
+        continue
+      }
+      lassign [iterm_xy $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 50.0 * [$block getDbUnitsPerMicron]} {
+        lappend far_pins [list [$net getName] [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
     }
   }
+  foreach far $far_pins {
+    lassign $far net_name inst pin_name
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name \
+      -load_pins [get_pins "[$inst getName]/$pin_name"] \
+      -buffer_name clock_reach -net_name clock_reach_net
+    set buffer [[output_iterm_of_net [[$inst findITerm $pin_name] getNet]] getInst]
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 97 "[llength $far_pins] registers over 50 um from their leaf buffer given their own buffer"
 }
-foreach far $far_pins {
-  lassign $far net_name inst pin_name
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name \
-    -load_pins [get_pins "[$inst getName]/$pin_name"] \
-    -buffer_name clock_reach -net_name clock_reach_net
-  set buffer [[output_iterm_of_net [[$inst findITerm $pin_name] getNet]] getInst]
-  set box [$inst getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-}
-utl::info FLW 97 "[llength $far_pins] registers over 50 um from their leaf buffer given their own buffer"
 
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
-repair_hold
+# ----------------------------------------------------------------------------
+# Registers clocked early
+# ----------------------------------------------------------------------------
+# A register that misses setup at SS while its clock arrives more than
+# eco_early_clock_ps ahead of the mean of the level's register clock pins
+# gets its clock later, through delay buffers of its own ahead of its clock
+# pin, in every round after the first, which moves the clock leaves and
+# whose new clock buffers are timed on estimates until they are routed.
+# The delay is the miss and the setup margin, at most
+# the register's lead over the mean, and at most what every path that it
+# launches can spare with the margin kept. On A14 the scheduler's best_load
+# registers, clocked 84 ps ahead of the mean behind their pair's clone of
+# one gate, missed setup by 10.6 ps, and by 16.7 ps after two rounds of
+# repair; on A15 they missed by 22.3 ps after the first round, clocked at
+# 660 ps at SS against launches at 817 ps, and the resizer's estimate of
+# its own mend (+20.6 ps) did not hold once routed.
+proc is_plain_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master isSequential]
+    && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"}]
+}
+
+proc delay_early_registers {} {
+  global block eco_early_clock_ps eco_setup_margin_ps delay_step_ps
+  set registers {}
+  set sum 0.0
+  foreach inst [$block getInsts] {
+    if {![is_plain_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    set clock_pin [get_pins "[$inst getName]/CLK"]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    lappend registers [list $inst $arrival]
+    set sum [expr {$sum + $arrival}]
+  }
+  if {[llength $registers] == 0} {
+    utl::error FLW 107 "no register clock arrivals to take a mean of"
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  set groups {}
+  foreach entry $registers {
+    lassign $entry inst arrival
+    set lead [expr {$mean - $arrival}]
+    if {$lead < $eco_early_clock_ps} {
+      continue
+    }
+    set name [$inst getName]
+    set miss {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < 0.0
+          && ($miss eq {} || $slack < $miss)} {
+        set miss $slack
+      }
+    }
+    if {$miss eq {}} {
+      continue
+    }
+    set room {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && ($room eq {} || $slack < $room)} {
+        set room $slack
+      }
+    }
+    if {$room eq {}} {
+      set room $lead
+    }
+    set limit [expr {min($lead, $room - $eco_setup_margin_ps)}]
+    set count [expr {int(ceil((-$miss + $eco_setup_margin_ps) / $delay_step_ps))}]
+    if {$count * $delay_step_ps > $limit} {
+      set count [expr {int(floor($limit / $delay_step_ps))}]
+    }
+    set count [expr {min($count, 3)}]
+    if {$count < 1} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [list [$net getName] $count] $inst
+  }
+  set buffers 0
+  set delayed 0
+  dict for {key insts} $groups {
+    lassign $key net_name count
+    set pins [lmap inst $insts {get_pins "[$inst getName]/CLK"}]
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name -load_pins $pins \
+        -buffer_name clock_skew -net_name clock_skew_net
+      set driver [output_iterm_of_net [[[lindex $insts 0] findITerm CLK] getNet]]
+      set buffer [$driver getInst]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net_name [[[[lindex $insts 0] findITerm CLK] getNet] getName]
+      incr buffers
+    }
+    incr delayed [llength $insts]
+  }
+  utl::info FLW 108 [format "%d registers clocked over %.0f ps ahead of the mean (%.1f ps) and missing setup delayed by %d buffers" \
+    $delayed $eco_early_clock_ps [expr {$mean}] $buffers]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The resizer builds a changed net's tree from the global routes, and on a
+# database that an earlier round routed again it stopped on a net whose
+# route reached one of its two pins (RSZ-0074, on an output of the stream
+# out port in a trial of the second round on A14). The error names only its
+# message, so the nets are read from this stage's log, kept from the
+# repair, and the repair runs again.
+proc log_matches {pattern} {
+  global eco_log
+  set log $eco_log
+  if {![file readable $log]} {
+    utl::error FLW 105 "cannot read $log for the nets of RSZ-0074"
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  return [regexp -all -inline -line $pattern $text]
+}
+
+proc guarded {command} {
+  global held_nets
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    if {![catch {uplevel 1 $command} message]} {
+      return
+    }
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    set held 0
+    foreach {whole name} [log_matches {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'}] {
+      if {![dict exists $held_nets $name]} {
+        dict set held_nets $name 1
+        set_dont_touch [get_nets $name]
+        incr held
+      }
+    }
+    utl::warn FLW 106 "repair stopped on a net without a whole global route (RSZ-0074): $held new nets kept from it"
+    if {$held == 0} {
+      error $message
+    }
+  }
+  error "repair stopped on RSZ-0074 eight times"
+}
+
+set held_nets {}
+proc repair_round {} {
+  global eco_slew_margin_pct eco_setup_margin_ps eco_hold_margin_ps hold_delay_cells dont_use_cells
+  guarded {repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct}
+  guarded {repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal}
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
+  guarded {repair_timing -hold -hold_margin $eco_hold_margin_ps}
+  if {[info exists hold_delay_cells]} {
+    set_dont_use $dont_use_cells
+  }
+}
 
 # Only new, moved and resized cells are legalized. The others are locked around
 # the legalization and take their status back after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Where a level's ECO settings ask for it, each new or changed cell keeps
+# eco_pad_sites free sites on either side while it is legalized. A15's
+# first round legalized 438 new cells into the gaps of a spine at 81%
+# utilization, and 89 violations beside them (shorts on M2 into the new
+# nets, signals shorted to the rails on M3 and M4) stayed through an
+# incremental route and a whole route again from the global routes.
+proc legalize_changes {} {
+  global block cells_before eco_pad_sites
+  set locked {}
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {![dict exists $cells_before $name]
+        || [lrange [dict get $cells_before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend moving $name
+    }
   }
+  if {$eco_pad_sites > 0 && [llength $moving] > 0} {
+    set_placement_padding -instances [get_cells $moving] -left $eco_pad_sites -right $eco_pad_sites
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
@@ -171,37 +476,44 @@ proc touch_net {net} {
   dict set touched [$net getName] $net
 }
 
-set touched {}
-set new_cells 0
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]} {
-    lassign [dict get $cells_before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
+proc take_up_changed_nets {} {
+  global block cells_before nets_before touched new_cells changed_cells rewired_cells
+  set touched {}
+  set new_cells 0
+  set changed_cells 0
+  set rewired_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+      lassign [dict get $cells_before $name] master location - pins
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        if {$pins eq [pin_nets $inst]} {
+          continue
+        }
+        incr rewired_cells
+      } else {
+        incr changed_cells
+      }
+    } else {
+      incr new_cells
     }
-    incr changed_cells
-  } else {
-    incr new_cells
+    foreach iterm [$inst getITerms] {
+      touch_net [$iterm getNet]
+    }
   }
-  foreach iterm [$inst getITerms] {
-    touch_net [$iterm getNet]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+      touch_net $net
+    }
   }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 90 "ECO: $new_cells new cells, $changed_cells changed, $rewired_cells with pins swapped, [dict size $touched] nets to route again"
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-    touch_net $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 90 "ECO: $new_cells new cells, $changed_cells changed, [dict size $touched] nets to route again"
-global_route -end_incremental
 
 # The router can stop on a pin left without an access point (DRT-1231) on
 # a net that the repair did not touch, where the new cells' wires leave it
@@ -210,9 +522,10 @@ global_route -end_incremental
 # and the route runs again. Should that not settle it in six rounds, every
 # signal wire is taken up and the design is routed again from the global
 # routes, which stay.
+set eco_log $build_dir/logs/5_3_eco_$round.log
 proc access_pins {} {
-  global build_dir
-  set log $build_dir/logs/5_3_eco.log
+  global eco_log
+  set log $eco_log
   if {![file readable $log]} {
     utl::error FLW 93 "cannot read $log for the pins of DRT-1231"
   }
@@ -227,38 +540,6 @@ proc access_pins {} {
   return [dict values $pins]
 }
 
-set freed_pins {}
-set routed 0
-for {set attempt 0} {$attempt < 6} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1} message]} {
-    set routed 1
-    break
-  }
-  if {![string match "*DRT-1231*" $message]} {
-    error $message
-  }
-  set freed 0
-  foreach pin [access_pins] {
-    lassign $pin inst_name pin_name
-    if {[dict exists $freed_pins "$inst_name/$pin_name"]} {
-      continue
-    }
-    dict set freed_pins "$inst_name/$pin_name" 1
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      utl::error FLW 94 "DRT-1231 names $inst_name/$pin_name, which the design does not hold"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr freed
-  }
-  utl::warn FLW 91 "detailed route stopped on a pin without access, $freed new pins, their nets taken up"
-  if {$freed == 0} {
-    break
-  }
-}
 # An incremental route can also end with violations between a net that it
 # routed again and one that it held: A12's ECO left 107 end-of-line
 # keep-outs, shorts and spacing errors on M2 to M5 after 1,017 nets were
@@ -266,8 +547,7 @@ for {set attempt 0} {$attempt < 6} {incr attempt} {
 # the nets in violation were taken up and after every signal wire was routed
 # again from the global routes. The nets that the router names in its
 # violations, on both sides, are taken up and routed again while that
-# lowers the count. An ECO whose route still leaves violations is not kept:
-# the routed database stands as this stage's result.
+# lowers the count. An ECO whose route still leaves violations is not kept.
 proc violation_nets {report} {
   if {![file readable $report]} {
     utl::error FLW 101 "cannot read $report for the nets in violation"
@@ -282,7 +562,18 @@ proc violation_nets {report} {
   return [dict keys $names]
 }
 
-if {!$routed} {
+# Routes the nets taken up and returns the router's violation count
+proc eco_detailed_route {} {
+  global build_dir eco_route_end_iter
+  set flags {}
+  if {$eco_route_end_iter ne {}} {
+    set flags [list -droute_end_iter $eco_route_end_iter]
+  }
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1 {*}$flags
+}
+
+proc take_up_every_wire {} {
+  global block
   set taken 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -290,92 +581,216 @@ if {!$routed} {
       incr taken
     }
   }
-  utl::warn FLW 95 "every signal wire taken up ($taken nets); routing again from the global routes"
-  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+  return $taken
 }
-set violations [drt::detailed_route_num_drvs]
-for {set round 0} {$violations > 0 && $round < 3} {incr round} {
-  set taken 0
-  set missing 0
-  foreach name [violation_nets $build_dir/reports/5_3_eco_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      incr missing
-      continue
+
+proc route_changes {} {
+  global block build_dir freed_pins eco_full_reroute
+  set routed 0
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    if {![catch {eco_detailed_route} message]} {
+      set routed 1
+      break
     }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
+    if {![string match "*DRT-1231*" $message]} {
+      error $message
     }
-    odb::dbWire_destroy [$net getWire]
-    incr taken
+    set freed 0
+    foreach pin [access_pins] {
+      lassign $pin inst_name pin_name
+      if {[dict exists $freed_pins "$inst_name/$pin_name"]} {
+        continue
+      }
+      dict set freed_pins "$inst_name/$pin_name" 1
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        utl::error FLW 94 "DRT-1231 names $inst_name/$pin_name, which the design does not hold"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr freed
+    }
+    utl::warn FLW 91 "detailed route stopped on a pin without access, $freed new pins, their nets taken up"
+    if {$freed == 0} {
+      break
+    }
   }
-  utl::warn FLW 102 "route left $violations violations: $taken nets in them taken up and routed again, $missing names not found"
-  if {$taken == 0 || [catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1}]} {
-    break
+  if {!$routed} {
+    set taken [take_up_every_wire]
+    utl::warn FLW 95 "every signal wire taken up ($taken nets); routing again from the global routes"
+    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
   }
-  set previous $violations
   set violations [drt::detailed_route_num_drvs]
-  if {$violations >= $previous} {
-    break
+  for {set round 0} {$violations > 0 && $round < 3} {incr round} {
+    set taken 0
+    set missing 0
+    foreach name [violation_nets $build_dir/reports/5_3_eco_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        incr missing
+        continue
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+    utl::warn FLW 102 "route left $violations violations: $taken nets in them taken up and routed again, $missing names not found"
+    if {$taken == 0 || [catch {eco_detailed_route}]} {
+      break
+    }
+    set previous $violations
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations >= $previous} {
+      break
+    }
   }
+  # Where a level's ECO settings ask for it, violations that the changed
+  # nets leave are routed out by taking up every signal wire and routing the
+  # whole design again from the global routes, as the route stage does. On
+  # A15 the first round's 912 changed nets left 89 violations (shorts and
+  # end-of-line keep-outs on M2 beside the new cells) through 64 passes and
+  # three rounds on the nets in them.
+  if {$violations > 0 && $eco_full_reroute} {
+    utl::warn FLW 109 "route left $violations violations: every signal wire ([take_up_every_wire] nets) taken up and routed again"
+    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+  }
+  return $violations
 }
-# The routed database stands as the stage's result where the ECO is not
-# kept.
-proc keep_routed {reason figures} {
-  global build_dir before new_cells changed_cells touched violations
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
-  file copy -force $build_dir/5_2_route.spef $build_dir/5_3_eco.spef
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+# Each result's figures and notes are kept, one line each, in the rounds
+# file. A round's new clock buffers and cells are timed on estimates until
+# they are routed, and the next round repairs them on their extracted wires,
+# so every round starts from the one before, even where that one ranks
+# lower. The rounds end with the last, with one that meets setup, hold and
+# slew, or with one whose route leaves violations.
+proc note_line {kind args} {
+  global rounds_file
+  set handle [open $rounds_file a]
+  puts $handle [list $kind {*}$args]
+  close $handle
+}
+
+proc result_label {stage} {
+  global eco_rounds
+  if {$stage eq "5_2_route"} {
+    return before
+  }
+  if {$eco_rounds == 1} {
+    return after
+  }
+  return "round [string range $stage 8 end]"
+}
+
+proc write_summary {} {
+  global build_dir rounds_file eco_hold_corners
+  set handle [open $rounds_file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set summary [open $build_dir/reports/5_3_eco.txt w]
+  puts $summary [format "%-8s %10s %10s %10s %10s %6s" "" "setup ss" "tns ss" \
+    "hold [join $eco_hold_corners /]" "tns [join $eco_hold_corners /]" "slew"]
+  foreach line $lines {
+    if {[lindex $line 0] eq "result"} {
+      puts $summary [format "%-8s %10.1f %10.1f %10.1f %10.1f %6d" [result_label [lindex $line 1]] {*}[lindex $line 2]]
+    }
+  }
+  foreach line $lines {
+    if {[lindex $line 0] eq "note"} {
+      puts $summary [lindex $line 1]
+    }
+  }
+  close $summary
+}
+
+proc copy_result {from} {
+  global build_dir
+  file copy -force $build_dir/$from.odb $build_dir/5_3_eco.odb
+  file copy -force $build_dir/$from.spef $build_dir/5_3_eco.spef
   foreach copy {5_3_eco.odb 5_3_eco.spef} {
     file mtime $build_dir/$copy [clock seconds]
   }
-  set summary [open $build_dir/reports/5_3_eco.txt w]
-  puts $summary [format "%-8s %10s %10s %10s %10s %6s" "" "setup ss" "tns ss" "hold ff" "tns ff" "slew"]
-  foreach label {before after} values [list $before $figures] {
-    if {[llength $values] > 0} {
-      puts $summary [format "%-8s %10.1f %10.1f %10.1f %10.1f %6d" $label {*}$values]
-    }
-  }
-  puts $summary "cells: $new_cells new, $changed_cells changed; nets routed again: [dict size $touched]; router violations: $violations"
-  puts $summary "not kept: $reason; the routed database stands as the stage's result"
-  close $summary
-  utl::warn FLW 104 "ECO not kept: $reason; the routed database stands"
-  report_elapsed 5_3_eco
-  exit
 }
 
+# The best ranked result stands as the stage's result
+proc finish {in_memory} {
+  global rounds_file done_file eco_rounds
+  set handle [open $rounds_file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set kept {}
+  foreach line $lines {
+    if {[lindex $line 0] eq "result"
+        && ($kept eq {} || [better_or_equal [lindex $line 2] $best])} {
+      set kept [lindex $line 1]
+      set best [lindex $line 2]
+    }
+  }
+  copy_result $kept
+  if {$kept eq "5_2_route"} {
+    note_line note "not kept: the routed database ranks first and stands as the stage's result"
+    utl::warn FLW 104 "ECO not kept; the routed database stands"
+  } elseif {$eco_rounds > 1} {
+    note_line note "result: [result_label $kept]"
+  }
+  write_summary
+  close [open $done_file w]
+  # The reports follow the result where it is the design in memory
+  if {$kept eq $in_memory} {
+    report_design 5_3_eco
+    report_clock_tree 5_3_eco
+    report_routing 5_3_eco 0 -
+  }
+}
+
+if {$round == 1} {
+  note_line result 5_2_route $before
+}
+set freed_pins {}
+note_design
+# The global router's state is built from the routed design first, so that
+# the changed nets can be routed again incrementally.
+global_route -start_incremental
+if {$round == 1} {
+  move_clock_leaves
+  reach_far_registers
+} elseif {$eco_early_clock_ps ne {}} {
+  delay_early_registers
+}
+repair_round
+legalize_changes
+take_up_changed_nets
+global_route -end_incremental
+set violations [route_changes]
+set label [result_label 5_3_eco_$round]
+set line "cells: $new_cells new, $changed_cells changed[expr {$rewired_cells > 0 ? ", $rewired_cells with pins swapped" : ""}]; nets routed again: [dict size $touched]; router violations: $violations"
+if {$eco_rounds > 1} {
+  set line "$label: $line"
+}
+note_line note $line
 if {$violations > 0} {
-  keep_routed "its route left $violations violations" {}
+  note_line note "$label not kept: its route left $violations violations"
+  finish {}
+  report_elapsed 5_3_eco
+  exit
 }
 set unrouted [unrouted_nets]
 if {[llength $unrouted] > 0} {
   utl::error FLW 92 "[llength $unrouted] nets without wires after the ECO, first [lindex $unrouted 0]"
 }
-
-# ----------------------------------------------------------------------------
-# Database, parasitics and figures
-# ----------------------------------------------------------------------------
-save_design 5_3_eco
-extract_corners 5_3_eco
-set after [eco_figures]
-report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 \
-  > $build_dir/reports/5_3_eco_setup_after.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 \
-  > $build_dir/reports/5_3_eco_hold_after.rpt
-
-# An ECO that leaves the worst setup or hold slack worse than the routed
-# database is not kept. On A14 the rerouted clock leaves and new cells took
-# setup from -22.3 to -53.1 ps and hold from -10.3 to -20.1 ps.
-if {[lindex $after 0] < [lindex $before 0] || [lindex $after 2] < [lindex $before 2]} {
-  keep_routed "its worst setup or hold slack is worse than the routed database's" $after
+save_design 5_3_eco_$round
+extract_corners 5_3_eco_$round
+set figures [eco_figures]
+note_line result 5_3_eco_$round $figures
+report_paths [expr {$eco_rounds == 1 ? "after" : "round_$round"}]
+if {[all_met $figures] || $round == $eco_rounds} {
+  finish 5_3_eco_$round
 }
-set summary [open $build_dir/reports/5_3_eco.txt w]
-puts $summary [format "%-8s %10s %10s %10s %10s %6s" "" "setup ss" "tns ss" "hold ff" "tns ff" "slew"]
-foreach label {before after} figures [list $before $after] {
-  puts $summary [format "%-8s %10.1f %10.1f %10.1f %10.1f %6d" $label {*}$figures]
-}
-puts $summary "cells: $new_cells new, $changed_cells changed; nets routed again: [dict size $touched]; router violations: $violations"
-close $summary
-report_design 5_3_eco
-report_clock_tree 5_3_eco
-report_routing 5_3_eco $violations -
 report_elapsed 5_3_eco

@@ -260,6 +260,133 @@ foreach inst $cone {
 }
 utl::info FLW 76 [format "divider moved beside the register reset synchronizer at (%.1f, %.1f) um with %d gates of its input" \
   [expr {double($divider_x) / $dbu}] [expr {double($sync_y) / $dbu}] [llength $cone]]
+
+# The divider's hold term, both resets asserted, is one gate that also
+# feeds the stretch counter at the centre, and placement put it there,
+# beside the core reset: in run A14 the register reset ran 325 um from the
+# divider to that gate and back (-17.6 ps at SS, with the divider clocked
+# 440 ps ahead of the register reset's synchronizer). A gate with other
+# loads that drives the moved input gates, directly or through buffers,
+# gets a copy beside the divider for them alone. Each input of the copy
+# takes the net nearest to the divider on the buffer chain of the
+# original's input. Buffers left without loads are removed.
+proc buffer_chain {net} {
+  set chain [list $net]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [list $chain $driver]
+    }
+    set net [[lindex [lmap i [$driver getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0] getNet]
+    if {$net eq "NULL"} {
+      return [list $chain NULL]
+    }
+    lappend chain $net
+  }
+}
+proc net_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [iterm_xy $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return {}
+}
+set divider_loc [list $divider_x $sync_y]
+set copies 0
+set chain_buffers {}
+foreach inst [concat [list $divider] $cone] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"
+        || [$net getSigType] in {POWER GROUND CLOCK}
+        || ($inst eq $divider && [[$iterm getMTerm] getName] ne "D")} {
+      continue
+    }
+    lassign [buffer_chain $net] chain gate
+    if {$gate eq "NULL" || $gate in $cone || $gate eq $divider
+        || [[$gate getMaster] isSequential] || [string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gate_loads 0
+    foreach load [[lindex $chain end] getITerms] {
+      if {[$load isInputSignal]} {
+        incr gate_loads
+      }
+    }
+    if {$gate_loads < 2 && [llength $chain] == 1} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_divider"]
+    set copy_net [odb::dbNet_create $block "[$gate getName]_divider_net"]
+    foreach gate_iterm [$gate getITerms] {
+      set gate_net [$gate_iterm getNet]
+      if {$gate_net eq "NULL" || [$gate_net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set copy_iterm [$copy findITerm [[$gate_iterm getMTerm] getName]]
+      if {[$gate_iterm isOutputSignal]} {
+        $copy_iterm connect $copy_net
+        continue
+      }
+      set nearest $gate_net
+      set nearest_distance {}
+      foreach candidate [lindex [buffer_chain $gate_net] 0] {
+        set xy [net_driver_xy $candidate]
+        if {$xy eq {}} {
+          continue
+        }
+        set distance [expr {abs([lindex $xy 0] - $divider_x) + abs([lindex $xy 1] - $sync_y)}]
+        if {$nearest_distance eq {} || $distance < $nearest_distance} {
+          set nearest $candidate
+          set nearest_distance $distance
+        }
+      }
+      $copy_iterm connect $nearest
+    }
+    $iterm disconnect
+    $iterm connect $copy_net
+    $copy setLocation [expr {$cone_x + 2 * ([[$divider getBBox] xMax] - [[$divider getBBox] xMin])}] $sync_y
+    $copy setPlacementStatus PLACED
+    foreach chain_net [lrange $chain 0 end-1] {
+      foreach candidate [$chain_net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          lappend chain_buffers [$candidate getInst]
+        }
+      }
+    }
+    incr copies
+    utl::info FLW 77 "[$gate getName] ([[$gate getMaster] getName], $gate_loads loads) copied beside the divider"
+  }
+}
+# Buffers of the old chains left without loads are removed, last first
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach buffer $chain_buffers {
+    set out [output_iterm $buffer]
+    set loads [llength [lmap i [[$out getNet] getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}]]
+    if {$loads == 0 && [llength [[$out getNet] getBTerms]] == 0} {
+      set dead_net [$out getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $dead_net
+      set chain_buffers [lsearch -all -inline -not -exact $chain_buffers $buffer]
+      set removed 1
+    }
+  }
+}
+utl::info FLW 78 "$copies gates copied beside the divider"
 set root_db_net [sta::sta_to_db_net [get_nets $root_net]]
 [$divider findITerm CLK] disconnect
 
