@@ -34,6 +34,7 @@ A10  mac_array  cbfab19  global route    -180.4  -6,905  -0.2     --        --  
 A11  mac_array  576e016  final, GDS      -346.9  -21,503 -14.4    0         0    6,953     40,333
 A12  mac_array  52ca927  final, GDS      -152.7  -10,549 -13.6    0         0    6,806     38,687
 A14  mac_array  ac776f6  final, GDS      -22.3   -150.6  -10.3    0         0    7,217     44,716
+A15  mac_array  c23738d  final, GDS      -6.7    -33.3   +5.0     0         0    7,260     45,259
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -60,6 +61,9 @@ Records of the runs that decided something:
   the two-entry stream output, the scan links' hold margin and the register
   port in shift (A14), the ECO stage kept only when it improves, T9 built
   again with the same figures, and the sign-off of A14.
+* 2026-12-23_eco_rounds.rst: the divider's own copy of its hold gate, the
+  ECO stage in rounds with the array's own settings, and the sign-off of
+  A15.
 * 2026-12-21_stream_gate_and_tile_signoff.rst: the registered stream gate
   enable, the array's clock stage repairs and its hold repair with one
   corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run
@@ -74,6 +78,9 @@ violations), so its final database is the routed one. A13 was a trial of
 A12's clock stage, stopped at global routing and not listed. A14's column
 names the commit of its RTL; its flow is that of commit 4d9b16b, its ECO
 stage was not kept (worse slack), and its final database is the routed one.
+A15's column names the commit of its flow, whose RTL is A14's; its tree and
+later stages ran at that flow, on A14's placed database, and its ECO stage
+kept the second of four rounds. Its hold column is the worst at SS and FF.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the
