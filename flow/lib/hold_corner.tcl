@@ -27,30 +27,42 @@ set_clock_wire_rc
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Hold endpoints other than the scan flops' scan inputs: register data and
-# scan enable pins, clock gate enables, the blocks' inputs, output ports
-proc non_scan_endpoints {} {
-  set pins {}
-  foreach pin [all_registers -data_pins] {
-    if {[get_property $pin lib_pin_name] ne "SI"} {
-      lappend pins $pin
-    }
-  }
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ne "CLK"} {
-      lappend pins $pin
-    }
-  }
-  foreach cell [get_cells *] {
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[string tolower [get_property $pin lib_pin_name]] ne "clk"} {
-          lappend pins $pin
+# Scan inputs whose hold slack at this corner is under the margin each get
+# a delay cell of their own, on the pin, pass after pass until none is
+# left short: the level's smallest delay cell, or its next one where more
+# than 10 ps are missing (a link's setup is the shift clock's). Returns the
+# number of cells inserted.
+proc delay_scan_inputs {margin_ps} {
+  global hold_delay_cells
+  set small_cell [lindex $hold_delay_cells 0]
+  set large_cell [lindex $hold_delay_cells end]
+  set inserted 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics -placement
+    set short {}
+    foreach pin [all_registers -data_pins] {
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $margin_ps} {
+          lappend short [list $pin [expr {$margin_ps - $slack}]]
         }
       }
     }
+    utl::info FLW 90 [format "scan input pass %d: %d pins under %d ps" $pass [llength $short] $margin_ps]
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach entry $short {
+      lassign $entry pin missing
+      set cell [expr {$missing > 10.0 ? $large_cell : $small_cell}]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
+        -buffer_name scan_hold -net_name scan_hold_net
+      incr inserted
+    }
   }
-  return [concat $pins [all_outputs]]
+  estimate_parasitics -placement
+  return $inserted
 }
 
 set report_file $build_dir/reports/${stage}_hold_$corner.rpt
@@ -75,6 +87,31 @@ repair_hold
 estimate_parasitics -placement
 hold_line "functional mode"
 
+# A level may give the paths into and out of some clocks' domains (set
+# corner_domain_clocks) a margin of their own, above the corner's, since
+# neither the routing stages nor the ECO stage, which load both corners,
+# time them. Hold on every other path is cut for this pass.
+if {[info exists corner_domain_hold_margin_ps] && $corner_domain_hold_margin_ps > $hold_margin_ps} {
+  set others [list]
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ni $corner_domain_clocks} {
+      lappend others $clock
+    }
+  }
+  set_false_path -hold -from $others -to $others
+  set hold_margin_ps $corner_domain_hold_margin_ps
+  estimate_parasitics -placement
+  hold_line "domain [join $corner_domain_clocks /], before"
+  repair_hold
+  set hold_margin_ps $corner_hold_margin_ps
+  estimate_parasitics -placement
+  hold_line [format "domain %s, %d ps margin" [join $corner_domain_clocks /] $corner_domain_hold_margin_ps]
+  # Reading the constraints again would leave the exception in place
+  unset_path_exceptions -hold -from $others -to $others
+  estimate_parasitics -placement
+  hold_line "all paths again"
+}
+
 # The test inputs are freed as in the tree stage, so that both legs of each
 # scan flop and every clock gate are timed; paths from the inputs
 # themselves are cut, since every mode holds them static.
@@ -88,17 +125,15 @@ if {[llength $held] > 0} {
   estimate_parasitics -placement
   hold_line "test inputs free"
   # A level may give the scan inputs a margin of their own, above the
-  # corner's. Every other endpoint is cut for this pass, so that the delay
-  # cells go on the scan links alone and no functional path takes one.
+  # corner's. The delay cells go on the scan input pins themselves, so that
+  # no functional load shares them: in run A15 the resizer's repair of this
+  # pass put a 46 ps delay cell on a parser register's output, ahead of the
+  # buffer that fed its chain neighbour and six functional loads, and that
+  # path missed setup by 6.7 ps at SS after routing.
   if {[info exists corner_scan_hold_margin_ps] && $corner_scan_hold_margin_ps > $hold_margin_ps} {
-    set_false_path -hold -to [non_scan_endpoints]
-    set hold_margin_ps $corner_scan_hold_margin_ps
-    estimate_parasitics -placement
     hold_line "scan inputs, before"
-    repair_hold
-    set hold_margin_ps $corner_hold_margin_ps
-    estimate_parasitics -placement
-    hold_line [format "scan inputs, %d ps margin" $corner_scan_hold_margin_ps]
+    set delayed [delay_scan_inputs $corner_scan_hold_margin_ps]
+    hold_line [format "scan inputs, %d ps margin, %d delay cells" $corner_scan_hold_margin_ps $delayed]
   }
   read_constraints
   set_propagated_clock [all_clocks]

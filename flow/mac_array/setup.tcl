@@ -110,6 +110,14 @@ set corner_hold_margin_ps $hold_margin_ps
 # endpoint is cut (flow/lib/hold_corner.tcl).
 set corner_scan_hold_margin_ps 20
 
+# Hold into and out of the register domain gets a margin of its own for
+# routing, since only these sessions time it: run A15's sign-off read
+# -2.0 ps at FF on 7 AXI4-Lite inputs into the register block, repaired to
+# 0 ps here. The domain holds a few hundred registers, so the margin pulls
+# in few paths (flow/lib/hold_corner.tcl).
+set corner_domain_clocks  {clk_reg}
+set corner_domain_hold_margin_ps 10
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
