@@ -534,8 +534,8 @@ named.
        the rest, while the functional paths kept their repair.
      - medium
      - After the tree, the scan links get a hold margin of 20 ps in a pass
-       of their own, where every other endpoint is cut, so that no
-       functional path takes a delay cell.
+       of their own, with a delay cell on each short scan input pin, so
+       that no functional path takes one (row 53).
      - Sign-off hold on A14
    * - 49
      - A14's ECO stage routed clean, but its moved clock leaves and new
@@ -585,3 +585,41 @@ named.
        violations remain after the rounds on their nets, takes up every
        signal wire and routes the design again from the global routes.
      - A15's ECO stage
+   * - 53
+     - The scan links' hold pass of row 48 used the resizer's hold repair
+       with every other endpoint cut. The resizer puts its delay cell where
+       the short path's loads split off, and where a register's output
+       feeds a buffer that drives both its chain neighbour and functional
+       loads, that is ahead of the buffer: in A15 a 46 ps delay cell on the
+       parser's ``group_count[0]`` delayed six functional loads, and that
+       path missed setup by 6.7 ps at SS after routing.
+     - medium
+     - Each scan input short of the margin gets a delay cell of its own on
+       the pin, pass after pass, so that nothing else is behind it.
+     - The tree stage and sign-off setup of A16
+   * - 54
+     - Hold into and out of the register domain is timed only in the
+       one-corner sessions after the tree, since the sessions with both
+       corners loaded give the divided clock the slow latency at the fast
+       corner. It was repaired there to 0 ps, and after routing A15 read
+       -2.0 ps at FF on 7 AXI4-Lite inputs into the register block; the ECO
+       stage, which loads both corners, does not time it.
+     - low
+     - Those sessions repair the domain's paths, with every other path cut,
+       to a 10 ps margin for routing.
+     - The tree stage and sign-off hold of A16
+   * - 55
+     - The ECO stage's whole-design route, its fallback where the changed
+       nets' route leaves violations, started from the incremental global
+       routes, whose untouched nets kept the guides planned before the new
+       cells came. On A16's first round, 525 new cells in the spine (489
+       hold delay cells) left 5,362 violations from the 5th pass to the
+       24th, nearly all within 3 um of a new cell (shorts and end-of-line
+       keep-outs on M2 and M3), and the stage kept the routed database with
+       setup -32.2 ps at SS and hold -27.8 ps at FF. A fresh global route
+       of the same placement, with the route stage's track reserve, routed
+       clean.
+     - high
+     - The fallback plans a fresh global route with the route stage's
+       settings and routes the whole design from it.
+     - A16's ECO stage, run again (runs record of 2026-12-23, A16)

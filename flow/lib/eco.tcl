@@ -584,6 +584,27 @@ proc take_up_every_wire {} {
   return $taken
 }
 
+# The whole design routed again: every signal wire taken up, a global
+# route planned afresh over the changed placement, with the route stage's
+# quarter of each layer's tracks kept back (flow/lib/global_route.tcl), and
+# a detailed route without the ECO's pass limit. Routing again from the
+# incremental global routes kept the guides that the untouched nets had
+# before the new cells came: on A16's first round, 525 new cells (489 of
+# them hold delay cells in the spine), 5,362 violations stayed from the 5th
+# pass to the 24th, nearly all within 3 um of a new cell (shorts and
+# end-of-line keep-outs on M2 and M3), while a fresh global route of the
+# same placement routed clean.
+proc route_whole_design {} {
+  global build_dir min_routing_layer max_routing_layer
+  set taken [take_up_every_wire]
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  pin_access
+  global_route -congestion_iterations 100 \
+    -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+  return $taken
+}
+
 proc route_changes {} {
   global block build_dir freed_pins eco_full_reroute
   set routed 0
@@ -618,9 +639,8 @@ proc route_changes {} {
     }
   }
   if {!$routed} {
-    set taken [take_up_every_wire]
-    utl::warn FLW 95 "every signal wire taken up ($taken nets); routing again from the global routes"
-    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+    utl::warn FLW 95 "routing the whole design again from a fresh global route"
+    route_whole_design
   }
   set violations [drt::detailed_route_num_drvs]
   for {set round 0} {$violations > 0 && $round < 3} {incr round} {
@@ -649,14 +669,14 @@ proc route_changes {} {
     }
   }
   # Where a level's ECO settings ask for it, violations that the changed
-  # nets leave are routed out by taking up every signal wire and routing the
-  # whole design again from the global routes, as the route stage does. On
-  # A15 the first round's 912 changed nets left 89 violations (shorts and
-  # end-of-line keep-outs on M2 beside the new cells) through 64 passes and
-  # three rounds on the nets in them.
+  # nets leave are routed out by routing the whole design again from a fresh
+  # global route, as the routing stages do. On A15 the first round's 912
+  # changed nets left 89 violations (shorts and end-of-line keep-outs on M2
+  # beside the new cells) through 64 passes and three rounds on the nets in
+  # them.
   if {$violations > 0 && $eco_full_reroute} {
-    utl::warn FLW 109 "route left $violations violations: every signal wire ([take_up_every_wire] nets) taken up and routed again"
-    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+    utl::warn FLW 109 "route left $violations violations: the whole design routed again from a fresh global route"
+    route_whole_design
     set violations [drt::detailed_route_num_drvs]
   }
   return $violations
