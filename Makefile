@@ -365,9 +365,11 @@ OWN_CHECKS         := $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_REPORTS)
 SIGNOFF_LOG := $(BUILD)/signoff/summary.txt
 # Jobs of each sign-off run. The array's DRC runs its merged GDS in 420
 # windows, one job each: at 4 jobs it had judged 57 of them after an hour.
-# Once both levels are built, the two sign-off runs, the project's own
-# checks and the hand-off views go side by side; the array's levels check,
-# at the end of its run, reads the tile's finished run.
+# Once both levels are built, the two sign-off runs go side by side (the
+# array's levels check, at the end of its run, reads the tile's finished
+# run), and then the project's own checks and the hand-off views. With all
+# four side by side, on A16, the machine's 48 GiB ran out and the array's
+# sign-off run was stopped by the kernel at 11.6 GB, 11 minutes in.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TILE ?= $(SIGNOFF_JOBS)
 SIGNOFF_JOBS_TOP ?= $(SIGNOFF_JOBS)
@@ -384,7 +386,8 @@ signoff:
 	@rm -f $(SIGNOFF_LOG)
 	-$(MAKE) $(tile_DIR)/final/mac_tile_tt.lib
 	-$(MAKE) $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds
-	-$(MAKE) -j 4 signoff-tile signoff-top own-checks-layout handoff-verdict
+	-$(MAKE) -j 2 signoff-tile signoff-top
+	-$(MAKE) -j 2 own-checks-layout handoff-verdict
 	-$(MAKE) own-checks-reports
 	@cat $(SIGNOFF_LOG)
 	@! grep -qv "PASS$$" $(SIGNOFF_LOG)

@@ -614,8 +614,8 @@ named.
        routes, whose untouched nets kept the guides planned before the new
        cells came. On A16's first round, 525 new cells in the spine (489
        hold delay cells) left 5,362 violations from the 5th pass to the
-       24th, nearly all within 3 um of a new cell (shorts and end-of-line
-       keep-outs on M2 and M3), and the stage kept the routed database with
+       24th, 3,357 of them within 3 um of a new cell (shorts and
+       end-of-line keep-outs on M2 and M3), and the stage kept the routed database with
        setup -32.2 ps at SS and hold -27.8 ps at FF. A fresh global route
        of the same placement, with the route stage's track reserve, routed
        clean.

@@ -35,6 +35,8 @@ A11  mac_array  576e016  final, GDS      -346.9  -21,503 -14.4    0         0   
 A12  mac_array  52ca927  final, GDS      -152.7  -10,549 -13.6    0         0    6,806     38,687
 A14  mac_array  ac776f6  final, GDS      -22.3   -150.6  -10.3    0         0    7,217     44,716
 A15  mac_array  c23738d  final, GDS      -6.7    -33.3   +5.0     0         0    7,260     45,259
+A16  mac_array  29ec465  final, GDS      -32.2   -387.3  -27.8    0         0    7,196     45,475
+A17  mac_array  683b06d  final, GDS      +18.7   0       +4.0     0         0    7,244     46,106
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -64,6 +66,12 @@ Records of the runs that decided something:
 * 2026-12-23_eco_rounds.rst: the divider's own copy of its hold gate, the
   ECO stage in rounds with the array's own settings, and the sign-off of
   A15.
+* 2026-12-23_scan_links_and_eco_route.rst: scan-link delay cells on the
+  scan inputs, the register domain's hold margin, the ECO stage's
+  whole-design route from a fresh global route, the sign-off order; A16
+  (built from synthesis on the tile's rebuilt views, ECO not kept) and
+  A17 (A16's routed database with the ECO stage again), the tile's
+  sign-off on its rebuilt final database.
 * 2026-12-21_stream_gate_and_tile_signoff.rst: the registered stream gate
   enable, the array's clock stage repairs and its hold repair with one
   corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run
@@ -81,6 +89,11 @@ stage was not kept (worse slack), and its final database is the routed one.
 A15's column names the commit of its flow, whose RTL is A14's; its tree and
 later stages ran at that flow, on A14's placed database, and its ECO stage
 kept the second of four rounds. Its hold column is the worst at SS and FF.
+A16 was built from synthesis at commit 29ec465 with A14's RTL, on the
+tile's views as its final stage now writes them; its ECO stage was not
+kept (its route left violations), so its final database is the routed one.
+A17 is A16's routed database with the ECO stage of commit 683b06d, which
+kept its second round; its hold column is the worst at SS and FF.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the
