@@ -623,3 +623,15 @@ named.
      - The fallback plans a fresh global route with the route stage's
        settings and routes the whole design from it.
      - A16's ECO stage, run again (runs record of 2026-12-23, A16)
+   * - 56
+     - The ECO stage gives a register that misses setup while its clock runs
+       well ahead of the mean a later clock. The stage loads both corners
+       and cuts hold in the register domain, so in A17's second round it
+       delayed the register block's ``s_axil_rdata[17]`` by 32 ps at FF
+       without seeing its scan input's hold, which missed by 7.9 ps at FF in
+       sign-off.
+     - medium
+     - Registers of the clocks whose hold only the one-corner sessions time
+       (``corner_domain_clocks``) are left out of that step.
+     - A trial of the step on A17's database; the next build of the ECO
+       stage

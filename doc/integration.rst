@@ -568,10 +568,10 @@ into the tiles is listed in section 7.
 ============
 
 The items that the README and the pending list of sign-off hold open are
-listed below, with their figures from A14's sign-off run (commit 4d9b16b)
-and the tile's items that T9 meets. Sections 1 to 6 give A12's figures
-where they name that run; A14 was built on the same floorplan, grid and
-clock distribution.
+listed below, with their figures from A17's sign-off run (commit 683b06d)
+and the tile's items that its sign-off run of 2026-12-23 meets. Sections 1
+to 6 give A12's figures where they name that run; A17 was built on the
+same floorplan, grid and clock distribution.
 
 .. list-table::
    :header-rows: 1
@@ -580,34 +580,29 @@ clock distribution.
    * - Item
      - Figure
      - Run
-   * - Array setup, func and mbist
-     - -22.3 ps at SS on 25 endpoints (0.15 ns in all), passing at TT and
-       FF: a scheduler flag into the load bus stage gate of pair 0, the
-       register reset into the register clock divider and the parser's
-       group count into the scheduler. The stream ports pass.
-     - A14
+   * - Array setup, every mode
+     - met: +20.4 ps at SS, +129.0 ps at TT, +186.4 ps at FF; the stream
+       ports pass
+     - A17
    * - Array hold, every mode
-     - -12.8 ps at SS, -8.1 ps at TT and -10.3 ps at FF on functional paths
-       inside the scheduler whose capture clock arrives 88 ps after the
-       launch clock. The scan links and the register port's output hold in
-       shift pass.
-     - A14
+     - -7.9 ps at FF and -4.4 ps at TT on one endpoint, the register
+       block's scan link from ``s_axil_rdata[13]`` into ``s_axil_rdata[17]``,
+       whose clock the ECO stage delayed; +2.8 ps at SS. Every other hold
+       endpoint passes
+     - A17
    * - Flat timing across the tiles
-     - the same misses as sign-off; the worst flat hold path across the
-       tile boundary passes by 7.3 ps at FF (``make check-flat-timing``,
-       FAIL)
-     - A14 on T9
+     - the same hold miss as sign-off and no other (``make
+       check-flat-timing``, FAIL)
+     - A17
    * - Array clock skew
-     - 142.7 ps at SS (fails) against 100 ps
-     - A14 on T9
+     - 159.3 ps at SS (fails) against 100 ps
+     - A17
    * - Clock slew, port register spread
-     - 63.4 ps on 5 of 8,468 pins (fails) (limit 60 ps), the core reset
-       history registers; 46.7 ps (limit 50 ps)
-     - A14
+     - 42.2 ps at TT (limit 60 ps); 49.7 ps at SS (limit 50 ps)
+     - A17
    * - Signal slew
-     - 0.349 ns on one pin at SS (limit 0.32 ns), the result bus stage of
-       pair 3
-     - A14
+     - met at SS (limit 0.32 ns)
+     - A17
    * - Register port after power-up
      - readies, valids and ``irq`` low and known from edge 2 by the
        asynchronous clear, no unknown sample on any control output over the
@@ -615,10 +610,10 @@ clock distribution.
        simulates the synthesized netlists of both levels, not the final ones
      - A12
    * - Further items of the array
-     - the ECO stage, which repairs hold, setup and slew on the routed
-       database, was not kept for A14 because its rerouted result was
-       worse (setup -53.1 ps, hold -20.1 ps)
-     - A14
+     - the ECO stage's whole-design route, its fallback, stalled on A16's
+       first round from the incremental global routes and routed clean from
+       a fresh global route on A17
+     - A16, A17
    * - Record check of a whole run
      - 21 figures written to the record by T9's run, not compared
      - T9
@@ -631,17 +626,17 @@ clock distribution.
      - 29,880 cycles against 30,000, under 1%
      - T9
    * - Tile margins
-     - met in T9 with setup +23.2 ps at SS, clock slew 45.9 ps at TT (limit
-       60 ps) and tile skew 58.5 ps (limit 80 ps), skew of the tile's
-       registers inside the array of 92.7 to 92.9 ps at SS (``make
-       check-skew``, 79.9 ps for the tile alone) against 80 ps
-     - T9, A14
+     - met with setup +23.9 ps at SS, clock slew 45.8 ps at TT (limit
+       60 ps) and tile skew 58.4 ps (limit 80 ps); skew of the tile's
+       registers inside the array 92.2 to 92.9 ps at SS (``make
+       check-skew``, 79.8 ps for the tile alone) against 80 ps
+     - T9 rebuilt, A17
    * - ECO stage on routed database
      - ran on T9 with 226 new cells, no setup or slew miss and no router
-       violation. On A12 its incremental route left 107 router violations,
-       and on A14 its route was clean but its slack worse, so in both the
-       stage kept the routed database
-     - T9, A12, A14
+       violation. On A17 two rounds (631 new cells) met setup, hold and
+       slew in the flow's timing; sign-off then read the one hold miss
+       above
+     - T9, A17
    * - Documents against the RTL
      - reset edge of idle stream logic and scheduler planning onto a busy
        tile follow the RTL in the Miltenberg-MAC Specification, sections

@@ -205,4 +205,66 @@ The ECO rows give the worst hold at SS and FF together.
 6 Sign-off of A17
 =================
 
-(to follow)
+``make signoff-top SIGNOFF_JOBS_TOP=8 SIGNOFF_FLAGS=--record`` on A17, in
+the checkout of 683b06d, with the project's own checks (``make
+own-checks-layout``, then ``make own-checks-reports``) beside it::
+
+    SIGNOFF FAIL mac_array (not signed off): 29 passed; failed: slack;
+    not applicable: frozen, antenna, rebuilt, record
+
+Slack failed on one hold endpoint and on the setup row of signoff/pending,
+which nothing failed under any longer (the run asked for its removal; it
+is removed). A run of the slack check alone with the pending rows of this
+record's commit (``signoff run signoff/mac_array.toml --only slack``, own
+``--out``) gave ``SIGNOFF PARTIAL mac_array (not signed off): 0 passed;
+open: slack``, the hold row alone open and every other check not run.
+
+==========================  ======================  =====================
+Item                        A15                     A17
+==========================  ======================  =====================
+setup, SS / TT / FF         -6.7 / +131.6 / +198.3  +20.4 / +129.0 / +186.4 ps
+hold, SS / TT / FF          +15.9 / +8.9 / -2.0     +2.8 / -4.4 / -7.9 ps
+hold misses                 7 AXI4-Lite inputs      1 scan link
+port registers, SS          43.0 ps                 49.7 ps (limit 50)
+clock slew, TT              45.6 ps                 42.2 ps
+signal slew, SS             0.302 ns                met (electrical passes)
+standard cells              45,259                  46,106
+power on the virus, TT      383.7 mW                383.7 mW
+static IR, VDD / VSS        1.52% / 1.53%           1.52% / 1.53%
+DRC, LVS, routing           clean                   clean
+==========================  ======================  =====================
+
+The one hold miss, -7.9 ps at FF and -4.4 ps at TT in every mode, is the
+register block's scan link from ``s_axil_rdata[13]`` into the scan input
+of ``s_axil_rdata[17]``. The ECO stage's second round gave
+``s_axil_rdata[17]`` a later clock through two BUFx4 (``clock_skew120542``
+and ``clock_skew120543``, 32 ps at FF) for a setup miss; the ECO session
+loads both corners and cuts hold in the register domain, so it did not see
+what that did to the link. The stage now leaves registers of the clocks in
+``corner_domain_clocks`` out of that step (a trial of the step on A17's
+database with 150 ps of setup uncertainty delayed 41 core registers and
+left 142 early registers of ``clk_reg``); that change has not yet run in
+a build.
+
+Own checks on A17: scan shift through all 16 chains (3,508 and 3,509
+flops), four-state reset, Vt mix (4.9% SLVT), idle power (2.94%), the
+clock budget, the floorplan checks and the combined IR check (VDD 0.367% +
+1.523%, x 1.25 = 2.362%; VSS 0.277% + 1.529%, x 1.25 = 2.258%, against 3%)
+passed; each bad case was rejected. Flat timing failed on the same hold
+endpoint only (-7.9 ps at FF in each mode; setup +20.4 ps and hold +2.8 ps
+at SS); the shift hold miss inside a tile that A15's flat timing showed is
+gone. Skew failed: 159.3 ps at SS, 135.9 ps at TT and 122.4 ps at FF
+through the hierarchy against 100 ps, and 92.2 to 92.9 ps at SS inside
+each tile against 80 ps.
+
+7 Open
+======
+
+* The register-domain scan link above; the ECO change that keeps it is
+  committed and not yet built.
+* Skew through the hierarchy and inside the tiles (structural: the tile's
+  spread under the top's tile buffer and the top's register spread).
+* One ``make signoff`` from an empty build folder, with both levels passing,
+  for release 1.0. This work's ``make signoff`` began on a build folder
+  that held the tile's stages and the array's synthesis, and its array
+  sign-off run was stopped for memory; A17's sign-off ran alone.

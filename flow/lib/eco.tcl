@@ -286,8 +286,15 @@ proc is_plain_register {inst} {
     && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"}]
 }
 
+# A register clocked in a domain whose hold only the one-corner sessions
+# after the tree time (corner_domain_clocks in the level's setup) is left
+# as it is, since this session cannot see what a later clock does to its
+# hold: A17's second round delayed the register block's s_axil_rdata[17]
+# by two buffers (32 ps at FF), and its scan input from s_axil_rdata[13]
+# missed hold by 7.9 ps at FF in sign-off.
 proc delay_early_registers {} {
-  global block eco_early_clock_ps eco_setup_margin_ps delay_step_ps
+  global block eco_early_clock_ps eco_setup_margin_ps delay_step_ps corner_domain_clocks
+  set untimed_clocks [expr {[info exists corner_domain_clocks] ? $corner_domain_clocks : {}}]
   set registers {}
   set sum 0.0
   foreach inst [$block getInsts] {
@@ -299,7 +306,13 @@ proc delay_early_registers {} {
     if {![string is double -strict $arrival]} {
       continue
     }
-    lappend registers [list $inst $arrival]
+    set untimed 0
+    foreach clock [get_property $clock_pin clocks] {
+      if {[get_name $clock] in $untimed_clocks} {
+        set untimed 1
+      }
+    }
+    lappend registers [list $inst $arrival $untimed]
     set sum [expr {$sum + $arrival}]
   }
   if {[llength $registers] == 0} {
@@ -307,10 +320,15 @@ proc delay_early_registers {} {
   }
   set mean [expr {$sum / [llength $registers]}]
   set groups {}
+  set left 0
   foreach entry $registers {
-    lassign $entry inst arrival
+    lassign $entry inst arrival untimed
     set lead [expr {$mean - $arrival}]
     if {$lead < $eco_early_clock_ps} {
+      continue
+    }
+    if {$untimed} {
+      incr left
       continue
     }
     set name [$inst getName]
@@ -368,8 +386,8 @@ proc delay_early_registers {} {
     }
     incr delayed [llength $insts]
   }
-  utl::info FLW 108 [format "%d registers clocked over %.0f ps ahead of the mean (%.1f ps) and missing setup delayed by %d buffers" \
-    $delayed $eco_early_clock_ps [expr {$mean}] $buffers]
+  utl::info FLW 108 [format "%d registers clocked over %.0f ps ahead of the mean (%.1f ps) and missing setup delayed by %d buffers; %d early registers of %s left" \
+    $delayed $eco_early_clock_ps [expr {$mean}] $buffers $left [join $untimed_clocks /]]
 }
 
 # ----------------------------------------------------------------------------
@@ -591,7 +609,7 @@ proc take_up_every_wire {} {
 # incremental global routes kept the guides that the untouched nets had
 # before the new cells came: on A16's first round, 525 new cells (489 of
 # them hold delay cells in the spine), 5,362 violations stayed from the 5th
-# pass to the 24th, nearly all within 3 um of a new cell (shorts and
+# pass to the 24th, 3,357 of them within 3 um of a new cell (shorts and
 # end-of-line keep-outs on M2 and M3), while a fresh global route of the
 # same placement routed clean.
 proc route_whole_design {} {

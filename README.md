@@ -11,27 +11,29 @@ them, merges the partial sums onto the 128-bit output stream and holds the
 AXI4-Lite registers on a divided clock.
 
 This commit is release 1.0 of Miltenberg-MAC. It is not signed off as a
-whole: the tile is, and the array is not. The tile (run T9) ends SIGNOFF
-PASS, with setup met by 23.2 ps at SS and hold by 16.7 ps at FF. The array
-(run A15, on T9's views, commit c23738d) ends SIGNOFF FAIL on slack alone:
-setup misses by 6.7 ps at SS on 6 endpoints (TT and FF pass), and hold by
-2.0 ps at FF on 7 AXI4-Lite inputs into the register block (SS and TT
-pass). Its signal slew and clock slew, which failed in A14, now pass; the
-run also reported the two pending rows that stood for them as stale, and
-they are removed. A15 was built from the tree stage on A14's placed
-database with the divider's own hold gate and the ECO stage in rounds
-(runs/2026-12-23_eco_rounds.rst), and its sign-off ran alone
-(`make signoff-top` with `--record`); the tile's sign-off is that of
-2026-12-22. No single `make signoff` from a clean checkout was run. The
-misses, with their figures and causes, stand in signoff/pending and in the
-list below.
+whole: the tile is, and the array is not. The tile (T9, its final stage run
+again; sign-off of 2026-12-23 inside `make signoff`) ends SIGNOFF PASS,
+with setup met by 23.9 ps at SS and hold by 17.6 ps at FF. The array (run
+A17, commit 683b06d: built from synthesis on those views as A16, then its
+ECO stage again with a fresh whole-design route;
+runs/2026-12-23_scan_links_and_eco_route.rst) ends SIGNOFF FAIL on slack
+alone: setup is met at every corner (+20.4 ps at SS) and clocks,
+electrical, DRC, LVS and IR pass, but hold misses by 7.9 ps at FF and
+4.4 ps at TT on one endpoint, a scan link in the register block whose
+capture clock the ECO stage delayed. The ECO change that prevents it is in
+this commit and has not been built. No `make signoff` from an empty build
+folder ran: the one begun for this release built A16 and signed off the
+tile, and its array run was stopped for memory with all parts side by side
+(the target now runs them in turn); A17's sign-off ran alone. The misses,
+with their figures and causes, stand in signoff/pending and in the list
+below.
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
 The picture shows the routed tile (run T9): the six SRAMs along the north
 edge in three pairs, the lanes below the weight SRAMs, the window under the
 activation pair, and the result path along the south edge, where every pin
-faces the spine. The routed array (run A15) is in doc/figures/mac_array_route.png:
+faces the spine. The routed array (run A17) is in doc/figures/mac_array_route.png:
 eight tiles, the south row mirrored, and the top's logic and wiring in the
 spine. Global-routing congestion maps (doc/figures/*_congestion.png; the
 tiles count as full at the top, which may use only M7 over them) and static
@@ -43,40 +45,41 @@ voltages) sit beside them.
 
 The table lists each target of the specification against the measured
 figure, with the run and the commit that produced it. Tile figures come
-from the sign-off run of T9 (`make signoff-tile`) and array figures from
-the sign-off run of A15 on T9's views (`make signoff-top`, commit c23738d)
-and the flat timing, skew, Vt and combined IR checks run on A15, unless the
-row says otherwise; rows marked A14 come from A14's checks and were not run
-again on A15. Every figure that rests on the SRAMs' typical-only timing
+from the tile's sign-off run inside `make signoff` of 2026-12-23 (T9 with
+its final stage run again, commit 29ec465), except the rows marked T9,
+and array figures from the sign-off run of A17 (`make signoff-top`,
+commit 683b06d) and the project's own checks run on A17, unless the row
+says otherwise. Every figure that rests on the SRAMs' typical-only timing
 or power view is an estimate: every timing, IR and power figure below.
 
-| Target (specification) | Limit | mac_tile (T9) | mac_array (A15) |
+| Target (specification) | Limit | mac_tile (T9, final rebuilt) | mac_array (A17) |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +23.2 ps | -6.7 ps on 6 endpoints at SS (the parser's group count into the scheduler); +131.6 ps at TT, +198.3 ps at FF |
-| Hold at SS, TT and FF, every mode | slack >= 0 | +16.7 ps at FF | +15.9 ps at SS, +8.9 ps at TT, -2.0 ps at FF on 7 AXI4-Lite inputs; shift +3.8 ps at FF |
-| Skew within a tile | 80 ps | 58.5 ps at SS (sign-off); 79.9 ps (`check-skew`) | 92.1 to 92.7 ps at SS inside the array (`check-skew`) |
-| Skew through the hierarchy | 100 ps | -- | 142.5 ps at SS, 116.8 ps at TT, 102.5 ps at FF (`check-skew`) |
-| Clock slew at TT | 60 ps | 45.9 ps | 45.6 ps |
-| Port registers from their mean | 50 ps | 37.3 ps at SS | 43.0 ps at SS over 571 port registers |
-| Signal slew at SS | 0.32 ns | met (sign-off electrical) | met: 0.302 ns worst at SS |
+| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +23.9 ps | +20.4 ps at SS, +129.0 ps at TT, +186.4 ps at FF |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +17.6 ps at FF | +2.8 ps at SS; -4.4 ps at TT and -7.9 ps at FF on one scan link in the register block, every mode |
+| Skew within a tile | 80 ps | 58.4 ps at SS (sign-off); 79.8 ps (`check-skew`) | 92.2 to 92.9 ps at SS inside the array (`check-skew`) |
+| Skew through the hierarchy | 100 ps | -- | 159.3 ps at SS, 135.9 ps at TT, 122.4 ps at FF (`check-skew`) |
+| Clock slew at TT | 60 ps | 45.8 ps | 42.2 ps |
+| Port registers from their mean | 50 ps | 37.5 ps at SS | 49.7 ps at SS over 571 port registers |
+| Signal slew at SS | 0.32 ns | met (sign-off electrical) | met (sign-off electrical) |
 | SLVT share of cells | 25% | 5.9% | 4.9% (`check-vt`) |
-| Idle power against full load | 14% | -- | 2.94%: 6.40 mW against 218.1 mW (`check-idle-power`, A14) |
-| Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.52% VDD, 1.53% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26% (`check-ir-sum`) |
-| Power on the virus at TT | -- | 46.05 mW (SRAMs at their model's 2.85 mW) | 383.7 mW |
+| Idle power against full load | 14% | -- | 2.94%: 6.43 mW against 218.2 mW (`check-idle-power`) |
+| Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.523% VDD, 1.529% VSS at virus power (share 2.0%); sum x 1.25: 2.362% and 2.258% (`check-ir-sum`) |
+| Power on the virus at TT | -- | 46.04 mW (SRAMs at their model's 2.85 mW) | 383.7 mW |
 | Outline | tile 19,860 um2, array 207,200 um2 | 19,852 um2 (199.26 x 99.63 um) | 207,167 um2 (837.648 x 247.320 um) |
-| Placed cells | -- | 57,920 standard cells, 6 SRAMs | 45,259 standard cells and 8 tiles; 508,667 cells flat with 48 SRAMs |
+| Placed cells | -- | 57,920 standard cells, 6 SRAMs | 46,106 standard cells and 8 tiles; 509,466 standard cells flat with 48 SRAMs |
 | Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | 29,880 cycles (bench `benchmark`) |
 | DRC, LVS, routing | clean | clean | clean: DRC on the 420 windows drawn, LVS trace, routing (sign-off) |
-| Scan shift, all chains, final netlist | pass | 2 chains of 2,980 | 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`, A14) |
-| Memory BIST, 48 SRAMs, final netlist | pass | -- | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs) |
-| Four-state reset, control outputs known | pass | -- | pass (`check-xprop`, A14) |
+| Scan shift, all chains, final netlist | pass | 2 chains of 2,980 | 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`) |
+| Memory BIST, 48 SRAMs, final netlist | pass | -- | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults) |
+| Four-state reset, control outputs known | pass | -- | pass (`check-xprop`) |
 | Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% (survivors below) |
 | Line and branch coverage | sign-off | 98.8%, 98.6% | 98.1%, 96.7% |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack; electrical and clocks on stale pending rows only) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack: the one hold endpoint, and the setup pending row it asked to remove) |
 
 Every timing, IR and power figure is an estimate (typical-only SRAM
 model). Tile and array timing and power come from the sign-off runs; the
-figures with a check's name come from that check inside `make signoff`.
+array figures with a check's name come from that check run on A17 by
+`make own-checks-layout` and `make own-checks-reports`.
 
 ## What is closed and what is open
 
@@ -86,39 +89,39 @@ Closed: the specification and interface (doc/), the reference model
 mutants in CI), constraints for the functional, shift and memory-BIST modes,
 the Tcl flow from synthesis through the ECO stage to GDS and timing views,
 the hand-off views (`make handoff`), and the project's own checks, each with
-the bad case that it rejects. The tile is signed off (T9). At the array
-(A15) the global and detailed routing, DRC, the LVS trace, equivalence,
+the bad case that it rejects. The tile is signed off (T9, and again on its
+rebuilt final database). At the array (A17) setup at every corner and
+mode, the global and detailed routing, DRC, the LVS trace, equivalence,
 crossings, the port budgets and port register spread, signal and clock
-slew, IR drop on the virus and the combined IR check, Vt mix, gate-level
-simulation including the MBIST runs, the planted SRAM fault, mutants and
-coverage are met; scan shift through all 16 chains, the four-state reset,
-idle power and the clock budget were met on A14 and not run again.
+slew, IR drop on the virus and the combined IR check, Vt mix, idle power,
+the clock budget, scan shift through all 16 chains, the four-state reset,
+gate-level simulation including the MBIST runs, the planted SRAM fault,
+mutants and coverage are met. The hand-off views were last built on A16
+(`make handoff` inside that `make signoff`).
 
 Open, with a row in signoff/pending for each miss of a check:
 
-- Array setup misses by 6.7 ps at SS on 6 endpoints (33.3 ps in all),
-  from the parser's `group_count[0]` into the scheduler's
-  `planned_minus_words`, 22 levels behind a 46 ps delay cell that the
-  tree stage's hold repair put on the register's output. The ECO stage's
-  rounds took setup from -33.1 ps after routing to this figure
-  (runs/2026-12-23_eco_rounds.rst).
-- Array hold misses by 2.0 ps at FF on 7 AXI4-Lite inputs into the
-  register block. Hold into the register domain is repaired after the tree
-  only, one corner a session and with no margin for routing; the ECO stage
-  does not see it. Every scheduler and scan-link hold miss of A14 is gone.
-- Skew through the hierarchy is 142.5 ps at SS against 100 ps, and each
-  tile's spread inside the array 92.1 to 92.7 ps at SS against 80 ps
+- Array hold misses by 7.9 ps at FF and 4.4 ps at TT on one endpoint in
+  every mode: the register block's scan link from `s_axil_rdata[13]` into
+  the scan input of `s_axil_rdata[17]`, whose clock the ECO stage's second
+  round delayed by two buffers for a setup miss in a session that does not
+  time hold in the register domain. The ECO stage now leaves that domain's
+  registers out of the step; that change is in this commit and has not
+  been built (runs/2026-12-23_scan_links_and_eco_route.rst).
+- Skew through the hierarchy is 159.3 ps at SS against 100 ps, and each
+  tile's spread inside the array 92.2 to 92.9 ps at SS against 80 ps
   (79.8 ps for the tile alone) (`make check-skew`).
-- Flat timing across the hierarchy shows the same misses as sign-off, and
-  -0.6 ps of shift hold at FF on one endpoint that sign-off passes
-  (`make check-flat-timing`).
-- The tile's final stage, run again on T9's unchanged ECO database, now
-  gives views 0.3 ps apart from T9's in clock insertion at SS; A15 was
-  built and signed off on T9's views, so a clean `make` rebuilds T9 and
-  A15 only up to that difference (runs/2026-12-23_eco_rounds.rst). The
-  cause was not found.
-- A single `make signoff` from a clean checkout, which release 1.0 asks
-  for, was not run; each level's sign-off ran alone.
+- Flat timing across the hierarchy shows the same hold miss as sign-off
+  and nothing else (`make check-flat-timing`).
+- The tile's final stage, run again on T9's ECO database, gives views
+  0.3 ps apart from T9's first ones in clock insertion at SS; the cause
+  was not found. The rebuilt final database is signed off (2026-12-23),
+  and A16 and A17 are built on its views.
+- A single `make signoff` from an empty build folder, which release 1.0
+  asks for, did not complete: the one begun for this release ran on a
+  build folder holding the tile's stages, and its array sign-off run was
+  stopped for memory. The timing record (runs/2026-12-22_timing.rst) still
+  holds A14's tables.
 - The benchmark margin is under 1% and depends on the random draw (the
   model gives 29,212 to 29,975 over three draws;
   runs/2026-12-20_throughput.rst).
@@ -132,8 +135,8 @@ The tile's sign-off run on T9 caught 30 of 30 mutants over all modules
 and 18 of 20 in control logic (100% and 90%). The array's mutant check,
 which draws its mutants from the RTL as it stands, caught 28 of 30 and
 19 of 20 (93.3% and 95%) in A14's sign-off run at commit 4d9b16b, and the
-same shares in A15's. The
-survivors are:
+same shares in A15's, A16's and A17's. The tile's run on its rebuilt final
+database gave the same shares as T9's. The survivors are:
 
 | Level | Place | Mutant |
 |---|---|---|
