@@ -257,11 +257,35 @@ gone. Skew failed: 159.3 ps at SS, 135.9 ps at TT and 122.4 ps at FF
 through the hierarchy against 100 ps, and 92.2 to 92.9 ps at SS inside
 each tile against 80 ps.
 
-7 Open
+7 A18: the ECO stage with the register domain left out
+======================================================
+
+A18 is A16's routed database with the ECO stage of commit ac8bf7f, built
+by ``make THREADS=10 build/mac_array/6_final.odb build/mac_array/6_final.gds``
+in a clean checkout of that commit (the tile's ECO stage ran again first
+and its final stage did not). The first round gave A17's figures again
+(setup -25.1 ps, hold -10.3 ps, 4 slew misses; routed clean from a fresh
+global route); the second delayed no register (0 delayed, 144 early
+registers of ``clk_reg`` left), put 103 new cells, routed its 522 changed
+nets clean, and met setup (+17.2 ps), hold (+4.0 ps) and slew in the
+flow's timing; it was kept (46,103 cells, 7,244 um2).
+
+The sign-off command ran on A18 for the slack, clocks and electrical
+checks alone (``--only slack,clocks,electrical``, own ``--out``), with the
+pending rows of commit ac8bf7f: ``SIGNOFF FAIL mac_array (not signed off):
+2 passed; failed: slack``, where slack failed only on the hold row of
+signoff/pending, under which nothing fails any longer (removed in the
+commit after). Every setup and hold item passes: setup +20.3 ps at SS,
++130.0 ps at TT, +187.2 ps at FF; hold +8.5 ps at SS, +9.8 ps at TT and
++3.9 ps at FF (shift; +4.0 ps functional). Clocks pass (port register
+spread 40.8 ps at SS, clock slew 42.2 ps at TT) and electrical passes. The other checks, the own checks and
+a whole sign-off run were not run on A18 in this work.
+
+8 Open
 ======
 
-* The register-domain scan link above; the ECO change that keeps it is
-  committed and not yet built.
+* A whole sign-off run and the own checks on A18, whose slack, clocks and
+  electrical checks pass.
 * Skew through the hierarchy and inside the tiles (structural: the tile's
   spread under the top's tile buffer and the top's register spread).
 * One ``make signoff`` from an empty build folder, with both levels passing,

@@ -37,6 +37,7 @@ A14  mac_array  ac776f6  final, GDS      -22.3   -150.6  -10.3    0         0   
 A15  mac_array  c23738d  final, GDS      -6.7    -33.3   +5.0     0         0    7,260     45,259
 A16  mac_array  29ec465  final, GDS      -32.2   -387.3  -27.8    0         0    7,196     45,475
 A17  mac_array  683b06d  final, GDS      +18.7   0       +4.0     0         0    7,244     46,106
+A18  mac_array  ac8bf7f  final, GDS      +17.2   0       +4.0     0         0    7,244     46,103
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -94,6 +95,8 @@ tile's views as its final stage now writes them; its ECO stage was not
 kept (its route left violations), so its final database is the routed one.
 A17 is A16's routed database with the ECO stage of commit 683b06d, which
 kept its second round; its hold column is the worst at SS and FF.
+A18 is A16's routed database with the ECO stage of commit ac8bf7f, whose
+second round delays no register of the register domain.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the

@@ -21,7 +21,10 @@ alone: setup is met at every corner (+20.4 ps at SS) and clocks,
 electrical, DRC, LVS and IR pass, but hold misses by 7.9 ps at FF and
 4.4 ps at TT on one endpoint, a scan link in the register block whose
 capture clock the ECO stage delayed. The ECO change that prevents it is in
-this commit and has not been built. No `make signoff` from an empty build
+this commit: built on A16's routed database as A18, it meets every setup
+and hold item of sign-off (setup +20.3 ps at SS, hold +3.9 ps at FF) with
+clocks and electrical passing, in a run of those three checks alone; no
+whole sign-off run or own check has run on A18. No `make signoff` from an empty build
 folder ran: the one begun for this release built A16 and signed off the
 tile, and its array run was stopped for memory with all parts side by side
 (the target now runs them in turn); A17's sign-off ran alone. The misses,
@@ -101,13 +104,15 @@ mutants and coverage are met. The hand-off views were last built on A16
 
 Open, with a row in signoff/pending for each miss of a check:
 
-- Array hold misses by 7.9 ps at FF and 4.4 ps at TT on one endpoint in
+- On A17 hold misses by 7.9 ps at FF and 4.4 ps at TT on one endpoint in
   every mode: the register block's scan link from `s_axil_rdata[13]` into
   the scan input of `s_axil_rdata[17]`, whose clock the ECO stage's second
   round delayed by two buffers for a setup miss in a session that does not
   time hold in the register domain. The ECO stage now leaves that domain's
-  registers out of the step; that change is in this commit and has not
-  been built (runs/2026-12-23_scan_links_and_eco_route.rst).
+  registers out of the step; A18, built with it, passes slack, clocks and
+  electrical, and the pending hold row is removed. A whole sign-off run
+  and the own checks on A18 are still to run
+  (runs/2026-12-23_scan_links_and_eco_route.rst).
 - Skew through the hierarchy is 159.3 ps at SS against 100 ps, and each
   tile's spread inside the array 92.2 to 92.9 ps at SS against 80 ps
   (79.8 ps for the tile alone) (`make check-skew`).
