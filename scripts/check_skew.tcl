@@ -35,11 +35,11 @@ proc read_skew {file corner} {
     if {![string match "skew *" $line]} {
       continue
     }
-    if {[regexp "^skew (\\S+) $corner ($number) pins (\[0-9\]+) unclocked (\[0-9\]+) earliest (-?$number) latest (-?$number)\$" \
-           $line -> scope figure pins unclocked]} {
-      dict set scopes $scope [list $figure $pins $unclocked]
+    if {[regexp "^skew (\\S+) $corner ($number) pins (\[0-9\]+) unclocked (\[0-9\]+) analysis (late|early) earliest (-?$number) latest (-?$number)\$" \
+           $line -> scope figure pins unclocked analysis]} {
+      dict set scopes $scope [list $figure $pins $unclocked $analysis]
     } elseif {[regexp "^skew (\\S+) $corner none pins (\[0-9\]+) unclocked (\[0-9\]+)\$" $line -> scope pins unclocked]} {
-      dict set scopes $scope [list none $pins $unclocked]
+      dict set scopes $scope [list none $pins $unclocked {}]
     } else {
       return [list {} "line not understood: $line"]
     }
@@ -48,9 +48,12 @@ proc read_skew {file corner} {
 }
 
 proc judge {label corner entry limit} {
-  lassign $entry figure pins unclocked
+  lassign $entry figure pins unclocked analysis
   set ok [expr {$figure ne "none" && $figure <= $limit && $unclocked == 0 && $pins > 0}]
   set text [format "skew %-20s %-2s %7s ps  limit %3d ps  %6d clock pins" $label $corner $figure $limit $pins]
+  if {$analysis ne {}} {
+    append text ", $analysis analysis"
+  }
   if {$unclocked > 0} {
     append text ", $unclocked without a rising edge"
   }

@@ -70,66 +70,91 @@ proc count_unclocked {} {
 }
 
 # Rising edge at every register and SRAM clock pin without the OCV
-# derates. As in the flow's clock reports, the latest arrival is taken from
-# the late analysis and the earliest from the early one. Scopes map a name
-# to the path prefix of their pins, and an empty prefix takes every pin.
+# derates. The spread is read in the late analysis and in the early one
+# apart, and the larger counts. A pin's own early and late arrivals differ
+# by the capacitance ranges of the kit's views (about 24 ps at SS through a
+# tile), which is no skew between two registers, so the latest late arrival
+# is never set against the earliest early one. Scopes map a name to the
+# path prefix of their pins, and an empty prefix takes every pin.
 proc report_clock_spread {scopes {excluded {}}} {
   global corner
   unset_timing_derate
+  set analyses {late arrival_max_rise early arrival_min_rise}
   foreach scope [dict keys $scopes] {
     set pins($scope) 0
     set unclocked($scope) 0
-    set earliest($scope) {}
-    set latest($scope) {}
+    foreach analysis [dict keys $analyses] {
+      set earliest($scope,$analysis) {}
+      set latest($scope,$analysis) {}
+    }
   }
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     if {$name in $excluded} {
       continue
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
+    set times {}
+    dict for {analysis property} $analyses {
+      dict set times $analysis [get_property $pin $property]
+    }
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     dict for {scope prefix} $scopes {
       if {$prefix ne {} && [string first $prefix $name] != 0} {
         continue
       }
       incr pins($scope)
-      if {![finite $early] || ![finite $late]} {
+      if {![finite [dict get $times late]] || ![finite [dict get $times early]]} {
         incr unclocked($scope)
         continue
       }
-      if {$earliest($scope) eq {} || $early < [lindex $earliest($scope) 0]} {
-        set earliest($scope) [list $early $name]
-      }
-      if {$latest($scope) eq {} || $late > [lindex $latest($scope) 0]} {
-        set latest($scope) [list $late $name]
-      }
-      foreach clock $clocks {
-        set key "$scope $clock"
-        if {![info exists clock_early($key)] || $early < $clock_early($key)} {
-          set clock_early($key) $early
+      dict for {analysis time} $times {
+        set key $scope,$analysis
+        if {$earliest($key) eq {} || $time < [lindex $earliest($key) 0]} {
+          set earliest($key) [list $time $name]
         }
-        if {![info exists clock_late($key)] || $late > $clock_late($key)} {
-          set clock_late($key) $late
+        if {$latest($key) eq {} || $time > [lindex $latest($key) 0]} {
+          set latest($key) [list $time $name]
+        }
+        foreach clock $clocks {
+          set clock_key "$scope $clock $analysis"
+          if {![info exists clock_early($clock_key)] || $time < $clock_early($clock_key)} {
+            set clock_early($clock_key) $time
+          }
+          if {![info exists clock_late($clock_key)] || $time > $clock_late($clock_key)} {
+            set clock_late($clock_key) $time
+          }
         }
       }
     }
   }
 
   foreach scope [dict keys $scopes] {
-    if {$earliest($scope) eq {}} {
+    if {$earliest($scope,late) eq {}} {
       note skew $scope $corner none pins $pins($scope) unclocked $unclocked($scope)
       continue
     }
-    lassign $earliest($scope) early first
-    lassign $latest($scope) late last
-    note skew $scope $corner [ps [expr {$late - $early}]] pins $pins($scope) \
-      unclocked $unclocked($scope) earliest [ps $early] latest [ps $late]
+    set worst {}
+    foreach analysis [dict keys $analyses] {
+      lassign $earliest($scope,$analysis) early first
+      lassign $latest($scope,$analysis) late last
+      set spread [expr {$late - $early}]
+      if {$worst eq {} || $spread > [lindex $worst 0]} {
+        set worst [list $spread $analysis $early $late $first $last]
+      }
+      note skew_analysis $scope $corner $analysis [ps $spread] earliest [ps $early] latest [ps $late]
+    }
+    lassign $worst spread analysis early late first last
+    note skew $scope $corner [ps $spread] pins $pins($scope) \
+      unclocked $unclocked($scope) analysis $analysis earliest [ps $early] latest [ps $late]
     note skew_ends $scope $corner $first $last
-    foreach key [lsort [array names clock_early "$scope *"]] {
-      note skew_clock [lindex $key 0] $corner [lindex $key 1] [ps [expr {$clock_late($key) - $clock_early($key)}]] \
-        earliest [ps $clock_early($key)] latest [ps $clock_late($key)]
+    foreach key [lsort [array names clock_early "$scope * late"]] {
+      set clock [lindex $key 1]
+      set late_spread [expr {$clock_late($key) - $clock_early($key)}]
+      set early_key "$scope $clock early"
+      set early_spread [expr {$clock_late($early_key) - $clock_early($early_key)}]
+      set use [expr {$late_spread >= $early_spread ? $key : $early_key}]
+      note skew_clock $scope $corner $clock [ps [expr {max($late_spread, $early_spread)}]] \
+        analysis [lindex $use 2] earliest [ps $clock_early($use)] latest [ps $clock_late($use)]
     }
   }
 }
