@@ -15,8 +15,9 @@ a lost margin, a rare case or a case that only input against the
 Miltenberg-MAC Interface reaches. Rows 15 to 19 come from a second reading. Row
 20 was found in the design itself. Rows 21 to 25 were found by testbench
 runs, the four-state simulation and gate-level simulation after the first
-layouts. Rows 26 and 27 come from the first routed array, and rows 28 to 37
-from the reports and sign-off of runs T8 and A9. Section numbers refer
+layouts. Rows 26 and 27 come from the first routed array, rows 28 to 37
+from the reports and sign-off of runs T8 and A9, and the later rows from
+the closure runs that followed. Section numbers refer
 to the Miltenberg-MAC Specification unless the Miltenberg-MAC Interface is
 named.
 
@@ -633,5 +634,29 @@ named.
      - medium
      - Registers of the clocks whose hold only the one-corner sessions time
        (``corner_domain_clocks``) are left out of that step.
-     - A trial of the step on A17's database; the next build of the ECO
-       stage
+     - A trial of the step on A17's database; sign-off hold of A18 and
+       of the release run
+   * - 57
+     - The one target latency of the array's clock is set at the tree
+       stage on estimated parasitics. After routing the groups drift apart:
+       in A18 at SS without derates the tiles of pair 2 are clocked 29 ps
+       after those of pair 1 (4 ps apart at the tree stage), the register
+       domain's registers 26 ps ahead of the earliest tile register, and
+       one load bus stage register 18 ps after the next latest top
+       register. Skew through the hierarchy stays above 100 ps.
+     - high
+     - None yet. The groups' delays are to be set again on the routed
+       database, as a step of the ECO stage, from the extracted arrival of
+       each group.
+     - ``make check-skew`` (open in signoff/pending)
+   * - 58
+     - The skew check set the latest late arrival of a scope against its
+       earliest early arrival. A pin's own early and late arrivals differ by
+       the range of the kit's pin capacitances (about 24 ps at SS through a
+       tile), so the check counted that as skew: 79.8 ps for the tile alone
+       in A17, where the late arrivals of its registers spread by 56.3 ps.
+     - medium
+     - The spread is read within the late analysis and within the early
+       analysis apart, and the larger counts (section 2.4). The tile alone
+       reads 60.8 ps at SS, and the array 127.5 ps.
+     - ``make check-skew`` and its bad case on the release run

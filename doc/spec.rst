@@ -167,7 +167,12 @@ Top registers               Within 50 ps of the target
 Tile registers              Within 40 ps of their mean (80 ps tile skew)
 ==========================  ===================================================
 
-Two registers of the array are then at most 100 ps apart. The divider's own
+Two registers of the array are then at most 100 ps apart. Skew is read from
+the rising clock arrival at every register and SRAM clock pin without
+derates, within the late analysis and within the early analysis apart, and
+the larger spread counts. A pin's own early and late arrivals differ by the
+range of the kit's pin capacitances (about 24 ps at SS through a tile), which
+is no skew between two registers. The divider's own
 flop is not a register of this budget: it is the register clock's source,
 clocked early by its clock to output, the inverter, the mux and the register
 domain's tree (about 345 ps at SS without derates, with the extracted
