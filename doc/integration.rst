@@ -61,29 +61,33 @@ with every occupied layer blocked, and the supply mesh covers the whole
 outline on M8 and M9, so no layer over the array is left to the chip. No halo
 around the array is specified for the chip.
 
-Tile figures in these notes come from tile run T9 and its whole sign-off
-runs at commits 576e016 and 88ccf1d, which both ended SIGNOFF PASS with the
-same figures, unless a figure names another run. Array figures come from
-array run A12, built from synthesis on T9's views with ``make final-top`` at
-commit 52ca927, and its whole sign-off run at commit 88ccf1d, which ended
-SIGNOFF FAIL on slack and clocks (its clocks check, run alone after a name
-in its configuration was corrected, fails on clock slew alone). Both runs
-are built from RTL that holds every change listed in the Miltenberg-MAC
-Specification, section 11.3, and A12 is clocked as the one distribution of
-section 2.4. A12's ECO stage was not kept (section 7), so its final database
-is the routed one, with 38,687 cells and 6,806 um2 of standard cells. Every
-timing, IR drop and power figure rests on the SRAMs' typical-only model and
-is an estimate.
+Tile and array figures in these notes come from the release 1.0 run, one
+``make signoff`` from an empty build folder at commit 6b9d15d, unless a
+figure names another run. That run rebuilt tile run T9 (with its final stage
+run again) and array run A18 bit for bit, so T9 and A18 name its two levels
+where a run name is needed. A18 takes the routed database of array run A16,
+which was built from synthesis on T9's views, through the ECO stage of
+commit ac8bf7f. The sign-off command ends SIGNOFF PASS on the tile in the release 1.0
+run. On the array every check of that run that had ended passed, with its
+DRC, planted fault and levels checks still running when these notes were
+written, and A18's earlier whole sign-off run on the same database ended
+SIGNOFF PASS with 31 checks passed and 3 not applicable. Both levels are built from RTL that holds
+every change listed in the Miltenberg-MAC Specification, section 11.3, and
+A18 is clocked as the one distribution of section 2.4. A18's ECO stage kept
+its second round, so its final database has 46,103 cells and 7,244 um2 of
+standard cells. Every timing, IR drop and power figure rests on the SRAMs'
+typical-only model and is an estimate.
 
-The tile's figures from T9's sign-off run are listed below.
+The tile's figures from its sign-off in the release 1.0 run are listed
+below.
 
 ==========================  ===============================================
 Item                        Value (T9)
 ==========================  ===============================================
 Verdict                     SIGNOFF PASS, 28 checks pass and 6 do not apply
-Setup, worst of all modes   +23.2 ps at SS (``result_credit`` to
+Setup, worst of all modes   +23.9 ps at SS (``result_credit`` to
                             ``u_packer.result_user[14]``)
-Hold, worst of all modes    +16.7 ps at FF (``load_data[236]`` to
+Hold, worst of all modes    +17.6 ps at FF (``load_data[236]`` to
                             ``load_data_q[236]``)
 Cells                       57,920 placed
 Area                        19,852 um2 outline, 7,271 um2 of standard cells
@@ -120,8 +124,9 @@ the register block (about x = 92.4 um, y = 110.4 um) and takes its clock
 from the tap of pair 0 through two buffers. The stream budgets count from
 the clock arrival at the array's registers, so the chip's tree must deliver
 ``clk`` to each array early by the array's insertion delay. The insertion
-and the skew that the array leaves are listed below (run A12, estimates).
-The mean is that of the port registers, read by sign-off's clock check.
+and the skew that the array leaves are listed below (release 1.0 run,
+estimates). The mean is that of the port registers, read by sign-off's clock
+check.
 
 .. list-table::
    :header-rows: 1
@@ -132,25 +137,33 @@ The mean is that of the port registers, read by sign-off's clock check.
      - Skew through the hierarchy (limit 100 ps)
      - Port registers from their mean (limit 50 ps)
    * - SS
-     - 749.6 ps
-     - 143.5 ps (fails)
-     - 42.3 ps
+     - 748.0 ps
+     - 127.5 ps (fails)
+     - 40.8 ps
    * - TT
-     - 568.2 ps
-     - 108.6 ps (fails)
-     - 35.4 ps
+     - 567.3 ps
+     - 114.1 ps
+     - 30.5 ps
    * - FF
-     - 464.5 ps
-     - 89.0 ps
-     - 32.8 ps
+     - 464.2 ps
+     - 105.9 ps
+     - 25.2 ps
 
-The array's views (``make final-abstract-top``) write the mean arrival of
-each clock at SS, TT and FF beside the Liberty files. In A12's clock stage,
-an estimate before routing, the target latency is 802.1 ps at SS without
-derates and the port registers' mean is 803.8 ps. The register from which
-the stream budgets count is the clock pin of
-``u_scheduler.u_plan_table.entries[919]``, which sign-off takes at the port
-registers' mean, 749.6 ps after ``clk`` at SS. No skew allowance is
+The script that writes the array's timing views (flow/lib/abstract.tcl)
+also writes the mean arrival of each clock's registers at the view's
+corner. For ``clk`` on the release 1.0 run's final database these are
+730.3 ps at SS, 555.6 ps at TT and 455.7 ps at FF, without derates. The
+SS figure comes from ``make final-abstract-top``, which stops at TT because
+the array's settings name no TT view of the tile, and the TT and FF
+figures from the hand-off view script, which names it, run by hand on the
+same database. In the clock stage of the release 1.0 run, an estimate
+before routing, the target latency is 802.5 ps at SS without derates and
+the port registers' mean is 806.1 ps. At SS the register from which the
+stream budgets count is the clock pin of
+``u_scheduler.planned_minus_words[25]``, which sign-off takes at the port
+registers' mean, 748.0 ps after ``clk``. At TT and FF sign-off takes
+``u_result_fifo.gen_entry[7].entry[43]`` and
+``u_result_fifo.gen_entry[8].entry[105]``. No skew allowance is
 specified between arrays or between an array and the chip's registers. The
 budgets of section 4 assume that the chip's registers on each stream are
 clocked at the array's reference arrival, so any skew of the chip against it
@@ -158,53 +171,54 @@ comes out of the chip's own share of the budget.
 
 The array is clocked as one distribution with a latency budget at SS
 without derates (Miltenberg-MAC Specification, sections 2.4 and 8.3). The
-budget and the figures of A12's clock stage, an estimate before routing,
-are listed below. Latencies count from ``clk``.
+budget and the figures of the release 1.0 run's clock stage, an estimate
+before routing, are listed below. Latencies count from ``clk``.
 
 ==================  ==================================  ========================
-Part                Budget                              A12, clock stage
+Part                Budget                              Release 1.0, clock stage
 ==================  ==================================  ========================
-Root to each pair   Same H-tree length to every tap,    Root 133.0 ps, taps
-tap                 taps within 25 ps                   378.1 to 381.1 ps
-Tap to tile clock   Tile buffer, delay buffers and      Tile pins 412.4 to
-pin                 20 um of wire                       417.6 ps
-Tile insertion      Mean arrival of the tile's          382.4 ps (T9)
+Root to each pair   Same H-tree length to every tap,    Root 133.4 ps, taps
+tap                 taps within 25 ps                   379.0 to 382.0 ps
+Tap to tile clock   Tile buffer, delay buffers and      Tile pins 413.2 to
+pin                 20 um of wire                       418.2 ps
+Tile insertion      Mean arrival of the tile's          382.1 ps (T9)
                     registers after its pin, from the
                     tile's routed view
-Tap to top leaf     Group buffer, delay buffers and     Top group means 807.2
-                    the tree below                      to 812.2 ps, register
-                                                        group 796.8 ps
-Group means         Within 12.5 ps of the target        Target 802.1 ps, tile
-                    latency                             groups 794.8 to
-                                                        800.0 ps, ports 803.8 ps
-Top registers       Within 50 ps of the target          783.4 to 842.2 ps
-                                                        (8,462 registers)
-Tile registers      Within 40 ps of their mean          58.5 ps tile skew (T9)
+Tap to top leaf     Group buffer, delay buffers and     Top group means 799.3
+                    the tree below                      to 810.0 ps, register
+                                                        group 795.7 ps
+Group means         Within 12.5 ps of the target        Target 802.5 ps, tile
+                    latency                             groups 795.3 to
+                                                        800.3 ps, ports 806.1 ps
+Top registers       Within 50 ps of the target          766.3 to 843.8 ps
+                                                        (8,467 registers)
+Tile registers      Within 40 ps of their mean          58.4 ps tile skew (T9)
 ==================  ==================================  ========================
 
 Any two registers of the array are then at most 100 ps apart, and the port
 registers sit at the target like every other top register. The budget is
 checked on the placed array by ``make check-clock-budget``. A tile group's
-mean is its tile pin plus the tile's insertion (800.0 ps for pair 0). In
-A12's clock stage every group mean lies within 10.1 ps of the target and
-every top register within 40.1 ps of it. Before delays the register domain's
-latency is 771.3 ps and the tile groups' means 796.0 to 802.1 ps, so the
-tiles set the target. The tile groups took no delay buffer, the top groups 3
-to 6 each and the register group one. The check's verdict on A12 is PASS:
-every group within 12.5 ps of the 802.1 ps target, and every top register
-within 50 ps of it.
+mean is its tile pin plus the tile's insertion (800.3 ps for pair 0). In the
+release 1.0 run's clock stage every group mean lies within 7.5 ps of the
+target and every top register within 41.3 ps of it. Before delays the
+register domain's latency is 770.4 ps and the tile groups' means 796.5 to
+802.5 ps, so the tiles set the target. The tile groups took no delay buffer,
+the top groups 3 to 5 each and the register group one. The check passes on
+this clock stage, with every group within 12.5 ps of the 802.5 ps target and
+every top register within 50 ps of it.
 
-The tile's clock figures from T9's routed timing views and sign-off run are
-listed below. Its port registers lie within 37.3 ps of their mean at SS
-(limit 50 ps), and its worst clock slew is 45.9 ps at TT (limit 60 ps).
+The tile's clock figures from its routed timing views and its sign-off in
+the release 1.0 run are listed below. Its port registers lie within 37.5 ps
+of their mean at SS (limit 50 ps), and its worst clock slew is 45.8 ps at TT
+(limit 60 ps).
 
 ======  =================================  ==================================
 Corner  Tile insertion, mean of every      Mean port register arrival after
         register after the clock pin       the clock pin
 ======  =================================  ==================================
-SS      382.4 ps                           422.0 ps
-TT      285.3 ps                           310.6 ps
-FF      230.1 ps                           247.7 ps
+SS      382.1 ps                           421.6 ps
+TT      285.1 ps                           310.4 ps
+FF      229.9 ps                           247.5 ps
 ======  =================================  ==================================
 
 
@@ -269,12 +283,12 @@ Both                   The divider is held from edge 4 after the later pin
 The readies, response valids and ``irq`` are known through a reset of both
 domains because their flops take an asynchronous clear from the register
 reset's early tap (Miltenberg-MAC Specification, section 3.4). The bench
-runs ``reg_reset`` and ``both_reset`` pass in T9's sign-off run, in RTL
-simulation and with T9's synthesized and final netlists as the tiles. The
-four-state reset check on the array's netlist gives no unknown sample on any
-control output over the 257 cycles after reset (``make check-xprop``, PASS);
-the check simulates the synthesized netlists of both levels, not the final
-ones.
+runs ``reg_reset`` and ``both_reset`` pass in the tile's sign-off in the
+release 1.0 run, in RTL simulation and with the tile's synthesized and final
+netlists as the tiles. The four-state reset check (``make check-xprop``)
+looks for unknown samples on every control output over the 257 cycles after
+reset, and its result on the release 1.0 run is a pass, with no unknown sample. The check
+simulates the synthesized netlists of both levels, not the final ones.
 
 A group packet whose row ends are wrong has already reached its tile, whose
 loading and results are then undefined. The block sets ``ERROR.ROW_ENDS``
@@ -338,16 +352,21 @@ interface and mode are listed below.
      - Not timed
 
 The reference register is the array register whose clock arrival, over
-all corners, lies nearest the mean arrival of the array's own registers on
-that clock. The tiles' registers are not counted in that mean. The
-constraints choose the register once the clock tree is built, so the
-reference moves with each run (section 2 gives A12's). The test ports get a
-token share in the functional modes because they carry nothing there.
+the corners timed together, lies nearest the mean arrival of the array's own
+registers on that clock. The tiles' registers are not counted in that mean.
+Sign-off times one corner in each session, so it takes a reference register
+at each corner. The constraints choose the register once the clock tree is
+built, so the reference moves with each run (section 2 gives those of the
+release 1.0 run). The test ports get a token share in the functional modes
+because they carry nothing there.
 
 The register clock divider reaches a port only as the clock forwarded on
 ``clk_reg_out``, so sign-off times it apart from the other registers for
-port timing. Its clock pin leads the register domain's registers by about
-345 ps at SS without derates (A12, extracted parasitics).
+port timing. Its clock pin leads the register domain's registers by
+about 310 ps at SS without derates (the divider at 393.7 ps and the
+register domain's registers at 701.5 to 707.6 ps, with extracted
+parasitics; the divider read on A18's database, which the release run
+rebuilt bit for bit).
 
 The stream input's data gate opens on ``s_axis_tready`` alone, so its 257
 data registers take the pins on every edge at which the ready is high,
@@ -355,10 +374,11 @@ whether or not ``s_axis_tvalid`` is, and the parser ignores a beat without
 valid. A beat offered while the ready is low is never captured
 (Miltenberg-MAC Specification, section 11.3).
 
-In A14 the paths from ``s_axis_tvalid`` and ``m_axis_tready`` meet these
-budgets at every corner (the stream outputs by 22.4 ps at SS), after the
-stream gate's enable register was split by place and the stream output
-given a two-entry buffer (Miltenberg-MAC Specification, section 11.3).
+In the release 1.0 run every port path, those from ``s_axis_tvalid`` and
+``m_axis_tready`` included, meets these budgets at every corner (the stream
+outputs by 26.1 ps at SS). The stream gate's enable register is split by
+place and the stream output has a two-entry buffer (Miltenberg-MAC
+Specification, section 11.3).
 
 
 =======
@@ -412,27 +432,27 @@ the chip's bumps, package and supply above M9 are outside these figures.
    * - mac_tile
      - 0.4%
      - VDD 0.367% (2.57 mV), VSS 0.277% (1.94 mV)
-     - T9
+     - Release 1.0 (T9)
    * - mac_array
      - 2.0%
      - VDD 1.52% (10.7 mV), VSS 1.53% (10.7 mV)
-     - A12
+     - Release 1.0 (A18)
    * - Sum
      - 2.4%
      - VDD 1.89%, VSS 1.81%; times 1.25: 2.36% and 2.26% against 3%
-     - T9, A12
+     - Release 1.0 (T9, A18)
 
 Power and drop are judged on the virus workload (Miltenberg-MAC
 Specification, section 9.2), over the virus run's window from the first
 vector beat to the last result beat. Each SRAM counts with its model's own
-power, about 2.85 mW at TT on the virus in T9 (17.09 mW for a tile's six),
-above the 1.5 mW that the specification's budget counts, so the drop
-figures are, if anything, high.
+power, about 2.85 mW at TT on the virus in the release 1.0 run (17.09 mW
+for a tile's six), above the 1.5 mW that the specification's budget counts,
+so the drop figures are, if anything, high.
 
 The supply power and current are listed below. Power is at TT, and the
 current is the power over the 0.70 V to which the drop figures are referred
-(2.57 mV is 0.367% in run T9). Every figure rests on the SRAMs'
-typical-only model and is an estimate.
+(2.57 mV is 0.367% in the release 1.0 run). Every figure rests on the
+SRAMs' typical-only model and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -443,21 +463,21 @@ typical-only model and is an estimate.
      - Current
      - Run
    * - Virus workload, array
-     - 384 mW
+     - 383.7 mW
      - about 550 mA
-     - A12 sign-off
+     - Release 1.0, A18 sign-off
    * - Virus workload, one tile
-     - 46.05 mW, 17.09 mW of it the six SRAMs
+     - 46.04 mW, 17.09 mW of it the six SRAMs
      - 66 mA
-     - T9 sign-off
+     - Release 1.0, T9 sign-off
    * - Full load on the benchmark workload, standard cells only
      - 218.2 mW
-     - 312 mA
-     - ``check-idle-power``, T9, A12
+     - about 312 mA
+     - ``check-idle-power``, A17 (not ended in the release 1.0 run)
    * - Idle, standard cells only
      - 6.43 mW, 2.94% of full load (limit 14%)
-     - 9.2 mA
-     - ``check-idle-power``, T9, A12
+     - about 9 mA
+     - ``check-idle-power``, A17 (not ended in the release 1.0 run)
 
 
 ==============
@@ -471,16 +491,15 @@ In the RTL every register is on a scan chain except the five
 register-port flops with an asynchronous clear. Chain c (c = 0 to 15) runs
 from ``scan_in[c]`` to ``scan_out[c]`` and holds chain c mod 2 of tile c/2,
 rounded down, and a share of the top's registers. The chains are listed
-below, the tiles' as built in T9 and the array's as built in A12.
+below as built in the release 1.0 run.
 
 =============================  ===========================================
 Item                           Value
 =============================  ===========================================
 Chains                         16
-Flops a chain                  3,503 to 3,509
-Scan flops                     8 x 5,960 in the tiles (T9) and
-                               8,458 in
-                               the top
+Flops a chain                  3,508 or 3,509
+Scan flops                     8 x 5,960 in the tiles (T9)
+                               and 8,463 in the top (A18)
 Tile chains                    2 x 2,980 flops (T9)
 Shift clock                    ``scan_clk``, 100 MHz
 =============================  ===========================================
@@ -492,18 +511,16 @@ The chip's test program shifts as follows:
    every clock gate is open.
 #. Clock ``scan_clk`` at 100 MHz. Each ``scan_in`` and ``scan_out`` has
    half the shift period, 5 ns, outside the array (section 4).
-#. Shift at least 3,509 cycles to load or unload
-   every chain.
+#. Shift at least 3,509 cycles to load or unload every chain.
 
 The shift simulation checks the chains' order and length on the final
-netlist, not their timing. On A12's it gives every pattern given back
-through all 16 chains, 56,138 of 56,138 scan flops (``make check-scan-top``,
-PASS), and sign-off's structure check passes on it. The flow puts the
-register-domain flops at the tails of their chains, so no chain link passes
-from the register domain into a core flop (Miltenberg-MAC Specification,
-section 10.1). The tile meets setup and hold in shift in T9, and the array's
-shift timing is listed in section 7. No capture mode is specified or
-constrained yet.
+netlist, not their timing. Its result on the release 1.0 run's netlist is
+a pass, with every chain giving back its pattern (``make check-scan-top``), and sign-off's structure check
+passes on that netlist. The flow puts the register-domain flops at the tails
+of their chains, so no chain link passes from the register domain into a
+core flop (Miltenberg-MAC Specification, section 10.1). The tile meets
+setup and hold in shift in the release 1.0 run, and the array's shift timing
+is listed in section 7. No capture mode is specified or constrained yet.
 
 6.2 Memory BIST
 ---------------
@@ -555,23 +572,27 @@ simulation (14 of 14 bench runs at commit 39d0c61). ``mbist_fault`` plants
 twelve stuck cells across all eight tiles through the SRAM model's fault
 hook and reads back the expected fail map, and ``mbist_repeat`` follows a
 faulted run with a clean one, which clears the first result and reports no
-fault. The ``mbist`` run passes in gate-level simulation of T9's synthesized
-and final netlists in T9's sign-off run. On A12's netlists it gives a pass
-of the run list ``mbist,mbist_fault`` on the array's final netlist with the
-tiles' final netlists, among the 24 gate-level runs of sign-off, all of
-which passed. The flat timing of the path from the ``mbist_en`` synchronizer
-into the tiles is listed in section 7.
+fault. In the release 1.0 run the ``mbist`` run passes in gate-level
+simulation of the tile's synthesized and final netlists in the tile's
+sign-off. The run list ``mbist,mbist_fault`` passes on the array's final
+netlist with the tiles' final netlists, among the 24 gate-level runs of the
+array's sign-off, all of which passed. The flat timing of the path from the
+``mbist_en`` synchronizer into the tiles is listed in section 7.
 
 
 ============
 7 Open items
 ============
 
-The items that the README and the pending list of sign-off hold open are
-listed below, with their figures from A17's sign-off run (commit 683b06d)
-and the tile's items that its sign-off run of 2026-12-23 meets. Sections 1
-to 6 give A12's figures where they name that run; A17 was built on the
-same floorplan, grid and clock distribution.
+The sign-off command ends SIGNOFF PASS on the tile in the release 1.0
+run, and on the array in A18's earlier whole run on the same database; the
+release run's sign-off of the array had not ended when these notes were
+written (README). The one design item held open is skew through the
+hierarchy, on which the project's own check (``make check-skew``) fails
+on the whole array, so the release is not signed off as a whole. The array's sign-off margins and the
+items that the README and the pending list of sign-off track are listed
+below with their figures from the release 1.0 run, together with the items
+that bind the chip or the host.
 
 .. list-table::
    :header-rows: 1
@@ -581,62 +602,51 @@ same floorplan, grid and clock distribution.
      - Figure
      - Run
    * - Array setup, every mode
-     - met: +20.4 ps at SS, +129.0 ps at TT, +186.4 ps at FF; the stream
-       ports pass
-     - A17
+     - met: +20.3 ps at SS, +130.0 ps at TT and +187.2 ps at FF;
+       +186.7 ps at SS in shift
+     - Release 1.0 (A18)
    * - Array hold, every mode
-     - -7.9 ps at FF and -4.4 ps at TT on one endpoint, the register
-       block's scan link from ``s_axil_rdata[13]`` into ``s_axil_rdata[17]``,
-       whose clock the ECO stage delayed; +2.8 ps at SS. Every other hold
-       endpoint passes
-     - A17
+     - met: +8.5 ps at SS, +9.8 ps at TT and +4.0 ps at FF; +3.9 ps at FF
+       in shift, from ``m_axis_tready`` into the stream output's
+       ``entry_valid[1]``
+     - Release 1.0 (A18)
    * - Flat timing across the tiles
-     - the same hold miss as sign-off and no other (``make
-       check-flat-timing``, FAIL)
-     - A17
+     - met: setup +20.3 ps at SS and hold +4.0 ps at FF in every mode, read
+       flat (``make check-flat-timing``)
+     - Release 1.0 (A18)
    * - Array clock skew
-     - 159.3 ps at SS (fails) against 100 ps
-     - A17
+     - open: 127.5 ps at SS (fails), 114.1 ps at TT and 105.9 ps at
+       FF through the hierarchy against 100 ps (``make check-skew``)
+     - Release 1.0 (A18)
    * - Clock slew, port register spread
-     - 42.2 ps at TT (limit 60 ps); 49.7 ps at SS (limit 50 ps)
-     - A17
+     - 42.2 ps at TT (limit 60 ps); 40.8 ps at SS (limit 50 ps)
+     - Release 1.0 (A18)
    * - Signal slew
-     - met at SS (limit 0.32 ns)
-     - A17
+     - met at SS, worst 0.304 ns (limit 0.32 ns)
+     - Release 1.0 (A18)
    * - Register port after power-up
      - readies, valids and ``irq`` low and known from edge 2 by the
-       asynchronous clear, no unknown sample on any control output over the
-       257 cycles after reset (``make check-xprop``, PASS); the check
+       asynchronous clear; unknown samples on the control outputs over the
+       257 cycles after reset: none (pass) (``make check-xprop``); the check
        simulates the synthesized netlists of both levels, not the final ones
-     - A12
-   * - Further items of the array
-     - the ECO stage's whole-design route, its fallback, stalled on A16's
-       first round from the incremental global routes and routed clean from
-       a fresh global route on A17
-     - A16, A17
+     - Release 1.0
    * - Record check of a whole run
-     - 21 figures written to the record by T9's run, not compared
-     - T9
+     - 21 figures written to the record by the tile's sign-off, not compared
+     - Release 1.0 (T9)
    * - Row ends wrong in a group
      - tile loading and results undefined until a core reset, a host
        obligation, flagged in ``STATUS.ROW_FAULT`` and ``ERROR.ROW_ENDS``
        with ``IRQ_STATUS.ERROR`` (bench run ``malformed`` passes)
-     - T9
+     - Release 1.0
    * - Benchmark margin
      - 29,880 cycles against 30,000, under 1%
-     - T9
+     - Release 1.0
    * - Tile margins
      - met with setup +23.9 ps at SS, clock slew 45.8 ps at TT (limit
        60 ps) and tile skew 58.4 ps (limit 80 ps); skew of the tile's
-       registers inside the array 92.2 to 92.9 ps at SS (``make
-       check-skew``, 79.8 ps for the tile alone) against 80 ps
-     - T9 rebuilt, A17
-   * - ECO stage on routed database
-     - ran on T9 with 226 new cells, no setup or slew miss and no router
-       violation. On A17 two rounds (631 new cells) met setup, hold and
-       slew in the flow's timing; sign-off then read the one hold miss
-       above
-     - T9, A17
+       registers inside the array 60.8 ps at SS (``make
+       check-skew``, 60.8 ps for the tile alone) against 80 ps
+     - Release 1.0 (T9, A18)
    * - Documents against the RTL
      - reset edge of idle stream logic and scheduler planning onto a busy
        tile follow the RTL in the Miltenberg-MAC Specification, sections

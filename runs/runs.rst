@@ -73,6 +73,9 @@ Records of the runs that decided something:
   (built from synthesis on the tile's rebuilt views, ECO not kept) and
   A17 (A16's routed database with the ECO stage again), the tile's
   sign-off on its rebuilt final database.
+* 2026-12-23_release.rst: release 1.0, ``make signoff`` from an empty
+  build folder, which rebuilt T9 and A18 bit for bit and signed off the
+  tile; its timing, IR, power and test figures, and what had not ended.
 * 2026-12-21_stream_gate_and_tile_signoff.rst: the registered stream gate
   enable, the array's clock stage repairs and its hold repair with one
   corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run
@@ -96,7 +99,10 @@ kept (its route left violations), so its final database is the routed one.
 A17 is A16's routed database with the ECO stage of commit 683b06d, which
 kept its second round; its hold column is the worst at SS and FF.
 A18 is A16's routed database with the ECO stage of commit ac8bf7f, whose
-second round delays no register of the register domain.
+second round delays no register of the register domain. The release run
+(commit 6b9d15d, ``make signoff THREADS=10`` from an empty build folder)
+built T9, with its final stage, and A18 again with the same databases, so
+it adds no row.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the

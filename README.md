@@ -10,33 +10,38 @@ SRAMs in ping-pong and a 32-slot activation window. The top parses the
 them, merges the partial sums onto the 128-bit output stream and holds the
 AXI4-Lite registers on a divided clock.
 
-This commit is release 1.0 of Miltenberg-MAC. It is not signed off as a
-whole: the tile is, and the array is not. The tile (T9, its final stage run
-again; sign-off of 2026-12-23 inside `make signoff`) ends SIGNOFF PASS,
-with setup met by 23.9 ps at SS and hold by 17.6 ps at FF. The array (run
-A17, commit 683b06d: built from synthesis on those views as A16, then its
-ECO stage again with a fresh whole-design route;
-runs/2026-12-23_scan_links_and_eco_route.rst) ends SIGNOFF FAIL on slack
-alone: setup is met at every corner (+20.4 ps at SS) and clocks,
-electrical, DRC, LVS and IR pass, but hold misses by 7.9 ps at FF and
-4.4 ps at TT on one endpoint, a scan link in the register block whose
-capture clock the ECO stage delayed. The ECO change that prevents it is in
-this commit: built on A16's routed database as A18, it meets every setup
-and hold item of sign-off (setup +20.3 ps at SS, hold +3.9 ps at FF) with
-clocks and electrical passing, in a run of those three checks alone; no
-whole sign-off run or own check has run on A18. No `make signoff` from an empty build
-folder ran: the one begun for this release built A16 and signed off the
-tile, and its array run was stopped for memory with all parts side by side
-(the target now runs them in turn); A17's sign-off ran alone. The misses,
-with their figures and causes, stand in signoff/pending and in the list
-below.
+This commit is release 1.0 of Miltenberg-MAC, and it is not signed off as
+a whole. The release was built in a clean checkout of commit 6b9d15d with
+an empty build folder by `make signoff THREADS=10 SIGNOFF_JOBS_TILE=4
+SIGNOFF_JOBS_TOP=8 SIGNOFF_FLAGS=--record`. To shorten the run, its later
+steps were started by hand in that checkout as the targets that `make
+signoff` runs: the tile's sign-off while the array's ECO stage ran, then
+the array's sign-off beside the own layout checks and the hand-off views
+(runs/2026-12-23_release.rst). This commit holds the RTL, constraints,
+flow and checks of 6b9d15d unchanged, with the run's documents and
+figures. The run rebuilt tile run T9 (its final stage run again) and array
+run A18 bit for bit, so their names are used below.
+
+- `mac_tile`: SIGNOFF PASS, 28 checks passed.
+- `mac_array`: every check of the release run's sign-off that had ended
+  when this commit was made passed, setup and hold in every mode and
+  corner, clocks, electrical, IR, LVS, routing, equivalence, gate-level
+  simulation, mutants and coverage among them. Its DRC over 420 windows,
+  the planted fault check and the levels check were still running, so
+  this commit gives no verdict of the release run for the array. A18's
+  earlier whole sign-off run on the same database, at commit 2e9725e,
+  ended SIGNOFF PASS with 31 checks.
+- Own checks: the floorplan, scan shift, four-state reset, flat timing,
+  Vt mix and clock budget checks pass with their bad cases. The skew check
+  fails on the whole array (127.5 ps at SS against 100 ps). The idle power
+  and combined IR checks had not ended when this commit was made.
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
 The picture shows the routed tile (run T9): the six SRAMs along the north
 edge in three pairs, the lanes below the weight SRAMs, the window under the
 activation pair, and the result path along the south edge, where every pin
-faces the spine. The routed array (run A17) is in doc/figures/mac_array_route.png:
+faces the spine. The routed array (run A18, release run) is in doc/figures/mac_array_route.png:
 eight tiles, the south row mirrored, and the top's logic and wiring in the
 spine. Global-routing congestion maps (doc/figures/*_congestion.png; the
 tiles count as full at the top, which may use only M7 over them) and static
@@ -47,42 +52,39 @@ voltages) sit beside them.
 ## Targets and results
 
 The table lists each target of the specification against the measured
-figure, with the run and the commit that produced it. Tile figures come
-from the tile's sign-off run inside `make signoff` of 2026-12-23 (T9 with
-its final stage run again, commit 29ec465), except the rows marked T9,
-and array figures from the sign-off run of A17 (`make signoff-top`,
-commit 683b06d) and the project's own checks run on A17, unless the row
-says otherwise. Every figure that rests on the SRAMs' typical-only timing
-or power view is an estimate: every timing, IR and power figure below.
+figure. Tile figures come from the release run's sign-off (commit
+6b9d15d). Array figures come from the release run where its step had
+ended: setup and hold from its sign-off, IR per level from its sign-off's
+IR check, and the rows that name an own check. The array's clock slew,
+port register spread, signal slew, power and DRC come from A18's whole
+sign-off run at commit 2e9725e on the same database. Every timing, IR and
+power figure rests on the SRAMs' typical-only timing or power view and is
+an estimate.
 
-| Target (specification) | Limit | mac_tile (T9, final rebuilt) | mac_array (A17) |
+| Target (specification) | Limit | mac_tile (T9) | mac_array (A18) |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +23.9 ps | +20.4 ps at SS, +129.0 ps at TT, +186.4 ps at FF |
-| Hold at SS, TT and FF, every mode | slack >= 0 | +17.6 ps at FF | +2.8 ps at SS; -4.4 ps at TT and -7.9 ps at FF on one scan link in the register block, every mode |
-| Skew within a tile | 80 ps | 58.4 ps at SS (sign-off); 79.8 ps (`check-skew`) | 92.2 to 92.9 ps at SS inside the array (`check-skew`) |
-| Skew through the hierarchy | 100 ps | -- | 159.3 ps at SS, 135.9 ps at TT, 122.4 ps at FF (`check-skew`) |
+| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +23.9 ps | +20.3 ps at SS, +130.0 ps at TT, +187.2 ps at FF |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +17.6 ps at FF | +8.5 ps at SS, +9.8 ps at TT, +3.9 ps at FF |
+| Skew within a tile | 80 ps | 58.4 ps at SS (sign-off); 60.8 ps at SS (`check-skew`) | 60.8 ps at SS inside the array (`check-skew`) |
+| Skew through the hierarchy | 100 ps | -- | 127.5 ps at SS, 114.1 ps at TT, 105.9 ps at FF (`check-skew`) |
 | Clock slew at TT | 60 ps | 45.8 ps | 42.2 ps |
-| Port registers from their mean | 50 ps | 37.5 ps at SS | 49.7 ps at SS over 571 port registers |
-| Signal slew at SS | 0.32 ns | met (sign-off electrical) | met (sign-off electrical) |
-| SLVT share of cells | 25% | 5.9% | 4.9% (`check-vt`) |
-| Idle power against full load | 14% | -- | 2.94%: 6.43 mW against 218.2 mW (`check-idle-power`) |
-| Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.523% VDD, 1.529% VSS at virus power (share 2.0%); sum x 1.25: 2.362% and 2.258% (`check-ir-sum`) |
+| Port registers from their mean | 50 ps | 37.5 ps at SS over 441 | 40.8 ps at SS over 571 |
+| Signal slew at SS | 0.32 ns | 0.253 ns worst | 0.304 ns worst |
+| SLVT share of cells | 25% | 5.9% (3,413 of 57,920) | 4.9% (2,279 of 46,103) (`check-vt`) |
+| Idle power against full load | 14% | -- | `check-idle-power` not ended in the release run |
+| Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.523% VDD, 1.529% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26%, added by hand, `check-ir-sum` not ended |
 | Power on the virus at TT | -- | 46.04 mW (SRAMs at their model's 2.85 mW) | 383.7 mW |
 | Outline | tile 19,860 um2, array 207,200 um2 | 19,852 um2 (199.26 x 99.63 um) | 207,167 um2 (837.648 x 247.320 um) |
-| Placed cells | -- | 57,920 standard cells, 6 SRAMs | 46,106 standard cells and 8 tiles; 509,466 standard cells flat with 48 SRAMs |
+| Placed cells | -- | 57,920 standard cells, 6 SRAMs | 46,103 standard cells and 8 tiles; 509,463 standard cells flat with 48 SRAMs |
 | Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | 29,880 cycles (bench `benchmark`) |
-| DRC, LVS, routing | clean | clean | clean: DRC on the 420 windows drawn, LVS trace, routing (sign-off) |
-| Scan shift, all chains, final netlist | pass | 2 chains of 2,980 | 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`) |
-| Memory BIST, 48 SRAMs, final netlist | pass | -- | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults) |
-| Four-state reset, control outputs known | pass | -- | pass (`check-xprop`) |
+| DRC, LVS, routing | clean | clean | LVS trace and routing clean (release run); DRC on the 420 windows drawn clean in A18's run |
+| Scan shift, all chains, final netlist | pass | pass: 2 chains of 2,980 (`check-scan-tile`) | pass: 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`) |
+| Memory BIST, 48 SRAMs, final netlist | pass | -- | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults, A18's run) |
+| Four-state reset, control outputs known | pass | -- | pass: no unknown sample over 257 cycles (`check-xprop`) |
+| Flat timing across the hierarchy | pass | -- | pass: setup +20.3 ps at SS, hold +4.0 ps at FF in every mode (`check-flat-timing`) |
 | Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% (survivors below) |
 | Line and branch coverage | sign-off | 98.8%, 98.6% | 98.1%, 96.7% |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack: the one hold endpoint, and the setup pending row it asked to remove) |
-
-Every timing, IR and power figure is an estimate (typical-only SRAM
-model). Tile and array timing and power come from the sign-off runs; the
-array figures with a check's name come from that check run on A17 by
-`make own-checks-layout` and `make own-checks-reports`.
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | no verdict of the release run at this commit (DRC, faults, levels running, all else passed); SIGNOFF PASS in A18's run at 2e9725e |
 
 ## What is closed and what is open
 
@@ -91,42 +93,44 @@ Closed: the specification and interface (doc/), the reference model
 (specification 11.3), the self-checking testbench (14 runs, coverage and
 mutants in CI), constraints for the functional, shift and memory-BIST modes,
 the Tcl flow from synthesis through the ECO stage to GDS and timing views,
-the hand-off views (`make handoff`), and the project's own checks, each with
-the bad case that it rejects. The tile is signed off (T9, and again on its
-rebuilt final database). At the array (A17) setup at every corner and
-mode, the global and detailed routing, DRC, the LVS trace, equivalence,
-crossings, the port budgets and port register spread, signal and clock
-slew, IR drop on the virus and the combined IR check, Vt mix, idle power,
-the clock budget, scan shift through all 16 chains, the four-state reset,
-gate-level simulation including the MBIST runs, the planted SRAM fault,
-mutants and coverage are met. The hand-off views were last built on A16
-(`make handoff` inside that `make signoff`).
+the hand-off views (`make handoff`, built by the release run), and the
+project's own checks, each with the bad case that it rejects. The tile is
+signed off by the sign-off command in the release run. On the array the
+release run's sign-off passed setup and hold in every mode and corner,
+the port budgets and port register spread, signal and clock slew, the LVS
+trace, routing, equivalence, crossings, the grid and static IR on the
+virus, gate-level simulation including the MBIST runs, mutants and
+coverage; A18's earlier whole run also passed DRC, the planted SRAM fault
+and the levels check. Among the own checks, flat timing across the
+hierarchy, scan shift through every chain, the four-state reset, Vt mix,
+the clock budget and the floorplan checks pass.
 
 Open, with a row in signoff/pending for each miss of a check:
 
-- On A17 hold misses by 7.9 ps at FF and 4.4 ps at TT on one endpoint in
-  every mode: the register block's scan link from `s_axil_rdata[13]` into
-  the scan input of `s_axil_rdata[17]`, whose clock the ECO stage's second
-  round delayed by two buffers for a setup miss in a session that does not
-  time hold in the register domain. The ECO stage now leaves that domain's
-  registers out of the step; A18, built with it, passes slack, clocks and
-  electrical, and the pending hold row is removed. A whole sign-off run
-  and the own checks on A18 are still to run
-  (runs/2026-12-23_scan_links_and_eco_route.rst).
-- Skew through the hierarchy is 159.3 ps at SS against 100 ps, and each
-  tile's spread inside the array 92.2 to 92.9 ps at SS against 80 ps
-  (79.8 ps for the tile alone) (`make check-skew`).
-- Flat timing across the hierarchy shows the same hold miss as sign-off
-  and nothing else (`make check-flat-timing`).
-- The tile's final stage, run again on T9's ECO database, gives views
-  0.3 ps apart from T9's first ones in clock insertion at SS; the cause
-  was not found. The rebuilt final database is signed off (2026-12-23),
-  and A16 and A17 are built on its views.
-- A single `make signoff` from an empty build folder, which release 1.0
-  asks for, did not complete: the one begun for this release ran on a
-  build folder holding the tile's stages, and its array sign-off run was
-  stopped for memory. The timing record (runs/2026-12-22_timing.rst) still
-  holds A14's tables.
+- Skew through the hierarchy: 127.5 ps at SS, 114.1 ps at TT and 105.9 ps at FF
+  against 100 ps (`make check-skew`). Each tile's registers spread 60.8 ps
+  at SS inside the array, as alone, so the sink groups must lie within
+  about 40 ps of each other. After routing they do not: the tiles of pair 2
+  are clocked 29 ps after those of pair 1, the register domain's registers
+  (earliest, `u_reg_block.irq_status[1]` at 701.5 ps) 26 ps ahead of the
+  earliest tile register, and a load bus stage register (latest,
+  `u_load_bus.stage_data[975]` at 829.0 ps) 16 ps after the latest tile
+  register. The one target latency is set at the tree stage on estimated
+  parasitics (Miltenberg-MAC Design Review, row 57); setting the groups'
+  delays again on the routed database is the planned fix.
+- The release run's sign-off of the array had not ended when this
+  commit was made (DRC, the planted fault and the levels check were
+  running), nor had its idle power and combined IR checks. Its skew check
+  was judged by hand on the run's own timing sessions, since the check's
+  second pass of sessions was stopped to give the sign-off run the
+  machine; the skew check's bad case did not run in the release run.
+- The ECO stage's first round at the array took 123 minutes: its
+  incremental route did not converge and its second route stopped on
+  DRT-1231 at a scan input pin of the scheduler's plan table, so the
+  whole design was routed again.
+- `make final-abstract-top` stops at TT, because the array's settings
+  name no TT view of the tile. The flow and sign-off do not use those
+  views, and the hand-off views are written.
 - The benchmark margin is under 1% and depends on the random draw (the
   model gives 29,212 to 29,975 over three draws;
   runs/2026-12-20_throughput.rst).
@@ -140,8 +144,9 @@ The tile's sign-off run on T9 caught 30 of 30 mutants over all modules
 and 18 of 20 in control logic (100% and 90%). The array's mutant check,
 which draws its mutants from the RTL as it stands, caught 28 of 30 and
 19 of 20 (93.3% and 95%) in A14's sign-off run at commit 4d9b16b, and the
-same shares in A15's, A16's and A17's. The tile's run on its rebuilt final
-database gave the same shares as T9's. The survivors are:
+same shares in every array run since, the release run's included. The
+tile's runs on its rebuilt final database, the release run's included,
+gave the same shares as T9's. The survivors are:
 
 | Level | Place | Mutant |
 |---|---|---|
@@ -192,15 +197,18 @@ top's synthesis, the early sign-off of both levels and the floorplan checks,
 side by side. `tb/run.sh` runs the bench alone (14 runs).
 
 `make signoff` builds both levels to GDS from a clean checkout, then runs
-the sign-off command on the tile and on the array, the project's own checks
-and the hand-off views side by side, and the combined IR check last; the
-summary in build/signoff/summary.txt lists every verdict. It takes hours
-and runs outside CI. `SIGNOFF_JOBS_TILE` and `SIGNOFF_JOBS_TOP` set the
-jobs of each sign-off run (default `SIGNOFF_JOBS`, 4); the array's DRC, in
-420 windows, wants 10 or more. `SIGNOFF_FLAGS=--record` writes the runs'
-figures to runs/signoff.csv. `make handoff` writes the hand-off views of
-both levels into build/handoff/. `make maps-tile` and `make maps-top` draw
-the congestion and drop maps once a level's sign-off run has ended.
+the sign-off command on the tile and on the array side by side, then the
+project's own checks and the hand-off views side by side, and the combined
+IR check last; the summary in build/signoff/summary.txt lists every
+verdict. It takes hours and runs outside CI (the release run's flow took
+about 6 hours at 10 threads). The flow's placement and routing depend on the thread count and
+repeat bit for bit at a given one, so `THREADS=10` rebuilds the released
+databases; the default is 4. `SIGNOFF_JOBS_TILE` and `SIGNOFF_JOBS_TOP`
+set the jobs of each sign-off run (default `SIGNOFF_JOBS`, 4); the array's
+DRC, in 420 windows, wants 8 or more. `SIGNOFF_FLAGS=--record` writes the
+runs' figures to runs/signoff.csv. `make handoff` writes the hand-off views
+of both levels into build/handoff/. `make maps-tile` and `make maps-top`
+draw the congestion and drop maps once a level's sign-off run has ended.
 
 ## Tools
 
