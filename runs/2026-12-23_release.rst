@@ -53,9 +53,9 @@ applicable: frozen, antenna, rebuilt, levels, faults, record``. The
 array's sign-off had passed every check that had ended (lock, size,
 structure, design, bench, equiv, placement, coverage, gatesim, rtl, grid,
 power, macros, mutants, crossings, parasitics, electrical, corners, slack,
-lvs, exceptions, clocks, constrained, sdc, ir and routing), and was
-running its DRC over 420 windows, the planted fault check and the levels
-check, so the run gives no verdict for the array in this record. A18's
+lvs, exceptions, clocks, constrained, sdc, ir, routing, drc over 420 of
+the die's 2,100 windows, levels and goals), and was running its planted
+fault check, so the run gives no verdict for the array in this record. A18's
 earlier whole sign-off run on the same database (commit 2e9725e, whose
 design files are those of 6b9d15d) ended ``SIGNOFF PASS mac_array: 31
 passed``.

@@ -26,9 +26,9 @@ run A18 bit for bit, so their names are used below.
 - `mac_array`: every check of the release run's sign-off that had ended
   when this commit was made passed, setup and hold in every mode and
   corner, clocks, electrical, IR, LVS, routing, equivalence, gate-level
-  simulation, mutants and coverage among them. Its DRC over 420 windows,
-  the planted fault check and the levels check were still running, so
-  this commit gives no verdict of the release run for the array. A18's
+  simulation, mutants, coverage, DRC over 420 windows and the levels
+  check among them. Its planted fault check was still running, so this
+  commit gives no verdict of the release run for the array. A18's
   earlier whole sign-off run on the same database, at commit 2e9725e,
   ended SIGNOFF PASS with 31 checks.
 - Own checks: the floorplan, scan shift, four-state reset, flat timing,
@@ -84,7 +84,7 @@ an estimate.
 | Flat timing across the hierarchy | pass | -- | pass: setup +20.3 ps at SS, hold +4.0 ps at FF in every mode (`check-flat-timing`) |
 | Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% (survivors below) |
 | Line and branch coverage | sign-off | 98.8%, 98.6% | 98.1%, 96.7% |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | no verdict of the release run at this commit (DRC, faults, levels running, all else passed); SIGNOFF PASS in A18's run at 2e9725e |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | no verdict of the release run at this commit (faults running, all else passed); SIGNOFF PASS in A18's run at 2e9725e |
 
 ## What is closed and what is open
 
