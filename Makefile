@@ -312,10 +312,13 @@ $$($(1)_DIR)/5_3_eco.odb $$($(1)_DIR)/5_3_eco.spef &: $$($(1)_DIR)/stamps/eco
 	done
 	@test -f $$(@D)/5_3_eco.done || { echo "ECO stage ended without a result"; exit 1; }
 
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_3_eco.odb flow/lib/final.tcl $(CLOSURE) $(3) $$($(1)_SDC) $$($(1)_SETUP) FORCE
+# The final stage starts from the level's last routed stage: the ECO
+# stage's, or at the array the skew stage's after it.
+$(1)_FINAL_FROM ?= 5_3_eco
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/$$($(1)_FINAL_FROM).odb flow/lib/final.tcl $(CLOSURE) $(3) $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)
 $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.spef &: $$($(1)_DIR)/stamps/final
-	$$(call run_openroad,$$($(1)_ENV),flow/lib/final.tcl,6_final)
+	$$(call run_openroad,$$($(1)_ENV) FINAL_FROM=$$($(1)_FINAL_FROM),flow/lib/final.tcl,6_final)
 
 $$($(1)_DIR)/stamps/final_abstract: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef flow/lib/abstract.tcl $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)
@@ -337,8 +340,42 @@ endef
 # latency mixes the corners when both are loaded; it is repaired after the
 # tree at each corner alone.
 TOP_HOLD_CORNERS := ss ff
+top_FINAL_FROM ?= 5_4_skew
 $(eval $(call closure_rules,tile,mac_tile,,))
 $(eval $(call closure_rules,top,mac_array,$(tile_DIR)/6_final.gds,$(TOP_HOLD_CORNERS)))
+
+# ----------------------------------------------------------------------------
+# Skew stage of the array
+# ----------------------------------------------------------------------------
+# The sink groups drift apart in routing (specification 2.4). The skew stage
+# sets their delays again on the ECO stage's routed database, from a plan
+# read from the flat sessions' clock arrivals on that database, and routes
+# the changed clock nets. The plan names the database it was read from, and
+# the stage stops on any other: 'make skew-plan' reads it again, from a
+# final stage built on the ECO stage's database (top_FINAL_FROM=5_3_eco).
+SKEW_PLAN   := flow/mac_array/skew_changes.tcl
+SKEW_LEAVES := flow/mac_array/skew_leaves.tcl
+$(top_DIR)/stamps/skew: $(top_DIR)/5_3_eco.odb $(top_DIR)/5_3_eco.spef flow/mac_array/skew.tcl flow/lib/eco_route.tcl \
+    flow/mac_array/eco.tcl $(SKEW_PLAN) $(CLOSURE) $(top_SDC) $(top_SETUP) FORCE
+	$(checksum)
+$(top_DIR)/5_4_skew.odb $(top_DIR)/5_4_skew.spef &: $(top_DIR)/stamps/skew
+	$(call run_openroad,$(top_ENV) SKEW_PLAN=$(SKEW_PLAN),flow/mac_array/skew.tcl,5_4_skew)
+
+.PHONY: skew-top skew-plan skew-arrivals
+skew-top: $(top_DIR)/5_4_skew.odb
+
+# Clock arrivals by sink group and the crossing slack between groups, from
+# flat sessions of the final netlists (mk/timing_checks.mk)
+SKEW_ARRIVALS = $(TIMING_CHECKS)/arrivals
+skew-arrivals:
+	@$(MAKE) --no-print-directory -j $(TIMING_JOBS) \
+	  $(foreach name,flat_func_ss flat_func_tt flat_func_ff flat_shift_ss flat_shift_ff,$(SKEW_ARRIVALS)/$(name).rpt)
+
+skew-plan:
+	@test "$(top_FINAL_FROM)" = 5_3_eco || { echo "skew-plan reads the ECO stage's database: give top_FINAL_FROM=5_3_eco"; exit 1; }
+	$(MAKE) skew-arrivals
+	tclsh flow/mac_array/skew_plan.tcl $(SKEW_ARRIVALS) $(SKEW_PLAN) $(SKEW_LEAVES) $(top_DIR)/5_3_eco.odb \
+	  | tee $(SKEW_ARRIVALS)/plan.txt
 
 # ----------------------------------------------------------------------------
 # Checks of the project's own

@@ -47,7 +47,14 @@ $(TIMING_CHECKS)/%.rpt: FORCE
 	  MODE=$(call session_field,2) CORNER=$(call session_field,3) REPORT=$@ \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) BOUNDARY_SPEF=$(BOUNDARY_SPEF) \
 	  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) CASE_SCRIPT=$(TIMING_CASE) \
-	  $(STA) scripts/timing_session.tcl > $(basename $@).log 2>&1
+	  ARRIVALS=$(basename $@).arrivals $(STA) $(SESSION_SCRIPT) > $(basename $@).log 2>&1
+
+# A session runs scripts/timing_session.tcl; the skew plan's sessions
+# (Makefile, skew-arrivals) run scripts/clock_arrivals.tcl, which sources it
+# and then lists each clock pin's arrival and group.
+SESSION_SCRIPT = scripts/timing_session.tcl
+$(TIMING_CHECKS)/arrivals/%.rpt: SESSION_SCRIPT = scripts/clock_arrivals.tcl
+$(TIMING_CHECKS)/arrivals/flat_%.rpt: $(BOUNDARY_SPEF)
 
 # Every flat mode and corner, the flat typical corner for skew alone, and
 # the tile alone at each corner. About 480,000 cells are read flat, so the

@@ -5,7 +5,9 @@
 source flow/lib/common.tcl
 source flow/lib/closure.tcl
 
-load_clocked_design 5_3_eco
+# The level's last routed stage: the ECO stage's, or at the array the skew
+# stage's after it (Makefile, FINAL_FROM).
+load_clocked_design [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_3_eco"}]
 
 # ----------------------------------------------------------------------------
 # Fill
