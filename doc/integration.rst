@@ -67,11 +67,8 @@ figure names another run. That run rebuilt tile run T9 (with its final stage
 run again) and array run A18 bit for bit, so T9 and A18 name its two levels
 where a run name is needed. A18 takes the routed database of array run A16,
 which was built from synthesis on T9's views, through the ECO stage of
-commit ac8bf7f. The sign-off command ends SIGNOFF PASS on the tile in the release 1.0
-run. On the array every check of that run that had ended passed, with its
-DRC, planted fault and levels checks still running when these notes were
-written, and A18's earlier whole sign-off run on the same database ended
-SIGNOFF PASS with 31 checks passed and 3 not applicable. Both levels are built from RTL that holds
+commit ac8bf7f. The sign-off command ends SIGNOFF PASS on both levels in the release 1.0
+run: 28 checks passed on the tile and 30 on the array. Both levels are built from RTL that holds
 every change listed in the Miltenberg-MAC Specification, section 11.3, and
 A18 is clocked as the one distribution of section 2.4. A18's ECO stage kept
 its second round, so its final database has 46,103 cells and 7,244 um2 of
@@ -465,19 +462,19 @@ SRAMs' typical-only model and is an estimate.
    * - Virus workload, array
      - 383.7 mW
      - about 550 mA
-     - Release 1.0, A18 sign-off
+     - Release 1.0 sign-off (A18)
    * - Virus workload, one tile
      - 46.04 mW, 17.09 mW of it the six SRAMs
      - 66 mA
-     - Release 1.0, T9 sign-off
+     - Release 1.0 sign-off (T9)
    * - Full load on the benchmark workload, standard cells only
-     - 218.2 mW
+     - 218.16 mW
      - about 312 mA
-     - ``check-idle-power``, A17 (not ended in the release 1.0 run)
+     - Release 1.0, ``check-idle-power``
    * - Idle, standard cells only
-     - 6.43 mW, 2.94% of full load (limit 14%)
+     - 6.42 mW, 2.94% of full load (limit 14%)
      - about 9 mA
-     - ``check-idle-power``, A17 (not ended in the release 1.0 run)
+     - Release 1.0, ``check-idle-power``
 
 
 ==============
@@ -584,10 +581,8 @@ array's sign-off, all of which passed. The flat timing of the path from the
 7 Open items
 ============
 
-The sign-off command ends SIGNOFF PASS on the tile in the release 1.0
-run, and on the array in A18's earlier whole run on the same database; the
-release run's sign-off of the array had not ended when these notes were
-written (README). The one design item held open is skew through the
+The sign-off command ends SIGNOFF PASS on the tile and on the array in the
+release 1.0 run. The one design item held open is skew through the
 hierarchy, on which the project's own check (``make check-skew``) fails
 on the whole array, so the release is not signed off as a whole. The array's sign-off margins and the
 items that the README and the pending list of sign-off track are listed

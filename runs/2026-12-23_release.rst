@@ -30,7 +30,7 @@ figure rests on the SRAMs' typical-only model and is an estimate.
 ==========
 
 The run's summary (build/signoff/summary.txt), which the steps started by
-``make`` write, read as follows when this record was written:
+``make`` write, read as follows at the end of the run:
 
 ::
 
@@ -47,29 +47,38 @@ The run's summary (build/signoff/summary.txt), which the steps started by
    check-xprop-bad PASS
    check-flat-timing PASS
    check-flat-timing-bad PASS
+   mac_array SIGNOFF PASS
+   check-ir-sum PASS
+   check-ir-sum-bad PASS
 
 The tile's sign-off ended ``SIGNOFF PASS mac_tile: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record``. The
-array's sign-off had passed every check that had ended (lock, size,
-structure, design, bench, equiv, placement, coverage, gatesim, rtl, grid,
-power, macros, mutants, crossings, parasitics, electrical, corners, slack,
-lvs, exceptions, clocks, constrained, sdc, ir, routing, drc over 420 of
-the die's 2,100 windows, levels and goals), and was running its planted
-fault check, so the run gives no verdict for the array in this record. A18's
-earlier whole sign-off run on the same database (commit 2e9725e, whose
-design files are those of 6b9d15d) ended ``SIGNOFF PASS mac_array: 31
-passed``.
+array's sign-off ended ``SIGNOFF PASS mac_array: 30 passed; not
+applicable: frozen, antenna, rebuilt, record``: lock, size, structure,
+design, bench, equiv, placement, coverage, gatesim, rtl, grid, power,
+macros, mutants, crossings, parasitics, electrical, corners, slack, lvs,
+exceptions, clocks, constrained, sdc, ir, routing, drc over 420 of the
+die's 2,100 windows, levels, goals and the planted SRAM fault (caught by
+the ``mbist`` and ``mbist_fault`` runs, which report it in the fail map)
+all passed. Its run took 105 minutes at 12 jobs, 42 of them in DRC.
 
 The own layout checks ran in the order of ``make own-checks-layout``. The
 skew check's make target runs every timing session again, and its second
 pass was stopped after the first tile session, so that the array's
 sign-off had the machine. Its judge (scripts/check_skew.tcl) was then run
 by hand on the reports of the run's first pass, written for the flat
-timing check, and failed on the whole array (section 5). ``check-vt``,
-``check-clock-budget`` and their bad cases were run by hand as make
-targets in the same checkout, and passed. ``check-skew-bad`` did not run.
-``check-idle-power`` was running, and ``check-ir-sum``, which reads the
-array's sign-off report, had not run.
+timing check, and failed on the whole array (section 5). The layout
+step was stopped there, and the checks after the skew check were run by
+hand as make targets in the same checkout: ``check-vt``,
+``check-clock-budget``, ``check-idle-power`` and their bad cases passed.
+The skew check's bad case was judged by hand in the same way, with
+scripts/check_skew.tcl on the bad-case sessions that ``check-flat-timing-bad``
+had written (tile 5 clocked 250 ps late in the array, weight SRAM 0
+clocked 150 ps late in the tile alone): it failed both scopes at both
+corners (array 323.6 ps at SS and 317.9 ps at FF, tile alone 189.7 and
+182.4 ps), as the bad case requires. ``make own-checks-reports`` then ran
+``check-ir-sum`` and its bad case on the two sign-off reports, and both
+passed.
 
 3 Flow
 ======
@@ -227,8 +236,7 @@ The virus vectors, the window of the power workload and the method are
 those of the IR record of 2026-12-22. Each level's drop comes from its
 sign-off IR check at TT with its own grid, read from the pin voltages
 that the drop maps are drawn from (scripts/ir_map.py). ``make
-check-ir-sum``, which adds them from the sign-off reports, had not run
-when this record was written, so the sums below are added by hand:
+check-ir-sum`` adds them from the two sign-off reports and passed:
 
 =======  ==============  ===============  ===========  ================
 Rail     mac_tile        mac_array        Sum          Sum x 1.25
@@ -253,10 +261,27 @@ SRAMs at their model's 2.85 mW each (above the 1.5 mW that the
 specification counts, so the drop above is, if anything, high), and the
 array 383.7 mW.
 
-The idle power check (``make check-idle-power``) was still running when
-this record was written, so this run gives no idle figure. A17's run of
-the check read 6.43 mW idle against 218.2 mW at full load (2.94%, limit
-14%).
+The idle power check (``make check-idle-power``, run by hand as a make
+target in the release checkout) simulated the final netlists of both
+levels, annotated 99.55% of the 1,729,822 standard-cell pins with their
+activity, and read at TT, standard cells only, SRAM macros left out
+(estimates):
+
+==============  ==============  =======  ==========
+Run             Window, ns      Cycles   Power
+==============  ==============  =======  ==========
+Idle            442 to 3,450    3,008    6.42 mW
+Full load       14,500 to       5,000    218.16 mW
+                19,500
+==============  ==============  =======  ==========
+
+Idle is 2.94% of full load against the 14% limit. What still switches
+when idle is the clock trunks up to the gates: 2.32 mW in the tiles'
+trees and 1.79 mW in the top's, with 0.90 mW of tile leakage and 0.33 mW
+in the stream input's data flops. Each tile's root gate and the top's
+stream gate are closed, as the power record of 2026-12-22 describes. Its
+bad case, the idle activity with every gated clock running as if no gate
+closed, read 78.66% and was rejected.
 
 8 Test
 ======
@@ -304,8 +329,12 @@ array's folder holds 536 MB (its GDS 224.6 MB), the tile's 373 MB.
 ===================
 
 * Skew through the hierarchy misses 100 ps at every corner (section 5),
-  so the release is not signed off as a whole. It stands in
-  signoff/pending.
+  so the release is not signed off as a whole, although the sign-off
+  command passes both levels. It stands in signoff/pending.
+* ``make signoff`` was stopped between its steps and the rest started by
+  hand (section 1), and the skew check, its bad case and the checks after
+  it in the layout step were judged by hand as make targets or with their
+  judge on the run's own sessions (section 2).
 * The array's ECO stage spent 123 minutes in its first round: its
   incremental route did not converge, and its second route stopped on
   DRT-1231 at a scan input pin of the scheduler's plan table, so the whole

@@ -74,8 +74,9 @@ Records of the runs that decided something:
   A17 (A16's routed database with the ECO stage again), the tile's
   sign-off on its rebuilt final database.
 * 2026-12-23_release.rst: release 1.0, ``make signoff`` from an empty
-  build folder, which rebuilt T9 and A18 bit for bit and signed off the
-  tile; its timing, IR, power and test figures, and what had not ended.
+  build folder, which rebuilt T9 and A18 bit for bit and ended SIGNOFF
+  PASS on both levels; its timing, IR, power and test figures, and the
+  skew check that fails.
 * 2026-12-21_stream_gate_and_tile_signoff.rst: the registered stream gate
   enable, the array's clock stage repairs and its hold repair with one
   corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run

@@ -23,18 +23,16 @@ figures. The run rebuilt tile run T9 (its final stage run again) and array
 run A18 bit for bit, so their names are used below.
 
 - `mac_tile`: SIGNOFF PASS, 28 checks passed.
-- `mac_array`: every check of the release run's sign-off that had ended
-  when this commit was made passed, setup and hold in every mode and
-  corner, clocks, electrical, IR, LVS, routing, equivalence, gate-level
-  simulation, mutants, coverage, DRC over 420 windows and the levels
-  check among them. Its planted fault check was still running, so this
-  commit gives no verdict of the release run for the array. A18's
-  earlier whole sign-off run on the same database, at commit 2e9725e,
-  ended SIGNOFF PASS with 31 checks.
+- `mac_array`: SIGNOFF PASS, 30 checks passed (setup and hold in every
+  mode and corner, clocks, electrical, IR, LVS, routing, DRC over 420
+  windows, equivalence, gate-level simulation, the planted SRAM fault,
+  mutants, coverage and the levels check among them).
 - Own checks: the floorplan, scan shift, four-state reset, flat timing,
-  Vt mix and clock budget checks pass with their bad cases. The skew check
-  fails on the whole array (127.5 ps at SS against 100 ps). The idle power
-  and combined IR checks had not ended when this commit was made.
+  Vt mix, clock budget, idle power and combined IR checks pass with their
+  bad cases. The skew check fails on the whole array (127.5 ps at SS
+  against 100 ps), and its bad case is rejected. The skew check, its bad
+  case and the checks after it in the layout step were run by hand as make
+  targets, or with their judge on the run's own sessions.
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
@@ -52,14 +50,10 @@ voltages) sit beside them.
 ## Targets and results
 
 The table lists each target of the specification against the measured
-figure. Tile figures come from the release run's sign-off (commit
-6b9d15d). Array figures come from the release run where its step had
-ended: setup and hold from its sign-off, IR per level from its sign-off's
-IR check, and the rows that name an own check. The array's clock slew,
-port register spread, signal slew, power and DRC come from A18's whole
-sign-off run at commit 2e9725e on the same database. Every timing, IR and
-power figure rests on the SRAMs' typical-only timing or power view and is
-an estimate.
+figure. Every figure comes from the release run of commit 6b9d15d: its
+sign-off of each level, or the own check that the row names. Every
+timing, IR and power figure rests on the SRAMs' typical-only timing or
+power view and is an estimate.
 
 | Target (specification) | Limit | mac_tile (T9) | mac_array (A18) |
 |---|---|---|---|
@@ -71,20 +65,20 @@ an estimate.
 | Port registers from their mean | 50 ps | 37.5 ps at SS over 441 | 40.8 ps at SS over 571 |
 | Signal slew at SS | 0.32 ns | 0.253 ns worst | 0.304 ns worst |
 | SLVT share of cells | 25% | 5.9% (3,413 of 57,920) | 4.9% (2,279 of 46,103) (`check-vt`) |
-| Idle power against full load | 14% | -- | `check-idle-power` not ended in the release run |
-| Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.523% VDD, 1.529% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26%, added by hand, `check-ir-sum` not ended |
+| Idle power against full load | 14% | -- | 2.94%: 6.42 mW idle against 218.16 mW at full load, standard cells at TT (`check-idle-power`) |
+| Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.523% VDD, 1.529% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26% (`check-ir-sum`) |
 | Power on the virus at TT | -- | 46.04 mW (SRAMs at their model's 2.85 mW) | 383.7 mW |
 | Outline | tile 19,860 um2, array 207,200 um2 | 19,852 um2 (199.26 x 99.63 um) | 207,167 um2 (837.648 x 247.320 um) |
 | Placed cells | -- | 57,920 standard cells, 6 SRAMs | 46,103 standard cells and 8 tiles; 509,463 standard cells flat with 48 SRAMs |
 | Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | 29,880 cycles (bench `benchmark`) |
-| DRC, LVS, routing | clean | clean | LVS trace and routing clean (release run); DRC on the 420 windows drawn clean in A18's run |
+| DRC, LVS, routing | clean | clean | clean (DRC on the 420 windows drawn, LVS as a trace of the metal to the cells' pins) |
 | Scan shift, all chains, final netlist | pass | pass: 2 chains of 2,980 (`check-scan-tile`) | pass: 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`) |
-| Memory BIST, 48 SRAMs, final netlist | pass | -- | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults, A18's run) |
+| Memory BIST, 48 SRAMs, final netlist | pass | -- | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults) |
 | Four-state reset, control outputs known | pass | -- | pass: no unknown sample over 257 cycles (`check-xprop`) |
 | Flat timing across the hierarchy | pass | -- | pass: setup +20.3 ps at SS, hold +4.0 ps at FF in every mode (`check-flat-timing`) |
 | Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% (survivors below) |
 | Line and branch coverage | sign-off | 98.8%, 98.6% | 98.1%, 96.7% |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | no verdict of the release run at this commit (faults running, all else passed); SIGNOFF PASS in A18's run at 2e9725e |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ## What is closed and what is open
 
@@ -99,11 +93,11 @@ signed off by the sign-off command in the release run. On the array the
 release run's sign-off passed setup and hold in every mode and corner,
 the port budgets and port register spread, signal and clock slew, the LVS
 trace, routing, equivalence, crossings, the grid and static IR on the
-virus, gate-level simulation including the MBIST runs, mutants and
-coverage; A18's earlier whole run also passed DRC, the planted SRAM fault
-and the levels check. Among the own checks, flat timing across the
-hierarchy, scan shift through every chain, the four-state reset, Vt mix,
-the clock budget and the floorplan checks pass.
+virus, gate-level simulation including the MBIST runs and the planted
+SRAM fault, mutants, coverage, DRC and the levels check, and ended SIGNOFF
+PASS. Among the own checks, flat timing across the hierarchy, scan shift
+through every chain, the four-state reset, Vt mix, the clock budget, idle
+power, combined IR and the floorplan checks pass.
 
 Open, with a row in signoff/pending for each miss of a check:
 
@@ -118,12 +112,11 @@ Open, with a row in signoff/pending for each miss of a check:
   register. The one target latency is set at the tree stage on estimated
   parasitics (Miltenberg-MAC Design Review, row 57); setting the groups'
   delays again on the routed database is the planned fix.
-- The release run's sign-off of the array had not ended when this
-  commit was made (DRC, the planted fault and the levels check were
-  running), nor had its idle power and combined IR checks. Its skew check
-  was judged by hand on the run's own timing sessions, since the check's
-  second pass of sessions was stopped to give the sign-off run the
-  machine; the skew check's bad case did not run in the release run.
+- The release run's `make signoff` was stopped between its steps and
+  the rest started by hand in its checkout; its skew check and the skew
+  check's bad case were judged with scripts/check_skew.tcl on the run's own
+  timing sessions, since the check target's second pass of sessions was
+  stopped to give the array's sign-off the machine.
 - The ECO stage's first round at the array took 123 minutes: its
   incremental route did not converge and its second route stopped on
   DRT-1231 at a scan input pin of the scheduler's plan table, so the
