@@ -10,16 +10,18 @@ SRAMs in ping-pong and a 32-slot activation window. The top parses the
 them, merges the partial sums onto the 128-bit output stream and holds the
 AXI4-Lite registers on a divided clock.
 
-This commit is release 1.0 of Miltenberg-MAC, and it is not signed off as
-a whole. The release was built in a clean checkout of commit 6b9d15d with
+Release 1.0 of Miltenberg-MAC is commit c823f30 (tag `release-1.0`), and
+it is not signed off as a whole. This commit adds, after it, the array's
+skew stage (below, under what is open), whose closure run is not yet
+recorded; every figure here is release 1.0's. The release was built in a clean checkout of commit 6b9d15d with
 an empty build folder by `make signoff THREADS=10 SIGNOFF_JOBS_TILE=4
 SIGNOFF_JOBS_TOP=8 SIGNOFF_FLAGS=--record`. To shorten the run, its later
 steps were started by hand in that checkout as the targets that `make
 signoff` runs: the tile's sign-off while the array's ECO stage ran, then
 the array's sign-off beside the own layout checks and the hand-off views
-(runs/2026-12-23_release.rst). This commit holds the RTL, constraints,
-flow and checks of 6b9d15d unchanged, with the run's documents and
-figures. The run rebuilt tile run T9 (its final stage run again) and array
+(runs/2026-12-23_release.rst). The release commit holds the RTL,
+constraints, flow and checks of 6b9d15d unchanged, with the run's
+documents and figures. The run rebuilt tile run T9 (its final stage run again) and array
 run A18 bit for bit, so their names are used below.
 
 - `mac_tile`: SIGNOFF PASS, 28 checks passed.
@@ -110,8 +112,13 @@ Open, with a row in signoff/pending for each miss of a check:
   earliest tile register, and a load bus stage register (latest,
   `u_load_bus.stage_data[975]` at 829.0 ps) 16 ps after the latest tile
   register. The one target latency is set at the tree stage on estimated
-  parasitics (Miltenberg-MAC Design Review, row 57); setting the groups'
-  delays again on the routed database is the planned fix.
+  parasitics (Miltenberg-MAC Design Review, row 57). The array's skew
+  stage (flow/mac_array/skew.tcl, after the ECO stage) sets the groups'
+  delays again on the routed database from the flat sessions' clock
+  arrivals (one delay buffer ahead of the register clock divider, one
+  ahead of pair 1's stream enable registers, one leaf resized, one load
+  bus leaf fed from ahead of its driver; an estimated 90 ps at SS). Its
+  sign-off run is not yet recorded.
 - The release run's `make signoff` was stopped between its steps and
   the rest started by hand in its checkout; its skew check and the skew
   check's bad case were judged with scripts/check_skew.tcl on the run's own
