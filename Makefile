@@ -402,11 +402,13 @@ OWN_CHECKS         := $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_REPORTS)
 SIGNOFF_LOG := $(BUILD)/signoff/summary.txt
 # Jobs of each sign-off run. The array's DRC runs its merged GDS in 420
 # windows, one job each: at 4 jobs it had judged 57 of them after an hour.
-# Once both levels are built, the two sign-off runs go side by side (the
-# array's levels check, at the end of its run, reads the tile's finished
-# run), and then the project's own checks and the hand-off views. With all
-# four side by side, on A16, the machine's 48 GiB ran out and the array's
-# sign-off run was stopped by the kernel at 11.6 GB, 11 minutes in.
+# The tile's sign-off runs beside the array's flow once the tile is built.
+# The array's sign-off follows it: its levels check wants a finished run
+# of the tile on the same GDS, and in A19's run, begun beside the tile's,
+# it failed with the tile's run passed by then. The project's own checks
+# and the hand-off views come last. With the two sign-off runs, the own
+# checks and the views side by side, on A16, the machine's 48 GiB ran out
+# and the array's sign-off run was stopped by the kernel at 11.6 GB.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TILE ?= $(SIGNOFF_JOBS)
 SIGNOFF_JOBS_TOP ?= $(SIGNOFF_JOBS)
@@ -422,8 +424,8 @@ signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_LOG)
 	-$(MAKE) $(tile_DIR)/final/mac_tile_tt.lib
-	-$(MAKE) $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds
-	-$(MAKE) -j 2 signoff-tile signoff-top
+	-$(MAKE) -j 2 signoff-tile final-top
+	-$(MAKE) signoff-top
 	-$(MAKE) -j 2 own-checks-layout handoff-verdict
 	-$(MAKE) own-checks-reports
 	@cat $(SIGNOFF_LOG)

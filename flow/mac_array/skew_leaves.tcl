@@ -16,9 +16,10 @@ set skew_leaf_delays {clock_balance107736 1}
 
 # The next earliest leaf of pair 1 (stream enable beat, activation credit,
 # credit and request stages) is 8.7 ps ahead of the rest at SS. A BUFx4
-# ahead of it would take 14 ps at FF from a scan-input hold slack of
-# 13.9 ps; a BUFx8 in place of its BUFx4 reads +8.6 ps at SS and +3.8 ps at
-# FF, with a slew of 50.5 ps. Moves in ps at each corner, later.
+# delay buffer ahead of it would take 14 ps at FF from a scan-input hold
+# slack of 13.9 ps; a BUFx8 in place of the leaf's BUFx16f reads +8.6 ps at
+# SS and +3.8 ps at FF, with a slew of 50.5 ps. Moves in ps at each corner,
+# later.
 set skew_leaf_masters {clock_balance107738 {BUFx8_ASAP7_75t_L {ss 8.6 tt 6.0 ff 3.8}}}
 
 # u_load_bus.stage_data[975] is clocked 18 ps after every other register

@@ -196,8 +196,9 @@ both levels, the tile flow through placement and its timing views, the
 top's synthesis, the early sign-off of both levels and the floorplan checks,
 side by side. `tb/run.sh` runs the bench alone (14 runs).
 
-`make signoff` builds both levels to GDS from a clean checkout, then runs
-the sign-off command on the tile and on the array side by side, then the
+`make signoff` builds both levels to GDS from a clean checkout, runs the
+sign-off command on the tile beside the array's flow and then on the
+array, whose levels check reads the tile's finished run, then the
 project's own checks and the hand-off views side by side, and the combined
 IR check last; the summary in build/signoff/summary.txt lists every
 verdict. It takes hours and runs outside CI (the release run's flow took
