@@ -645,10 +645,15 @@ named.
        one load bus stage register 18 ps after the next latest top
        register. Skew through the hierarchy stays above 100 ps.
      - high
-     - None yet. The groups' delays are to be set again on the routed
-       database, as a step of the ECO stage, from the extracted arrival of
-       each group.
-     - ``make check-skew`` (open in signoff/pending)
+     - The array's skew stage, after the ECO stage, sets the groups'
+       delays again on the routed database from the flat sessions' clock
+       arrivals (section 2.4): in A19 one delay buffer ahead of the
+       register clock divider, one ahead of pair 1's stream enable
+       registers, one leaf resized and one load bus leaf fed from ahead of
+       its driver. Skew through the hierarchy reads 89.9, 90.8 and 90.7 ps
+       at SS, TT and FF.
+     - ``make check-skew`` and its bad case in A19's ``make signoff``
+       (run record of 2026-12-24)
    * - 58
      - The skew check set the latest late arrival of a scope against its
        earliest early arrival. A pin's own early and late arrivals differ by
@@ -660,3 +665,13 @@ named.
        analysis apart, and the larger counts (section 2.4). The tile alone
        reads 60.8 ps at SS, and the array 127.5 ps.
      - ``make check-skew`` and its bad case on the release run
+   * - 59
+     - ``make signoff`` started the array's sign-off beside the tile's. The
+       array's levels check wants a finished run of the tile on the same
+       GDS, and in A19's run it failed although the tile's run passed
+       before the array's ended.
+     - medium
+     - The tile's sign-off runs beside the array's flow, and the array's
+       sign-off after it (Makefile, ``signoff``).
+     - The array's sign-off run again by ``make signoff-top`` after the
+       tile's in A19's checkout (run record of 2026-12-24)

@@ -68,7 +68,16 @@ run again) and array run A18 bit for bit, so T9 and A18 name its two levels
 where a run name is needed. A18 takes the routed database of array run A16,
 which was built from synthesis on T9's views, through the ECO stage of
 commit ac8bf7f. The sign-off command ends SIGNOFF PASS on both levels in the release 1.0
-run: 28 checks passed on the tile and 30 on the array. Both levels are built from RTL that holds
+run: 28 checks passed on the tile and 30 on the array. Run A19 adds the
+array's skew stage to release 1.0's array (two clock buffers, one leaf
+resized and one fed from ahead of its driver, with their nets routed
+again): skew through the hierarchy reads 89.9, 90.8 and 90.7 ps at SS, TT
+and FF against 100 ps, hold +6.5 ps at SS and +3.7 ps at FF, the port
+registers within 32.9 ps of their mean at SS, and both levels end SIGNOFF
+PASS with every own check passing (run record of 2026-12-24). The stream port
+registers' mean arrival is unchanged (748.0 ps at SS); the register domain
+is clocked one delay buffer later (mean 713.9 ps at SS against 689.6 ps).
+The other figures below are release 1.0's. Both levels are built from RTL that holds
 every change listed in the Miltenberg-MAC Specification, section 11.3, and
 A18 is clocked as the one distribution of section 2.4. A18's ECO stage kept
 its second round, so its final database has 46,103 cells and 7,244 um2 of
@@ -582,9 +591,10 @@ array's sign-off, all of which passed. The flat timing of the path from the
 ============
 
 The sign-off command ends SIGNOFF PASS on the tile and on the array in the
-release 1.0 run. The one design item held open is skew through the
-hierarchy, on which the project's own check (``make check-skew``) fails
-on the whole array, so the release is not signed off as a whole. The array's sign-off margins and the
+release 1.0 run. Skew through the hierarchy, on which the project's own
+check (``make check-skew``) fails on release 1.0's array, is met in run
+A19 with the array's skew stage, where both levels end SIGNOFF PASS and
+every own check passes. The array's sign-off margins and the
 items that the README and the pending list of sign-off track are listed
 below with their figures from the release 1.0 run, together with the items
 that bind the chip or the host.
@@ -610,9 +620,10 @@ that bind the chip or the host.
        flat (``make check-flat-timing``)
      - Release 1.0 (A18)
    * - Array clock skew
-     - open: 127.5 ps at SS (fails), 114.1 ps at TT and 105.9 ps at
-       FF through the hierarchy against 100 ps (``make check-skew``)
-     - Release 1.0 (A18)
+     - met in A19: 89.9 ps at SS, 90.8 ps at TT and 90.7 ps at FF
+       through the hierarchy against 100 ps (``make check-skew``); open in
+       release 1.0: 127.5 ps at SS
+     - A19; release 1.0 (A18)
    * - Clock slew, port register spread
      - 42.2 ps at TT (limit 60 ps); 40.8 ps at SS (limit 50 ps)
      - Release 1.0 (A18)

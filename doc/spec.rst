@@ -187,6 +187,16 @@ register's clock path, which counts in the tile's insertion. The tree is
 placed as described in section 8.3, and the budget is checked on the placed
 array before routing (``make check-clock-budget``).
 
+The target latency is met on estimated parasitics, and the groups drift
+apart once routed. The array's skew stage, after the ECO stage, sets them
+again on the routed database: from the clock arrivals of flat sessions on
+that database (every register and tile clock pin with its group and leaf,
+at SS, TT and FF), a plan adds or takes out delay buffers ahead of group
+buffers and changes single leaves whose registers stand apart from their
+group, keeping 5 ps of setup and 3 ps of hold margin on every path between
+two groups, and the changed clock nets are routed incrementally. The plan
+aims at 90 ps, which leaves 10 ps of the limit for that route.
+
 ========
 3 Resets
 ========

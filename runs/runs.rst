@@ -38,6 +38,7 @@ A15  mac_array  c23738d  final, GDS      -6.7    -33.3   +5.0     0         0   
 A16  mac_array  29ec465  final, GDS      -32.2   -387.3  -27.8    0         0    7,196     45,475
 A17  mac_array  683b06d  final, GDS      +18.7   0       +4.0     0         0    7,244     46,106
 A18  mac_array  ac8bf7f  final, GDS      +17.2   0       +4.0     0         0    7,244     46,103
+A19  mac_array  e4fa94c  final, GDS      +17.2   0       +3.7     0         0    7,244     46,105
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -77,6 +78,9 @@ Records of the runs that decided something:
   build folder, which rebuilt T9 and A18 bit for bit and ended SIGNOFF
   PASS on both levels; its timing, IR, power and test figures, and the
   skew check that fails.
+* 2026-12-24_skew_stage.rst: the array's skew stage on A18's routed
+  database (A19), its ``make signoff`` and the array's sign-off run again
+  after the tile's.
 * 2026-12-21_stream_gate_and_tile_signoff.rst: the registered stream gate
   enable, the array's clock stage repairs and its hold repair with one
   corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run
@@ -103,7 +107,8 @@ A18 is A16's routed database with the ECO stage of commit ac8bf7f, whose
 second round delays no register of the register domain. The release run
 (commit 6b9d15d, ``make signoff THREADS=10`` from an empty build folder)
 built T9, with its final stage, and A18 again with the same databases, so
-it adds no row.
+it adds no row. A19 is A18's ECO database with the skew stage of commit
+e4fa94c after it; its other stages are the release run's.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the

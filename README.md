@@ -10,38 +10,43 @@ SRAMs in ping-pong and a 32-slot activation window. The top parses the
 them, merges the partial sums onto the 128-bit output stream and holds the
 AXI4-Lite registers on a divided clock.
 
-Release 1.0 of Miltenberg-MAC is commit c823f30 (tag `release-1.0`), and
-it is not signed off as a whole. This commit adds, after it, the array's
-skew stage (below, under what is open), whose closure run is not yet
-recorded; every figure here is release 1.0's. The release was built in a clean checkout of commit 6b9d15d with
-an empty build folder by `make signoff THREADS=10 SIGNOFF_JOBS_TILE=4
-SIGNOFF_JOBS_TOP=8 SIGNOFF_FLAGS=--record`. To shorten the run, its later
-steps were started by hand in that checkout as the targets that `make
-signoff` runs: the tile's sign-off while the array's ECO stage ran, then
-the array's sign-off beside the own layout checks and the hand-off views
-(runs/2026-12-23_release.rst). The release commit holds the RTL,
-constraints, flow and checks of 6b9d15d unchanged, with the run's
-documents and figures. The run rebuilt tile run T9 (its final stage run again) and array
-run A18 bit for bit, so their names are used below.
+This commit signs off Miltenberg-MAC as a whole: run A19 is release 1.0's
+array with the skew stage of commit e4fa94c after its ECO stage, built
+and judged by one `make signoff THREADS=10 SIGNOFF_JOBS_TILE=4
+SIGNOFF_JOBS_TOP=8 SIGNOFF_FLAGS=--record` in a clean checkout of
+e4fa94c (runs/2026-12-24_skew_stage.rst). Its build folder began as a
+copy of the release run's, and the flow's content stamps ran again only
+the tile's final stage (same database bit for bit), the array's skew and
+final stages, both sign-off runs, the own checks and the hand-off views.
+In that run the array's sign-off, begun beside the tile's, failed only
+its levels check, which wants the tile's finished run; `make signoff`
+now runs it after the tile's (commit 5949f44), and `make signoff-top`
+run again in the same checkout after the tile's run passed.
 
-- `mac_tile`: SIGNOFF PASS, 28 checks passed.
-- `mac_array`: SIGNOFF PASS, 30 checks passed (setup and hold in every
-  mode and corner, clocks, electrical, IR, LVS, routing, DRC over 420
-  windows, equivalence, gate-level simulation, the planted SRAM fault,
+- `mac_tile` (T9): SIGNOFF PASS, 28 checks passed.
+- `mac_array` (A19): SIGNOFF PASS, 30 checks passed (setup and hold in
+  every mode and corner, clocks, electrical, IR, LVS, routing, DRC over
+  420 windows, equivalence, gate-level simulation, the planted SRAM fault,
   mutants, coverage and the levels check among them).
-- Own checks: the floorplan, scan shift, four-state reset, flat timing,
-  Vt mix, clock budget, idle power and combined IR checks pass with their
-  bad cases. The skew check fails on the whole array (127.5 ps at SS
-  against 100 ps), and its bad case is rejected. The skew check, its bad
-  case and the checks after it in the layout step were run by hand as make
-  targets, or with their judge on the run's own sessions.
+- Own checks, all in the same `make signoff`: floorplan (both levels),
+  scan shift, four-state reset, flat timing, skew through the hierarchy
+  (89.9 ps at SS against 100 ps), Vt mix, idle power, clock budget,
+  combined IR and the hand-off views pass, and every bad case is
+  rejected. `make signoff` itself ended with an error, because its summary
+  also holds the first, failed array verdict.
+
+Release 1.0 is commit c823f30 (tag `release-1.0`): the design of 6b9d15d,
+built by `make signoff` from an empty build folder, which rebuilt T9 and
+A18 bit for bit and ended SIGNOFF PASS on both levels, with skew through
+the hierarchy at 127.5 ps against 100 ps left open
+(runs/2026-12-23_release.rst).
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
 The picture shows the routed tile (run T9): the six SRAMs along the north
 edge in three pairs, the lanes below the weight SRAMs, the window under the
 activation pair, and the result path along the south edge, where every pin
-faces the spine. The routed array (run A18, release run) is in doc/figures/mac_array_route.png:
+faces the spine. The routed array (run A18, release run; A19 adds two cells to it) is in doc/figures/mac_array_route.png:
 eight tiles, the south row mirrored, and the top's logic and wiring in the
 spine. Global-routing congestion maps (doc/figures/*_congestion.png; the
 tiles count as full at the top, which may use only M7 over them) and static
@@ -52,32 +57,32 @@ voltages) sit beside them.
 ## Targets and results
 
 The table lists each target of the specification against the measured
-figure. Every figure comes from the release run of commit 6b9d15d: its
-sign-off of each level, or the own check that the row names. Every
+figure. Every figure comes from A19's run of commit e4fa94c: the sign-off
+of each level, or the own check that the row names. Every
 timing, IR and power figure rests on the SRAMs' typical-only timing or
 power view and is an estimate.
 
-| Target (specification) | Limit | mac_tile (T9) | mac_array (A18) |
+| Target (specification) | Limit | mac_tile (T9) | mac_array (A19) |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +23.9 ps | +20.3 ps at SS, +130.0 ps at TT, +187.2 ps at FF |
-| Hold at SS, TT and FF, every mode | slack >= 0 | +17.6 ps at FF | +8.5 ps at SS, +9.8 ps at TT, +3.9 ps at FF |
+| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +23.9 ps | +20.3 ps at SS, +130.1 ps at TT, +186.5 ps at FF |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +17.6 ps at FF | +6.5 ps at SS, +9.4 ps at TT, +3.7 ps at FF |
 | Skew within a tile | 80 ps | 58.4 ps at SS (sign-off); 60.8 ps at SS (`check-skew`) | 60.8 ps at SS inside the array (`check-skew`) |
-| Skew through the hierarchy | 100 ps | -- | 127.5 ps at SS, 114.1 ps at TT, 105.9 ps at FF (`check-skew`) |
-| Clock slew at TT | 60 ps | 45.8 ps | 42.2 ps |
-| Port registers from their mean | 50 ps | 37.5 ps at SS over 441 | 40.8 ps at SS over 571 |
+| Skew through the hierarchy | 100 ps | -- | 89.9 ps at SS, 90.8 ps at TT, 90.7 ps at FF (`check-skew`; release 1.0: 127.5 ps at SS) |
+| Clock slew at TT | 60 ps | 45.8 ps | 40.3 ps |
+| Port registers from their mean | 50 ps | 37.5 ps at SS over 441 | 32.9 ps at SS over 571 |
 | Signal slew at SS | 0.32 ns | 0.253 ns worst | 0.304 ns worst |
-| SLVT share of cells | 25% | 5.9% (3,413 of 57,920) | 4.9% (2,279 of 46,103) (`check-vt`) |
-| Idle power against full load | 14% | -- | 2.94%: 6.42 mW idle against 218.16 mW at full load, standard cells at TT (`check-idle-power`) |
+| SLVT share of cells | 25% | 5.9% (3,413 of 57,920) | 4.9% (2,279 of 46,105) (`check-vt`) |
+| Idle power against full load | 14% | -- | 2.94%: 6.42 mW idle against 218.17 mW at full load, standard cells at TT (`check-idle-power`) |
 | Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.523% VDD, 1.529% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26% (`check-ir-sum`) |
 | Power on the virus at TT | -- | 46.04 mW (SRAMs at their model's 2.85 mW) | 383.7 mW |
 | Outline | tile 19,860 um2, array 207,200 um2 | 19,852 um2 (199.26 x 99.63 um) | 207,167 um2 (837.648 x 247.320 um) |
-| Placed cells | -- | 57,920 standard cells, 6 SRAMs | 46,103 standard cells and 8 tiles; 509,463 standard cells flat with 48 SRAMs |
+| Placed cells | -- | 57,920 standard cells, 6 SRAMs | 46,105 standard cells and 8 tiles; 509,465 standard cells flat with 48 SRAMs |
 | Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | 29,880 cycles (bench `benchmark`) |
 | DRC, LVS, routing | clean | clean | clean (DRC on the 420 windows drawn, LVS as a trace of the metal to the cells' pins) |
 | Scan shift, all chains, final netlist | pass | pass: 2 chains of 2,980 (`check-scan-tile`) | pass: 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`) |
 | Memory BIST, 48 SRAMs, final netlist | pass | -- | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults) |
 | Four-state reset, control outputs known | pass | -- | pass: no unknown sample over 257 cycles (`check-xprop`) |
-| Flat timing across the hierarchy | pass | -- | pass: setup +20.3 ps at SS, hold +4.0 ps at FF in every mode (`check-flat-timing`) |
+| Flat timing across the hierarchy | pass | -- | pass: setup +20.3 ps at SS, hold +3.7 ps at FF in every mode (`check-flat-timing`) |
 | Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% (survivors below) |
 | Line and branch coverage | sign-off | 98.8%, 98.6% | 98.1%, 96.7% |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
@@ -88,42 +93,29 @@ Closed: the specification and interface (doc/), the reference model
 (model/), the RTL of both levels with the batch of changes after the freeze
 (specification 11.3), the self-checking testbench (14 runs, coverage and
 mutants in CI), constraints for the functional, shift and memory-BIST modes,
-the Tcl flow from synthesis through the ECO stage to GDS and timing views,
-the hand-off views (`make handoff`, built by the release run), and the
-project's own checks, each with the bad case that it rejects. The tile is
-signed off by the sign-off command in the release run. On the array the
-release run's sign-off passed setup and hold in every mode and corner,
-the port budgets and port register spread, signal and clock slew, the LVS
-trace, routing, equivalence, crossings, the grid and static IR on the
-virus, gate-level simulation including the MBIST runs and the planted
-SRAM fault, mutants, coverage, DRC and the levels check, and ended SIGNOFF
-PASS. Among the own checks, flat timing across the hierarchy, scan shift
-through every chain, the four-state reset, Vt mix, the clock budget, idle
-power, combined IR and the floorplan checks pass.
+the Tcl flow from synthesis through the ECO stage (and at the array the
+skew stage) to GDS and timing views, the hand-off views (`make handoff`),
+and the project's own checks, each with the bad case that it rejects. In
+A19's run both levels end SIGNOFF PASS, and every own check passes, skew
+through the hierarchy included.
 
-Open, with a row in signoff/pending for each miss of a check:
+Open (signoff/pending holds no row: no check misses):
 
-- Skew through the hierarchy: 127.5 ps at SS, 114.1 ps at TT and 105.9 ps at FF
-  against 100 ps (`make check-skew`). Each tile's registers spread 60.8 ps
-  at SS inside the array, as alone, so the sink groups must lie within
-  about 40 ps of each other. After routing they do not: the tiles of pair 2
-  are clocked 29 ps after those of pair 1, the register domain's registers
-  (earliest, `u_reg_block.irq_status[1]` at 701.5 ps) 26 ps ahead of the
-  earliest tile register, and a load bus stage register (latest,
-  `u_load_bus.stage_data[975]` at 829.0 ps) 16 ps after the latest tile
-  register. The one target latency is set at the tree stage on estimated
-  parasitics (Miltenberg-MAC Design Review, row 57). The array's skew
-  stage (flow/mac_array/skew.tcl, after the ECO stage) sets the groups'
-  delays again on the routed database from the flat sessions' clock
-  arrivals (one delay buffer ahead of the register clock divider, one
-  ahead of pair 1's stream enable registers, one leaf resized, one load
-  bus leaf fed from ahead of its driver; an estimated 90 ps at SS). Its
-  sign-off run is not yet recorded.
 - The release run's `make signoff` was stopped between its steps and
   the rest started by hand in its checkout; its skew check and the skew
   check's bad case were judged with scripts/check_skew.tcl on the run's own
   timing sessions, since the check target's second pass of sessions was
   stopped to give the array's sign-off the machine.
+- A19's build folder began with the release run's stages, whose inputs
+  e4fa94c left unchanged; no run of e4fa94c or later has built every stage
+  from an empty folder. Its array sign-off was run again by hand as its
+  make target after the tile's (review row 59).
+- flow/lib/eco_route.tcl, the skew stage's route procedures, repeats
+  those of flow/lib/eco.tcl; the ECO stage is to source it at the next
+  rebuild of both levels, since a change of its script runs both ECO
+  stages again. The skew plan (flow/mac_array/skew_changes.tcl) is tied to
+  A18's ECO database by its checksum and must be read again
+  (`make skew-plan top_FINAL_FROM=5_3_eco`) once that database changes.
 - The ECO stage's first round at the array took 123 minutes: its
   incremental route did not converge and its second route stopped on
   DRT-1231 at a scan input pin of the scheduler's plan table, so the
