@@ -300,7 +300,7 @@ $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef &: $$($(1)_DIR)/stamps/de
 
 # The ECO stage mends the last setup, hold and slew misses on the routed
 # database with the extracted parasitics.
-$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/lib/eco.tcl $(wildcard flow/$(2)/eco.tcl) $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/lib/eco.tcl flow/lib/eco_route.tcl $(wildcard flow/$(2)/eco.tcl) $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)
 # It runs in rounds, each in a session of its own; a level's ECO settings
 # give their number (at most four), and a round past it ends at once.

@@ -12,11 +12,10 @@ create_clock -name clk -period 1000 [get_ports clk]
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] mac_array_clock_source.sdc]
 
-# clk_reg is created on the output of the register clock mux, the first cell
-# after the divider flop. A generated clock on the flop's own output crashes
-# the tree builder.
+# clk_reg is every second pulse of the core clock, passed by the register
+# clock gate, and is created on the output of the register clock mux.
 set register_clock_pin [port_clock_source clk_reg_out]
-create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 2 \
+create_generated_clock -name clk_reg -source [get_ports clk] -edges {1 2 5} \
   $register_clock_pin
 
 # The register clock leaves on clk_reg_out, and the AXI4-Lite master runs on

@@ -6,7 +6,7 @@
 # Mode
 # ----------------------------------------------------------------------------
 # Functional operation: the core clock comes from clk and the register clock
-# from the divider.
+# from the register clock gate.
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan is off in operation, so flops and clock gates take functional inputs.

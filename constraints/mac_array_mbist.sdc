@@ -6,7 +6,7 @@
 # Mode
 # ----------------------------------------------------------------------------
 # The memory test runs on the functional clocks: the core clock comes from
-# clk and the register clock from the divider.
+# clk and the register clock from the register clock gate.
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan is off during the memory test, so flops and clock gates take

@@ -47,7 +47,7 @@ foreach mode $modes {
     set crossings {}
     foreach line $lines {
       set kind [lindex [split $line] 0]
-      if {[regexp "^skew(_ends|_clock|_analysis)? \\S+ $corner " $line] || [regexp {^skew_excluded } $line]} {
+      if {[regexp "^skew(_ends|_clock|_analysis)? \\S+ $corner " $line]} {
         continue
       }
       if {![dict exists $forms $kind]

@@ -28,10 +28,6 @@ proc read_skew {file corner} {
   set number {[0-9]+\.[0-9]}
   set scopes {}
   foreach line [split $text \n] {
-    if {[regexp {^skew_excluded ?(.*)$} $line -> pins]} {
-      dict set scopes excluded [llength $pins]
-      continue
-    }
     if {![string match "skew *" $line]} {
       continue
     }
@@ -78,10 +74,6 @@ foreach corner $corners {
     verdict 0 "skew mac_array flat $corner: $problem"
     continue
   }
-  # Only the register clock divider's flop may be left out of the array
-  set excluded [expr {[dict exists $scopes excluded] ? [dict get $scopes excluded] : 0}]
-  verdict [expr {$excluded == 1}] "skew mac_array $corner: $excluded clock pin left out, the register clock divider's"
-  dict unset scopes excluded
   set tiles [lsearch -all -inline -not -exact [dict keys $scopes] array]
   if {[llength $tiles] != $tile_count || ![dict exists $scopes array]} {
     verdict 0 "skew mac_array flat $corner: [llength $tiles] tile figures, $tile_count expected, and the array's"

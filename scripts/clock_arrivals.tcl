@@ -23,7 +23,7 @@ proc entry {args} {
 # ----------------------------------------------------------------------------
 # A clock net belongs to the group of the buffer that the tree stage set its
 # latency at (flow/mac_array/clock.tcl), found back through buffers, gates
-# and muxes. Behind the divider flop the group is its buffer's with
+# and muxes. Behind the register clock gate the group is its buffer's with
 # .domain added: the register domain takes that clock in the functional
 # mode only, since in shift its mux passes the core clock from the root.
 set group_buffer_pattern {^(clock_tiles_[0-9]+|clock_top_[0-9]+|clone_[0-9]+_clock_top_[0-9]+|clock_divider)$}
@@ -44,7 +44,7 @@ proc net_group {net {depth 0}} {
       set group $cell_name
     } else {
       set inputs [get_pins -of_objects $cell -filter "direction == input"]
-      if {[regexp {^(ICG|SDF|DFF)} $master]} {
+      if {[regexp {^ICG} $master]} {
         set inputs [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
       }
       foreach input $inputs {
@@ -57,7 +57,7 @@ proc net_group {net {depth 0}} {
           break
         }
       }
-      if {[regexp {^(SDF|DFF)} $master] && $group ne "root" && ![string match *.domain $group]} {
+      if {[regexp {^ICG} $master] && $group eq "clock_divider"} {
         set group $group.domain
       }
     }
@@ -136,9 +136,6 @@ foreach tile $tiles {
 if {$mode eq "func"} {
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {$name in $excluded} {
-      continue
-    }
     set net [get_nets -quiet -of_objects $pin]
     set leaf {}
     if {$net ne {}} {

@@ -76,7 +76,7 @@ proc count_unclocked {} {
 # tile), which is no skew between two registers, so the latest late arrival
 # is never set against the earliest early one. Scopes map a name to the
 # path prefix of their pins, and an empty prefix takes every pin.
-proc report_clock_spread {scopes {excluded {}}} {
+proc report_clock_spread {scopes} {
   global corner
   unset_timing_derate
   set analyses {late arrival_max_rise early arrival_min_rise}
@@ -90,9 +90,6 @@ proc report_clock_spread {scopes {excluded {}}} {
   }
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {$name in $excluded} {
-      continue
-    }
     set times {}
     dict for {analysis property} $analyses {
       dict set times $analysis [get_property $pin $property]
@@ -297,48 +294,16 @@ if {$level eq "mac_array" && $corner ne "tt"} {
 # ----------------------------------------------------------------------------
 # Clock skew
 # ----------------------------------------------------------------------------
-# The register clock divider's flop is the register clock's source, not a
-# register of the skew budget: its clock pin runs early by the divider's
-# clock to output, the inverter, the mux and the register domain's tree, so
-# that the registers it clocks meet the core registers. Its only data path
-# is its own feedback.
-proc divider_clock_pins {} {
-  set pins {}
-  set frontier [get_pins -of_objects [get_cells -of_objects [port_clock_source clk_reg_out]] \
-    -filter "direction == input"]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach input $frontier {
-      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
-      if {[llength $driver] != 1} {
-        continue
-      }
-      set cell [get_cells -of_objects $driver]
-      set master [get_property $cell ref_name]
-      if {[regexp {^(SDF|DFF)} $master]} {
-        lappend pins [get_full_name [get_pins [get_full_name $cell]/CLK]]
-      } elseif {[regexp {^(INV|BUF)} $master]} {
-        lappend next {*}[get_pins -of_objects $cell -filter "direction == input"]
-      }
-    }
-    set frontier $next
-  }
-  return $pins
-}
-
 if {$mode eq "func"} {
-  set excluded {}
   if {$level eq "mac_array"} {
     set scopes [dict create array {}]
     foreach tile $tiles {
       dict set scopes [get_full_name $tile] [get_full_name $tile]/
     }
-    set excluded [divider_clock_pins]
-    note skew_excluded [join $excluded]
   } else {
     set scopes [dict create tile {}]
   }
-  report_clock_spread $scopes $excluded
+  report_clock_spread $scopes
 }
 
 note done $mode $corner [elapsed] s

@@ -65,15 +65,6 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# The register clock divider is the register clock's source. Its output
-# leaves through the clock inverter and the register clock mux to
-# clk_reg_out and into the register domain's tree, so its own clock pin runs
-# ahead of the registers by that path by design, as the specification's
-# clocking section budgets it. It reaches a port only as that clock.
-[[timing.offset]]
-name   = ["u_clock_reset.divider$_SDFF_PP0_"]
-reason = "the register clock divider generates the register clock forwarded on clk_reg_out; its clock pin leads the port registers by the divider's clock to output, the clock inverter, the mux and the register domain's tree (Specification 2.4)"
-
 # Test ports carry nothing in operation and get a token budget there
 [[timing.port]]
 name      = "scan_*"

@@ -161,15 +161,15 @@ foreach gate [get_cells -of_objects [get_pins -of_objects [get_nets $root_net] \
 }
 
 # ----------------------------------------------------------------------------
-# Register clock divider
+# Register clock gate
 # ----------------------------------------------------------------------------
-# The register clock leaves the divider flop through an inverter, the
-# register clock mux and its own tree, several hundred ps after the flop's
-# clock pin. The flop leaves the core tree and takes its clock from the root
-# through a buffer of its own, which the balance below delays until the
-# register domain meets the core registers.
+# The register clock leaves the register clock gate through the register
+# clock mux and its own tree, a few hundred ps after the gate's clock pin.
+# The gate leaves the core tree and takes its clock from the root through a
+# buffer of its own, which the balance below delays until the register
+# domain meets the core registers.
 set register_clock_source [get_cells -of_objects [port_clock_source clk_reg_out]]
-set divider NULL
+set register_gate NULL
 foreach input [get_pins -of_objects $register_clock_source -filter "direction == input"] {
   while {[llength $input] == 1} {
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
@@ -179,8 +179,8 @@ foreach input [get_pins -of_objects $register_clock_source -filter "direction ==
     }
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    if {[string match SDFH* $master]} {
-      set divider [sta::sta_to_db_inst $cell]
+    if {[string match ICG* $master]} {
+      set register_gate [sta::sta_to_db_inst $cell]
       break
     }
     if {![regexp {^(INV|BUF)} $master]} {
@@ -189,18 +189,19 @@ foreach input [get_pins -of_objects $register_clock_source -filter "direction ==
     set input [get_pins -of_objects $cell -filter "direction == input"]
   }
 }
-if {$divider eq "NULL"} {
-  utl::error FLW 63 "no divider flop ahead of the register clock mux"
+if {$register_gate eq "NULL"} {
+  utl::error FLW 63 "no register clock gate ahead of the register clock mux"
 }
 
-# The divider stands beside the register domain. Left free, global placement
-# drew it between the core reset at the centre and the register block at the
-# west end, 400 um from each: the domain's tree then ran from there (1,182 ps
-# at SS in run A11, which set the array's target) and the register reset
-# missed setup into the divider by 346.9 ps. Anchored through global
-# placement it stopped the placer's timing repair, so it moves here, after
-# placement, beside the register reset synchronizer, with the gates that
-# drive its D input alone. Legalization and repair after the tree follow.
+# The register clock's source stands beside the register domain. Left free,
+# global placement drew it between the core reset at the centre and the
+# register block at the west end, 400 um from each: the domain's tree then
+# ran from there (1,182 ps at SS in run A11, which set the array's target)
+# and the register reset missed setup into it by 346.9 ps. Anchored through
+# global placement it stopped the placer's timing repair, so the gate moves
+# here, after placement, beside the register reset synchronizer, with the
+# gates that drive its enable alone. Legalization and repair after the tree
+# follow.
 set register_sync {}
 foreach inst [$block getInsts] {
   if {[string match {u_clock_reset.u_reg_reset_sync.*} [string map {\\ {}} [$inst getName]]]} {
@@ -208,7 +209,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $register_sync] == 0} {
-  utl::error FLW 75 "no register reset synchronizer to place the divider beside"
+  utl::error FLW 75 "no register reset synchronizer to place the register clock gate beside"
 }
 set sync_x_max 0
 set sync_y 0
@@ -217,7 +218,7 @@ foreach inst $register_sync {
   set sync_x_max [expr {max($sync_x_max, [$box xMax])}]
   set sync_y [$box yMin]
 }
-set divider_x [expr {$sync_x_max + round(1.0 * $dbu)}]
+set register_gate_x [expr {$sync_x_max + round(1.0 * $dbu)}]
 proc single_load_driver {net} {
   set driver NULL
   set loads 0
@@ -234,7 +235,7 @@ proc single_load_driver {net} {
   return $driver
 }
 set cone {}
-set frontier [list [[$divider findITerm D] getNet]]
+set frontier [list [[$register_gate findITerm ENA] getNet]]
 for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
   set next {}
   foreach net $frontier {
@@ -253,23 +254,23 @@ for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
   }
   set frontier $next
 }
-$divider setLocation $divider_x $sync_y
-set cone_x [expr {$divider_x + 2 * ([[$divider getBBox] xMax] - [[$divider getBBox] xMin])}]
+$register_gate setLocation $register_gate_x $sync_y
+set cone_x [expr {$register_gate_x + 2 * ([[$register_gate getBBox] xMax] - [[$register_gate getBBox] xMin])}]
 foreach inst $cone {
   $inst setLocation $cone_x $sync_y
 }
-utl::info FLW 76 [format "divider moved beside the register reset synchronizer at (%.1f, %.1f) um with %d gates of its input" \
-  [expr {double($divider_x) / $dbu}] [expr {double($sync_y) / $dbu}] [llength $cone]]
+utl::info FLW 76 [format "register clock gate moved beside the register reset synchronizer at (%.1f, %.1f) um with %d gates of its enable" \
+  [expr {double($register_gate_x) / $dbu}] [expr {double($sync_y) / $dbu}] [llength $cone]]
 
-# The divider's hold term, both resets asserted, is one gate that also
-# feeds the stretch counter at the centre, and placement put it there,
-# beside the core reset: in run A14 the register reset ran 325 um from the
-# divider to that gate and back (-17.6 ps at SS, with the divider clocked
-# 440 ps ahead of the register reset's synchronizer). A gate with other
-# loads that drives the moved input gates, directly or through buffers,
-# gets a copy beside the divider for them alone. Each input of the copy
-# takes the net nearest to the divider on the buffer chain of the
-# original's input. Buffers left without loads are removed.
+# The hold term, both resets asserted, is one gate that also feeds the
+# stretch counter at the centre, and placement put it there, beside the
+# core reset: in run A14 the register reset ran 325 um from the register
+# clock's source to that gate and back (-17.6 ps at SS, with the source
+# clocked 440 ps ahead of the register reset's synchronizer). A gate with
+# other loads that drives the moved input gates, directly or through
+# buffers, gets a copy beside the register clock gate for them alone. Each
+# input of the copy takes the net nearest to the gate on the buffer chain
+# of the original's input. Buffers left without loads are removed.
 proc buffer_chain {net} {
   set chain [list $net]
   while {1} {
@@ -301,21 +302,21 @@ proc net_driver_xy {net} {
   }
   return {}
 }
-set divider_loc [list $divider_x $sync_y]
+set register_gate_loc [list $register_gate_x $sync_y]
 set copies 0
 set chain_buffers {}
-foreach inst [concat [list $divider] $cone] {
+foreach inst [concat [list $register_gate] $cone] {
   if {[string match BUF* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"
         || [$net getSigType] in {POWER GROUND CLOCK}
-        || ($inst eq $divider && [[$iterm getMTerm] getName] ne "D")} {
+        || ($inst eq $register_gate && [[$iterm getMTerm] getName] ne "ENA")} {
       continue
     }
     lassign [buffer_chain $net] chain gate
-    if {$gate eq "NULL" || $gate in $cone || $gate eq $divider
+    if {$gate eq "NULL" || $gate in $cone || $gate eq $register_gate
         || [[$gate getMaster] isSequential] || [string match ICG* [[$gate getMaster] getName]]} {
       continue
     }
@@ -347,7 +348,7 @@ foreach inst [concat [list $divider] $cone] {
         if {$xy eq {}} {
           continue
         }
-        set distance [expr {abs([lindex $xy 0] - $divider_x) + abs([lindex $xy 1] - $sync_y)}]
+        set distance [expr {abs([lindex $xy 0] - $register_gate_x) + abs([lindex $xy 1] - $sync_y)}]
         if {$nearest_distance eq {} || $distance < $nearest_distance} {
           set nearest $candidate
           set nearest_distance $distance
@@ -357,7 +358,7 @@ foreach inst [concat [list $divider] $cone] {
     }
     $iterm disconnect
     $iterm connect $copy_net
-    $copy setLocation [expr {$cone_x + 2 * ([[$divider getBBox] xMax] - [[$divider getBBox] xMin])}] $sync_y
+    $copy setLocation [expr {$cone_x + 2 * ([[$register_gate getBBox] xMax] - [[$register_gate getBBox] xMin])}] $sync_y
     $copy setPlacementStatus PLACED
     foreach chain_net [lrange $chain 0 end-1] {
       foreach candidate [$chain_net getITerms] {
@@ -367,7 +368,7 @@ foreach inst [concat [list $divider] $cone] {
       }
     }
     incr copies
-    utl::info FLW 77 "[$gate getName] ([[$gate getMaster] getName], $gate_loads loads) copied beside the divider"
+    utl::info FLW 77 "[$gate getName] ([[$gate getMaster] getName], $gate_loads loads) copied beside the register clock gate"
   }
 }
 # Buffers of the old chains left without loads are removed, last first
@@ -386,23 +387,18 @@ while {$removed} {
     }
   }
 }
-utl::info FLW 78 "$copies gates copied beside the divider"
+utl::info FLW 78 "$copies gates copied beside the register clock gate"
 set root_db_net [sta::sta_to_db_net [get_nets $root_net]]
-[$divider findITerm CLK] disconnect
+[$register_gate findITerm CLK] disconnect
 
-# The divider's output also carries its own feedback and a scan link, so
-# placement repair buffered it as data, and the tree stage's hold repair
-# then put delay cells on the shared part: run A7 clocked the register
-# domain through two HB4 delay cells and two buffers, some 300 ps at SS and
-# a different share at each corner, which left the domain's balance wrong
-# and its hold misses to the core registers large. The clock path is taken
-# back to the divider's output, the inverter and the mux stand beside the
-# flop, the other loads move behind a buffer of their own, and both nets of
-# the clock path are kept from repair.
-set divider_box  [$divider getBBox]
-set divider_out  [lindex [lmap iterm [$divider getITerms] {
-  expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-set divider_net  [$divider_out getNet]
+# The clock path from the gate to the mux is taken back to one wire: repair
+# buffers on a clock path take a different share at each corner (run A7
+# clocked the register domain through two HB4 delay cells and two buffers,
+# which left the domain's balance wrong). The mux stands beside the gate,
+# any other load moves behind a buffer of its own, and the gate's output
+# net is kept from repair.
+set register_gate_box  [$register_gate getBBox]
+set register_gate_net  [[$register_gate findITerm GCLK] getNet]
 set mux_inst     [sta::sta_to_db_inst $register_clock_source]
 set chain        {}
 set clock_input  NULL
@@ -423,39 +419,30 @@ foreach iterm [$mux_inst getITerms] {
       break
     }
     set inst [$driver getInst]
-    if {$inst eq $divider} {
+    if {$inst eq $register_gate} {
       set clock_input $iterm
       set chain $trail
       break
     }
-    if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       break
     }
     lappend trail $inst
     set net [[lindex [lmap i [$inst getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0] getNet]
   }
 }
-set inverters [lmap inst $chain {expr {[string match INV* [[$inst getMaster] getName]] ? $inst : [continue]}}]
-if {$clock_input eq "NULL" || [llength $inverters] != 1} {
-  utl::error FLW 66 "register clock mux input not traced to the divider through one inverter"
+if {$clock_input eq "NULL"} {
+  utl::error FLW 66 "register clock mux input not traced to the register clock gate through buffers"
 }
-set clock_inverter [lindex $inverters 0]
-set inverter_in  [lindex [lmap i [$clock_inverter getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0]
-set inverter_out [lindex [lmap i [$clock_inverter getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
-$inverter_in disconnect
-$inverter_in connect $divider_net
-if {[$clock_input getNet] ne [$inverter_out getNet]} {
+if {[$clock_input getNet] ne $register_gate_net} {
   $clock_input disconnect
-  $clock_input connect [$inverter_out getNet]
+  $clock_input connect $register_gate_net
 }
 # Buffers of the chain left without loads are removed
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst $chain {
-    if {$inst eq $clock_inverter} {
-      continue
-    }
     set out [lindex [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
     set loads 0
     foreach i [[$out getNet] getITerms] {
@@ -472,23 +459,23 @@ while {$removed} {
     }
   }
 }
-# The divider's other loads move behind a buffer beside it
-set tap [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clock_divider_tap]
-set tap_net [odb::dbNet_create $block clock_divider_tap_net]
-foreach iterm [$divider_net getITerms] {
-  if {[$iterm isInputSignal] && $iterm ne $inverter_in} {
+set other_loads [lmap iterm [$register_gate_net getITerms] {
+  expr {[$iterm isInputSignal] && $iterm ne $clock_input ? $iterm : [continue]}}]
+if {[llength $other_loads] > 0} {
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clock_divider_tap]
+  set tap_net [odb::dbNet_create $block clock_divider_tap_net]
+  foreach iterm $other_loads {
     $iterm disconnect
     $iterm connect $tap_net
   }
+  [$tap findITerm A] connect $register_gate_net
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation [$register_gate_box xMax] [$register_gate_box yMin]
+  $tap setPlacementStatus PLACED
 }
-[$tap findITerm A] connect $divider_net
-[$tap findITerm Y] connect $tap_net
-$tap setLocation [$divider_box xMax] [$divider_box yMin]
-$tap setPlacementStatus PLACED
-$clock_inverter setLocation [$divider_box xMin] [expr {[$divider_box yMin] - 2 * ([$divider_box yMax] - [$divider_box yMin])}]
-$mux_inst setLocation [$divider_box xMax] [expr {[$divider_box yMin] - 2 * ([$divider_box yMax] - [$divider_box yMin])}]
-set_dont_touch [list [get_nets [$divider_net getName]] [get_nets [[$inverter_out getNet] getName]]]
-utl::info FLW 67 "register clock path: divider, [[$clock_inverter getMaster] getName], mux; [llength $chain] cells were on it"
+$mux_inst setLocation [$register_gate_box xMax] [expr {[$register_gate_box yMin] - 2 * ([$register_gate_box yMax] - [$register_gate_box yMin])}]
+set_dont_touch [list [get_nets [$register_gate_net getName]]]
+utl::info FLW 67 "register clock path: [[$register_gate getMaster] getName], mux; [llength $chain] cells were on it, [llength $other_loads] other loads"
 
 # ----------------------------------------------------------------------------
 # Gates beside their registers
@@ -598,8 +585,9 @@ foreach net [concat [dict values $top_nets] $register_db_net] {
 }
 # The tree builder moves a tree's root cell to the centre of its sinks: in
 # a trial of this stage it took the register clock mux 49 um from the
-# divider towards clk_reg_out, and in run A11 the divider's inverter drove
-# that wire with 0.774 ns of slew. The mux is held for the tree builder.
+# register clock's source towards clk_reg_out, and in run A11 the source
+# drove that wire with 0.774 ns of slew. The mux is held for the tree
+# builder.
 $mux_inst setPlacementStatus FIRM
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $leaf_cells -root_buf [lindex $leaf_cells end] \
@@ -752,24 +740,23 @@ while {$removed} {
 utl::info FLW 73 "$removed_count clock buffers without loads removed"
 
 # ----------------------------------------------------------------------------
-# Register clock divider
+# Register clock gate
 # ----------------------------------------------------------------------------
-# The divider flop hangs off the nearest pair tap through a buffer halfway
-# to it and a second one beside it: from the first alone the flop's clock
-# pin saw 162 ps of slew at SS in run A7. Its clock pin is the register
-# clock's source and runs early by the divider's clock to output, the
-# inverter, the mux and the register domain's tree. Up to run A11 it hung
-# off the spine buffer at the centre.
-set divider_box [$divider getBBox]
-set divider_pair [nearest_pair [expr {([$divider_box xMin] + [$divider_box xMax]) / 2.0 / $dbu}]]
-set divider_feed [$block findInst clock_pair_$divider_pair]
-set divider_buffer [clock_buffer $trunk_cell [[$divider_feed findITerm Y] getNet] 0 0 clock_divider]
-set divider_near [clock_buffer $trunk_cell [[$divider_buffer findITerm Y] getNet] 0 0 clock_divider_near]
-[$divider findITerm CLK] connect [[$divider_near findITerm Y] getNet]
-set feed_box [$divider_feed getBBox]
-$divider_buffer setLocation [expr {([$feed_box xMin] + [$divider_box xMin]) / 2}] \
-  [expr {([$feed_box yMin] + [$divider_box yMin]) / 2}]
-$divider_near setLocation [$divider_box xMin] [expr {[$divider_box yMin] + ([$divider_box yMax] - [$divider_box yMin])}]
+# The register clock gate hangs off the nearest pair tap through a buffer
+# halfway to it and a second one beside it: from the first alone the
+# register clock's source saw 162 ps of slew at SS in run A7. Its clock pin
+# runs early by the gate, the mux and the register domain's tree. Up to run
+# A11 the source hung off the spine buffer at the centre.
+set register_gate_box [$register_gate getBBox]
+set register_gate_pair [nearest_pair [expr {([$register_gate_box xMin] + [$register_gate_box xMax]) / 2.0 / $dbu}]]
+set register_gate_feed [$block findInst clock_pair_$register_gate_pair]
+set register_gate_buffer [clock_buffer $trunk_cell [[$register_gate_feed findITerm Y] getNet] 0 0 clock_divider]
+set register_gate_near [clock_buffer $trunk_cell [[$register_gate_buffer findITerm Y] getNet] 0 0 clock_divider_near]
+[$register_gate findITerm CLK] connect [[$register_gate_near findITerm Y] getNet]
+set feed_box [$register_gate_feed getBBox]
+$register_gate_buffer setLocation [expr {([$feed_box xMin] + [$register_gate_box xMin]) / 2}] \
+  [expr {([$feed_box yMin] + [$register_gate_box yMin]) / 2}]
+$register_gate_near setLocation [$register_gate_box xMin] [expr {[$register_gate_box yMin] + ([$register_gate_box yMax] - [$register_gate_box yMin])}]
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -964,13 +951,10 @@ dict for {name net} $clone_buffers {
     [mean_arrival_ps $pins] [tcl::mathfunc::max {*}$times]]
 }
 
-# Every register of the top, whichever group it hangs from, except the
-# divider, which is the register clock's source
+# Every register of the top, whichever group it hangs from
 set all_times {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ *DF*" *] -filter "name == CLK"] {
-  if {[get_full_name [get_cells -of_objects $pin]] ne [$divider getName]} {
-    lappend all_times [expr {[get_property $pin arrival_max_rise] / (1.0 + $derate_ocv)}]
-  }
+  lappend all_times [expr {[get_property $pin arrival_max_rise] / (1.0 + $derate_ocv)}]
 }
 puts $budget [format "all count %d min %.1f max %.1f" [llength $all_times] \
   [tcl::mathfunc::min {*}$all_times] [tcl::mathfunc::max {*}$all_times]]

@@ -22,7 +22,7 @@ set_max_delay 1000 -to [get_ports clk_reg_out]
 # Hold in the register domain
 # ----------------------------------------------------------------------------
 # The flow loads both corners in one session, where the register clock's
-# latency up to its divider is the slow corner's at the fast one too. That
+# latency up to its source is the slow corner's at the fast one too. That
 # put 300 to 670 ps of false hold on every path into the register domain,
 # from the core registers and from the AXI4-Lite inputs alike. Hold on
 # these paths is cut here and repaired after the tree in sessions that load

@@ -4,7 +4,6 @@
 
 module bit_sync (
   input  logic clk,
-  input  logic rst_n,
   input  logic async_in,
   output logic sync_out
 );
@@ -12,14 +11,10 @@ module bit_sync (
   logic stage_1;
   logic stage_2;
 
+  // No reset, to keep the level valid through a reset of the clock domain
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_1 <= 1'b0;
-      stage_2 <= 1'b0;
-    end else begin
-      stage_1 <= async_in;
-      stage_2 <= stage_1;
-    end
+    stage_1 <= async_in;
+    stage_2 <= stage_1;
   end
 
   assign sync_out = stage_2;

@@ -201,6 +201,7 @@ module mac_tile
     .rst             (rst),
     .job_reset       (job_reset),
     .computing       (computing),
+    .job_done        (job_done),
     .passed          (passed),
     .block_last      (block_last),
     .group_last      (group_last),

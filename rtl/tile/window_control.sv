@@ -7,6 +7,7 @@ module window_control (
   input  logic             rst,
   input  logic             job_reset,
   input  logic             computing,
+  input  logic             job_done,
   input  logic [15:0]      passed,
   input  logic [7:0]       block_last,
   input  logic [1:0]       group_last,
@@ -59,6 +60,7 @@ module window_control (
   logic        target_buffer;
   logic        target_ready;
   logic        fetch;
+  logic        abandon;
 
   // Successor block
   assign address_end       = next_address == block_last;
@@ -111,8 +113,13 @@ module window_control (
   assign read_enable[0] = fetch & !target_buffer;
   assign read_enable[1] = fetch & target_buffer;
 
-  // A buffer is free once the window has taken its last block
-  assign release_buffer = slide & vector_end;
+  // A buffer is free once the window has taken its last block. When every
+  // lane ends its rows early, the job's last packet can leave before the
+  // window reaches the end of the last vector, and the window stops with
+  // computing. That vector's buffer is released at job_done instead, or its
+  // credit would never return to the top.
+  assign abandon        = job_done & !finished;
+  assign release_buffer = (slide & vector_end) | abandon;
   assign release_index  = next_buffer;
 
   // The base starts 32 below position 0, so four ordinary slides fill the
@@ -132,15 +139,15 @@ module window_control (
     end else begin
       fetched <= fetch;
       held    <= keep | (slide & following_hit);
-      aligned <= slide ? aligned_slide : aligned_stay;
+      aligned <= !abandon & (slide ? aligned_slide : aligned_stay);
       if (slide) begin
         base         <= base + 16'd8;
         next_buffer  <= following_buffer;
         next_address <= following_address;
         next_slot    <= following_slot;
         next_vector  <= next_vector + {15'd0, vector_end};
-        finished     <= job_end;
       end
+      finished <= abandon | (slide ? job_end : finished);
     end
   end
 

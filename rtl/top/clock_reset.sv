@@ -22,6 +22,8 @@ module clock_reset (
   logic       reg_sync_rst_n;
   logic       divider_hold;
   logic       divider;
+  logic       divider_enable;
+  logic       divider_clk;
   logic [3:0] stretch_count;
   logic       core_rst_last;
 
@@ -62,8 +64,13 @@ module clock_reset (
 
   assign core_rst_n = core_history[0];
 
-  // Register clock divider
-  assign divider_hold = !core_rst_n && !reg_sync_rst_n;
+  // Register clock
+  // A clock gate on the core clock passes every second pulse. The register
+  // clock's edges are then core clock edges, in the netlist and in
+  // simulation alike, where a toggle flop's output would rise only after
+  // the core registers had taken their new values at the same edge.
+  assign divider_hold   = !core_rst_n && !reg_sync_rst_n;
+  assign divider_enable = !divider && !divider_hold;
 
   always_ff @(posedge core_clk) begin
     if (divider_hold) begin
@@ -73,8 +80,15 @@ module clock_reset (
     end
   end
 
+  clock_gate u_reg_clock_gate (
+    .clk         (core_clk),
+    .enable      (divider_enable),
+    .test_enable (1'b0),
+    .gated_clk   (divider_clk)
+  );
+
   clock_mux u_reg_clock_mux (
-    .clk_0   (divider),
+    .clk_0   (divider_clk),
     .clk_1   (core_clk),
     .select  (test_mode),
     .clk_out (clk_reg)

@@ -20,9 +20,11 @@ module test_control
   output logic            bist_done_event
 );
 
+  // The synchronizer has no reset, so that a core reset during a run does
+  // not read as mbist_en falling and open the stream ports while the test
+  // still owns the SRAMs.
   bit_sync u_mbist_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
     .async_in (mbist_en),
     .sync_out (bist_run)
   );
