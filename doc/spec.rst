@@ -68,9 +68,11 @@ scan_clk      10.000 ns   pin, scan shift
 
 Inside the top a clock multiplexer selects ``scan_clk`` under ``test_mode``
 and ``clk`` otherwise. Its output, the core clock, feeds the top's registers
-and the eight tile clock pins. The register clock comes from a toggle flop on
-the core clock, and under ``test_mode`` a second multiplexer replaces it with
-the core clock, so every register shifts on ``scan_clk``. The register clock
+and the eight tile clock pins. The register clock is the core clock through a
+clock gate that passes every second pulse, under the enable of a toggle flop
+(the divider), so its rising edges are core clock edges and its high phase
+lasts half a core cycle. Under ``test_mode`` a second multiplexer replaces it
+with the core clock, so every register shifts on ``scan_clk``. The register clock
 leaves the block on ``clk_reg_out`` as a generated clock. The AXI4-Lite master
 is clocked from that pin, so it sees the register clock with the block's own
 phase. ``clk_reg`` exists only in ``func`` and ``mbist``. In ``shift`` the
@@ -148,8 +150,8 @@ of its own at one target latency. The groups are the two tile clock pins of
 each pair, whose latency counts the tile's own insertion from its routed
 timing view, the top's registers nearest each pair with their gates, and any
 group buffer that the tree builder clones (section 8.3). The register domain
-behind the divider is a group as well; its buffer hangs off the tap of pair
-0, beside the register block. The budget is set at SS without derates and
+behind the register clock gate is a group as well; its buffer hangs off the
+tap of pair 0, beside the register block. The budget is set at SS without derates and
 is listed below.
 
 ==========================  ===================================================
@@ -172,15 +174,11 @@ the rising clock arrival at every register and SRAM clock pin without
 derates, within the late analysis and within the early analysis apart, and
 the larger spread counts. A pin's own early and late arrivals differ by the
 range of the kit's pin capacitances (about 24 ps at SS through a tile), which
-is no skew between two registers. The divider's own
-flop is not a register of this budget: it is the register clock's source,
-clocked early by its clock to output, the inverter, the mux and the register
-domain's tree (about 345 ps at SS without derates, with the extracted
-parasitics of run A12). Its data inputs are its own feedback and the hold of
-both resets, and it stands beside the register reset synchronizer, so that
-these paths stay short. It reaches a port only as the clock forwarded on
-``clk_reg_out``, and sign-off lists it as a register clocked apart for port
-timing. A register that takes a port's signal through logic, such as the
+is no skew between two registers. The register clock gate is clocked
+early by its own delay, the mux and the register domain's tree, and it
+stands beside the register reset synchronizer with the gates that form its
+enable, so that the enable's paths from the divider and the resets stay
+short. The divider is a top register like the others. A register that takes a port's signal through logic, such as the
 stream enable register and the test controller, is a top register like the
 others, at the port registers' arrival. The root gate of a tile adds one level to every tile
 register's clock path, which counts in the tile's insertion. The tree is
@@ -552,7 +550,11 @@ below position 0, so four slides fill the window as the first words of vector
 The activation buffer that holds a vector is released, with a pulse on
 ``act_credit``, once the window has taken its last block for that vector's
 last segment. A release in the cycle in which that block is written takes
-precedence over the write.
+precedence over the write. When every lane ends its rows of the job's last
+segment before the window reaches that block, the tile's last packet leaves
+first and the window stops. The buffer of the job's last vector is then
+released as that packet leaves, and the vector's remaining words are written
+into it and dropped with the tile's next job.
 
 5.5 Window-advance timing
 -------------------------
@@ -897,15 +899,14 @@ the tree builder clones a gate together with its group buffer, the cloned
 buffer is moved to its pair's tap and balanced as a group of its own. Leaf
 buffers more than 20 um from their registers move to them, and the leaves of
 each group that are early by more than 30 ps get delay buffers against the
-latest 97% of the group's leaves. After placement the divider flop moves
-beside the register reset synchronizer at the register block, with the gate
-that drives its D input and a copy of the gate that holds it while both
-resets are asserted (the original, which also feeds the stretch counter,
-stays beside the core reset at the centre), and the clock inverter and the
-register clock mux
-stand beside it; the mux is held in place while the tree builder runs,
-which would otherwise move it to the centre of its sinks. The divider hangs
-off the tap of pair 0 through two buffers of its own.
+latest 97% of the group's leaves. After placement the register clock gate
+moves beside the register reset synchronizer at the register block, with
+the gates that form its enable and a copy of the gate that holds the
+divider while both resets are asserted (the original, which also feeds the
+stretch counter, stays beside the core reset at the centre). The register
+clock mux stands beside the gate and is held in place while the tree
+builder runs, which would otherwise move it to the centre of its sinks. The
+gate hangs off the tap of pair 0 through two buffers of its own.
 
 The groups are then brought to one target latency by delay buffers ahead of
 their group buffers (section 2.4). The stream port registers that remain
