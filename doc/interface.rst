@@ -177,6 +177,8 @@ Bits            Name    Meaning                                  Valid
 [143:128]       E_g     Entries of the group, for planning       any
 ==============  ======  =======================================  ===========
 
+Other bits of a table beat are ignored.
+
 The words of group g in weight SRAM s (s = 0 to 3) are W_gs, the sum of the
 word counts of lanes 4s to 4s+3. A group fits a tile only if W_gs is at most
 256 less the words already planned there, for every s, so a group with some
@@ -198,9 +200,9 @@ Beat             Bits          Meaning
 1 + k            [64s+63:64s]  Word k of SRAM s for this group
 ===============  ============  =============================================
 
-Within SRAM s the group's words are those of lane 4s, then lanes 4s+1, 4s+2
-and 4s+3, each lane's region exactly its word count long. Word slots
-k >= W_gs of SRAM s are ignored.
+Other bits of the header beat are ignored. Within SRAM s the group's words
+are those of lane 4s, then lanes 4s+1, 4s+2 and 4s+3, each lane's region
+exactly its word count long. Word slots k >= W_gs of SRAM s are ignored.
 
 The tile finds the lane regions from the row ends. SRAM s takes the group's
 words until it has seen four entries with the last flag set, and lane 4s+i
@@ -259,7 +261,8 @@ Beat             Bits          Meaning
 1 + k            [8i+7:8i]     Activation 32k + i, signed INT8
 ===============  ============  ==============================================
 
-Activations at index N and above are ignored and reach the tiles as zero.
+Other bits of the header beat are ignored. Activations at index N and above
+are ignored and reach the tiles as zero.
 
 
 =========
@@ -284,8 +287,9 @@ Bits       Meaning
 Packets of one tile come in its segment order, which is vector-major, with the
 groups of each vector in the order in which the tile received them. Packets of
 different tiles interleave in any order, and a packet is never split by
-another. A job is done when all G x V of its packets have been accepted, which
-sets ``IRQ_STATUS.DONE``.
+another. A job is done when all G x V of its packets have been accepted and the
+parser has finished its last vector packet. It then sets ``IRQ_STATUS.DONE``
+(section 5.4).
 
 
 =====================
@@ -302,8 +306,8 @@ between any two beats. ``s_axis_tready`` is low in the following cases:
 * from the early tap of a core reset until the core is out of reset
   (section 7),
 * while ``mbist_en`` is high,
-* on the table of a job header while two earlier jobs are unfinished
-  (section 4.3),
+* after the first table beat of a job header while the older of the two jobs
+  before it is unfinished (section 4.3),
 * on a group packet's header beat until its tile has drained the previous job
   or a steal takes the group (Miltenberg-MAC Specification, section 4.3),
 * on a vector packet while some tile of the job's mask has no free activation
@@ -337,21 +341,27 @@ stream to progress.
 ---------------------
 
 A job header may follow the last vector packet of the previous job directly.
-A job is unfinished from its header's first beat until all its result packets
-have been accepted, and a dropped job is finished when it is dropped. The
-block takes the first beat of a header as soon as the previous job's last
-vector packet has been taken. When two earlier jobs are unfinished, it holds
-``s_axis_tready`` low on the header's table until the older of them is
-done.
+The block takes its first beat once the parser has passed on the previous
+job's last vector beat, which it does one activation word a cycle, so up to 4
+edges after that beat is accepted. A job is unfinished from its header's first beat until
+it is done, and a dropped job is finished when it is dropped. A job is done
+when all G x V of its packets have been accepted and the parser has finished
+its last vector packet.
+
+While the older of the two jobs before a header is unfinished, the block takes
+the header and the first beat of its table and holds ``s_axis_tready`` low on
+the rest until that job is done. A dropped job does not count as one of the
+two. The parser checks the held table beat only when it takes it up, so a
+TABLE_LENGTH or FIT error for that beat is flagged then.
 
 The new job is planned as its table arrives. Its group packets are taken as
 their tiles drain the previous job, so group beats of the new job can wait
 while results of the previous job still flow. A tile delivers all its packets
 of the older job before any of the newer one, and results of the two jobs from
 different tiles can interleave by packet. Each job sets ``IRQ_STATUS.DONE``
-and counts in JOBS_DONE when its last packet is accepted, and the two jobs can
-finish in either order. LAYER_CYCLES and LOAD_CYCLES hold the figures of the
-job that finished last.
+and counts in JOBS_DONE when it is done, and the two jobs can finish in either
+order. LAYER_CYCLES and LOAD_CYCLES hold the figures of the job that finished
+last.
 
 
 ===============
@@ -368,13 +378,13 @@ a time, as follows:
 
 * ``s_axil_awready`` and ``s_axil_wready`` rise together, for one cycle, only
   while ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write
-  response is waiting. The write takes effect on the next ``clk_reg`` edge,
-  and ``s_axil_bvalid`` rises with it and stays high until
-  ``s_axil_bready``.
+  response is waiting. The write takes effect on the ``clk_reg`` edge after
+  the one that takes it, and ``s_axil_bvalid`` rises with it and stays high
+  until ``s_axil_bready``.
 * ``s_axil_arready`` rises for one cycle while ``s_axil_arvalid`` is high and
-  no read response is waiting. The read samples the register on the next
-  ``clk_reg`` edge, and ``s_axil_rvalid`` and ``s_axil_rdata`` rise with it
-  and stay until ``s_axil_rready``.
+  no read response is waiting. The read samples the register on the
+  ``clk_reg`` edge after the one that takes it, and ``s_axil_rvalid`` and
+  ``s_axil_rdata`` rise with it and stay until ``s_axil_rready``.
 
 The readies are registers, so each rises at the earliest in the cycle after
 the valid that it answers. The responses are always OKAY. Address bits 1:0
@@ -470,6 +480,30 @@ holds the result of the last run until the next run starts or a core reset.
 Core-domain values are read without a synchronizer, because ``clk_reg`` is
 derived from ``clk``. A core-domain event is held for two core cycles, so
 that one ``clk_reg`` edge samples it.
+
+The registers follow an event with the latencies listed below, counted in
+core edges from the event's edge n.
+
+=============  ====================================  ========================
+Event          Registers                             Change at
+=============  ====================================  ========================
+Job done       JOBS_DONE, LAYER_CYCLES, LOAD_CYCLES  Core edge n + 2
+Job done       ``IRQ_STATUS.DONE``                   First ``clk_reg`` edge
+                                                     after n + 3
+Stream error   ERROR bit, ``IRQ_STATUS.ERROR``       First ``clk_reg`` edge
+                                                     after n + 2
+=============  ====================================  ========================
+
+For a job, edge n is the later of the edge that accepts its last result beat
+and the edge that opens the cycle in which the parser passes on its last
+activation word (Miltenberg-MAC Specification, section 7). For an error, it
+is the edge that opens the cycle in which the parser takes the offending beat
+out of the input register. An accepted beat waits there until the parser is
+ready for it, and a vector data beat leaves with its last activation word, so
+an error can be flagged some cycles after its beat was accepted. A read
+returns a changed value only if the ``clk_reg`` edge at which it samples
+(section 5.1) comes after the change. For a core-domain value that edge is
+one or two core cycles after the change at the earliest.
 
 5.5 Requests that meet
 ----------------------
@@ -716,8 +750,12 @@ The MBIST procedure is as follows:
 run is started in the same way once ``mbist_en`` has been low for at least
 two core cycles, and its start clears ``mbist_done``, ``mbist_fail`` and the
 BIST fail bits of the previous run. A run ended early by ``mbist_en`` falling
-does not raise ``mbist_done``. The test overwrites the SRAMs, and the next job
-loads its weights afresh.
+does not raise ``mbist_done``. Counting edges from that fall as in section
+7.1, a run counts as ended early only when ``mbist_done`` would have risen at
+edge 5 or later (edge 6 where the first stage resolves late). A core reset
+ends a run. If ``mbist_en`` is still high, a new run starts as the core leaves
+reset. The test overwrites the SRAMs, and the next job loads its weights
+afresh.
 
 8.2 Scan
 --------

@@ -295,8 +295,10 @@ for each activation vector. A row group is 16 rows, one for each lane of a
 tile, packed by weight SRAM. SRAM s holds the rows of lanes 4s to 4s+3 one
 after the other, and one 256-bit stream beat carries one word for each of the
 four SRAMs. The header carries the group table, which gives each group's entry
-count and its words for each lane. The host sorts the rows by entry count
-before grouping them, so that the rows of one group end close together.
+count and its words for each lane. The host sorts the rows by entry count,
+largest first, before grouping them, so that the rows of one group end close
+together and the plan, which takes the groups in table order, places the
+largest groups first.
 
 A weight entry holds a signed INT8 value, a 4-bit gap and two flags. The
 column of an entry is the previous column plus the gap plus one, counting
@@ -377,12 +379,14 @@ stream. A tile outside the mask receives no vectors of the job.
 ---------------------
 
 A job header can follow the last vector packet of the previous job without a
-gap. At most two jobs are unfinished at any time, and the group table of a
-third waits until the older of the two is done. The new job is planned at once
-against the loads of section 4.2, its groups load as their tiles drain or by a
-steal, and its vectors go to its own mask. A job is done when all its result
-packets have been accepted at the output. The results of two jobs can
-interleave by packet, and the two jobs can finish in either order.
+gap. At most two jobs are planned at any time, and the group table of a job
+waits until the older of the two jobs before it is done. The new job is
+planned against the loads of section 4.2 as its table arrives, its groups load
+as their tiles drain or by a steal, and its vectors go to its own mask. A job
+is done when all G x V of its packets, one for each of its G groups and V
+vectors, have been accepted and the parser has finished its last vector
+packet. The results of two jobs can interleave by packet, and the two jobs can
+finish in either order.
 
 
 ======
@@ -663,9 +667,10 @@ pass. When the group is placed it takes the group's words W_gs in each weight
 SRAM from the scheduler, and it keeps a row-end count for each SRAM that stops
 at four. Word k of SRAM s is checked while k < W_gs, from the beat register
 and not from the pins. More than one row end in a word, none in word
-W_gs - 1, or a count other than four at that word sets ``ERROR.ROW_ENDS`` and
-``STATUS.ROW_FAULT``. The job is not dropped, because the group has already
-been sent to its tile, and ``STATUS.ROW_FAULT`` stays set until a core reset.
+W_gs - 1, or other than three row ends before that word sets
+``ERROR.ROW_ENDS`` and ``STATUS.ROW_FAULT``. The job is not dropped, because
+the group has already been sent to its tile, and ``STATUS.ROW_FAULT`` stays
+set until a core reset.
 
 Results travel on one shared bus. A tile's ``result_request`` passes east
 through one register at each tile pair, as the beats do, to the arbiter at the
@@ -701,15 +706,17 @@ The tile's ports are given in the Miltenberg-MAC Interface, section 9.3.
 ============
 
 The benchmark layer is 256 x 384 at 25% weight density over 128 vectors. It
-has 24,576 nonzeros at uniformly random positions, in 16 groups, two in each
-tile, which fill 75% of the weight SRAMs. Its ideal is 24,576 cycles, which
-counts the multiply-accumulates alone (24,576 nonzeros times 128 vectors over
-128 lanes). The target is 30,000 cycles.
+has 24,576 nonzeros at uniformly random positions. Its rows are sorted by
+entry count, largest first, and packed into 16 groups, two in each tile, which
+fill 75% of the weight SRAMs. Its ideal is 24,576 cycles, which counts the
+multiply-accumulates alone (24,576 nonzeros times 128 vectors over 128 lanes).
+The target is 30,000 cycles.
 
 The sustained-workload run of the testbench measures three figures, with the
-source always valid and the sink always ready. The first two figures are the
-number of core cycles between the edges that accept the two beats named
-below.
+source always valid and the sink always ready. The first two figures count
+core cycles from the first event named below to the second. A beat counts at
+the edge that accepts it, and a step of the parser at the edge that opens its
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -719,16 +726,26 @@ below.
      - Definition
      - Held to
    * - ``layer_cycles``
-     - First beat of the first vector packet accepted, to last result beat
-       accepted, with the weights already loaded
+     - First beat of the first vector packet accepted, to the later of the
+       last result beat accepted and the end of the last vector packet in the
+       parser, with the weights already loaded
      - 30,000 cycles
    * - ``load_cycles``
-     - First beat of the job header accepted, to last beat of the last group
-       packet accepted (1,536 beats at least for the benchmark)
+     - First beat of the job header taken up by the parser (the cycle after
+       it is accepted, later only behind the zero padding of a short vector),
+       to last beat of the last group packet accepted (1,536 beats at least
+       for the benchmark)
      - reported
    * - ``job_cycles``
      - ``load_cycles`` plus ``layer_cycles``
      - reported
+
+The last vector packet ends in the parser as the parser passes on its last
+activation word. The parser passes on the words of a vector beat (8
+activations each) one a cycle, the first in the cycle after the beat is
+accepted, so the end comes w - 1 cycles after the packet's last beat is
+accepted, where w (1 to 4) is the number of words in that beat. Only a vector
+of one data beat can wait longer, for a free activation buffer.
 
 The ``workload`` run of the testbench measures the figures below on the
 benchmark case that the reference model draws (seed 1). The model's own count
