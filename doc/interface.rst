@@ -60,7 +60,9 @@ m_axis_tready     in     1      clk      550 ps  Sink takes the beat
 
 The register port and the interrupt are on the west edge and are listed
 below. The AXI4-Lite ports and ``irq`` are timed against ``clk_reg_out`` with
-a budget of 800 ps each way.
+a budget of 800 ps each way. ``clk_reg_out`` rises with every second rising
+edge of ``clk`` and is high for the first half of that core cycle (period
+2 ns, high 0.5 ns), so the master uses its rising edge only.
 
 ================  =====  =====  ===========================================
 Port              Dir    Width  Description
