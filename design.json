@@ -87,7 +87,7 @@
       "+test=groups",
       "+test=malformed",
       "+test=backpressure",
-      "+test=mbist,mbist_fault"
+      "+test=mbist,mbist_fault,mbist_repeat"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1619,6 +1619,145 @@ module mac_array_tb;
   // Test: reg_reset
   // ==========================================================================
 
+  // First read after a register reset, alone or with the core reset. Edge n
+  // is the n-th core rising edge after the pins rise, edge 1 the first to
+  // sample the new level. The pins rise at a falling edge, so edge n comes
+  // n - 0.5 periods after them.
+  bit          first_read_active = 1'b0;
+  real         first_read_rise;
+  int          first_read_clock[$];
+  int          first_read_taken;
+  int          first_read_ready;
+  bit          first_read_answered;
+  logic [31:0] first_read_data;
+
+  function automatic int edge_after_rise();
+    return int'(($realtime - first_read_rise) / period_ns + 0.5);
+  endfunction
+
+  always @(posedge clk_reg_out) begin
+    if (first_read_active) begin
+      first_read_clock.push_back(edge_after_rise());
+      if (s_axil_rvalid && first_read_taken > 0 && !first_read_answered) begin
+        first_read_answered = 1'b1;
+        first_read_data = s_axil_rdata;
+      end
+      if (s_axil_arvalid && s_axil_arready && first_read_taken == 0) begin
+        first_read_taken = edge_after_rise();
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (first_read_active && s_axil_arready && first_read_ready == 0) begin
+      first_read_ready = edge_after_rise();
+    end
+  end
+
+  // By Interface 7.1 the register logic makes its first update at the
+  // first clk_reg edge after edge 4, or at edge 14 when both pins rise
+  // together, and takes the waiting read one clk_reg edge later. arready
+  // stays low up to the first update. The pins fall at a falling edge with
+  // clk_reg_out at the given level. Returns what went wrong, or an empty
+  // string.
+  task automatic first_read_after_reset(input bit with_core, input int low_cycles, input bit phase,
+                                        output string problem);
+    string pins;
+    string edges;
+    int    update_edge;
+    int    expected_edge;
+    pins = with_core ? "both reset pins" : "reg_rst_n";
+    problem = "";
+    do begin
+      wait_negedge();
+    end while (clk_reg_out != phase);
+    reg_rst_n = 1'b0;
+    if (with_core) begin
+      rst_n = 1'b0;
+    end
+    wait_cycles(low_cycles);
+    wait_negedge();
+
+    // read offered from the first cycle after the rise
+    first_read_rise = $realtime;
+    first_read_clock.delete();
+    first_read_taken = 0;
+    first_read_ready = 0;
+    first_read_answered = 1'b0;
+    first_read_active = 1'b1;
+    s_axil_araddr = REG_ID;
+    s_axil_arvalid = 1'b1;
+    reg_rst_n = 1'b1;
+    if (with_core) begin
+      rst_n = 1'b1;
+    end
+    while (first_read_taken == 0 && edge_after_rise() < 40) begin
+      wait_negedge();
+    end
+    s_axil_arvalid = 1'b0;
+    while (!first_read_answered && edge_after_rise() < 60) begin
+      wait_negedge();
+    end
+    first_read_active = 1'b0;
+
+    // expected edges
+    update_edge = -1;
+    edges = "";
+    foreach (first_read_clock[i]) begin
+      if (first_read_clock[i] > 4 && update_edge < 0) begin
+        update_edge = first_read_clock[i];
+      end
+      if (first_read_clock[i] <= 16) begin
+        edges = $sformatf("%s %0d", edges, first_read_clock[i]);
+      end
+    end
+    if (with_core) begin
+      update_edge = 14;
+    end
+    expected_edge = update_edge + 2;
+    $display("%s low %0d cycles, clk_reg on edges%s: ID read taken at edge %0d, arready high from edge %0d",
+             pins, low_cycles, edges, first_read_taken, first_read_ready);
+
+    if (!with_core && (update_edge < 5 || update_edge > 6)) begin
+      problem = $sformatf("clk_reg edges%s after %s rose, none at edge 5 or 6", edges, pins);
+    end else if (first_read_taken == 0) begin
+      problem = $sformatf("ID read after %s low %0d cycles not taken by edge 40", pins, low_cycles);
+    end else if (first_read_taken != expected_edge) begin
+      problem = $sformatf("ID read after %s low %0d cycles taken at edge %0d, expected edge %0d (clk_reg on edges%s)",
+                          pins, low_cycles, first_read_taken, expected_edge, edges);
+    end else if (first_read_ready <= update_edge) begin
+      problem = $sformatf("arready high from edge %0d after %s rose, before the first update at edge %0d",
+                          first_read_ready, pins, update_edge);
+    end else if (!first_read_answered || first_read_data != ID_VALUE) begin
+      problem = $sformatf("ID read after %s low %0d cycles returned %h (answered %0d)", pins, low_cycles,
+                          first_read_data, first_read_answered);
+    end
+  endtask
+
+  // Every low length from 3 to 9 cycles from both clk_reg levels at the fall
+  task automatic first_read_edges(input bit with_core);
+    string problem;
+    string first_problem;
+    int    wrong;
+    wrong = 0;
+    first_problem = "";
+    for (int low_cycles = 3; low_cycles <= 9; low_cycles++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        first_read_after_reset(with_core, low_cycles, phase[0], problem);
+        if (problem != "") begin
+          wrong++;
+          if (first_problem == "") begin
+            first_problem = problem;
+          end
+        end
+        wait_cycles(10);
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s, %0d of 14 resets wrong", first_problem, wrong));
+    end
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] value;
     longint      reads;
@@ -1728,6 +1867,9 @@ module mac_array_tb;
       end
     join
     check_register(REG_SCRATCH, 32'h600DF00D, 32'hFFFFFFFF, "SCRATCH written across the reset release");
+
+    // the edge of the first read after the rise
+    first_read_edges(1'b0);
     small_job(2, 64, 2, 40);
     wait_jobs(5000);
     check_idle_stream("reg_reset");
@@ -1803,6 +1945,10 @@ module mac_array_tb;
     wait_jobs(10000);
     wait_irq(1'b1, 100, "DONE after both resets");
     check_register(REG_JOBS_DONE, 1, 32'hFFFFFFFF, "JOBS_DONE after both resets and a job");
+
+    // the edge of the first read after both pins rise together
+    first_read_edges(1'b1);
+    stream_resync("both resets");
     check_idle_stream("both_reset");
   endtask
 
@@ -2017,6 +2163,57 @@ module mac_array_tb;
     end
   endtask
 
+  // Three jobs of one group, each sent once the one before has completed,
+  // whose rows all end before the vector does: every row empty (kind 0),
+  // or one nonzero at column 900 or 1500 of 2048 (kind 1). A tile has two
+  // activation buffers, so a buffer that is never released stops the job
+  // two after it. A hang ends in a core reset, so the next case starts
+  // clean.
+  task automatic rows_end_early(input int kind);
+    logic [31:0] jobs_before;
+    logic [31:0] value;
+    longint      start;
+    string       name;
+    name = kind == 0 ? "empty rows" : "rows ending at column 900 or 1500 of 2048";
+    reg_write(REG_IRQ_STATUS, IRQ_DONE);
+    check_register(REG_IRQ_STATUS, 0, 32'hFFFFFFFF, {name, ": IRQ_STATUS before the jobs"});
+    reg_read(REG_JOBS_DONE, jobs_before);
+
+    for (int n = 1; n <= 3; n++) begin
+      if (kind == 0) begin
+        job_new(1, 256, 1);
+      end else begin
+        job_new(1, 2048, 1);
+        for (int l = 0; l < LANES; l++) begin
+          job.row_single(l, l % 2 == 0 ? 900 : 1500);
+        end
+      end
+      job_send();
+
+      // Results can all be out before the vector's last beats are in, and
+      // the job completes only with both
+      start = cycle;
+      while ((jobs_open() || source_data.size() > 0) && cycle - start < 3000) begin
+        @(posedge clk);
+      end
+      if (jobs_open() || source_data.size() > 0) begin
+        reg_read(REG_STATUS, value);
+        fail($sformatf("%s: job %0d of 3 not done after 3000 cycles, %0d packets missing, %0d beats unsent, %s%h",
+                       name, n, job_left[job_left.size() - 1], source_data.size(),
+                       s_axis_tready ? "STATUS " : "s_axis_tready low, STATUS ", value));
+        restart_core();
+        return;
+      end
+
+      // DONE and the job count of each job
+      wait_cycles(20);
+      check_register(REG_IRQ_STATUS, IRQ_DONE, 32'hFFFFFFFF, $sformatf("%s: IRQ_STATUS after job %0d", name, n));
+      reg_write(REG_IRQ_STATUS, IRQ_DONE);
+      check_register(REG_JOBS_DONE, jobs_before + n, 32'hFFFFFFFF,
+                     $sformatf("%s: JOBS_DONE after job %0d", name, n));
+    end
+  endtask
+
   task automatic test_groups();
     logic [255:0] beat;
     watchdog_cycles = 60000;
@@ -2078,6 +2275,10 @@ module mac_array_tb;
     wait_jobs(30000);
     check_register(REG_ERROR, 0, 32'hFFFFFFFF, "ERROR after the group jobs");
     check_register(REG_JOBS_DONE, 6, 32'hFFFFFFFF, "JOBS_DONE after the group jobs");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      rows_end_early(kind);
+    end
     check_idle_stream("groups");
   endtask
 
@@ -2732,6 +2933,15 @@ module mac_array_tb;
     start = cycle;
     wait_cycles(4);
     sampling = 1'b1;
+
+    // Chained after another MBIST test, the previous run's mbist_done stays
+    // high until the start of this one clears it
+    while (mbist_done && cycle - start < 100) begin
+      @(posedge clk);
+    end
+    if (mbist_done) begin
+      fail("mbist_done of the previous run still high 100 cycles into the faulted run");
+    end
     mbist_wait(start, "mbist_repeat, faulted run");
     sampling = 1'b0;
     wait_cycles(10);
@@ -2763,7 +2973,80 @@ module mac_array_tb;
     wait_negedge();
     mbist_en = 1'b0;
     wait_cycles(20);
+
+    mbist_across_core_reset();
     check_idle_stream("mbist_repeat");
+  endtask
+
+  // A clean run with a 5-cycle core reset 500 cycles in and mbist_en high
+  // throughout. The run starts again as the core leaves reset and must pass.
+  // A closing beat waits on the stream, and s_axis_tready stays low from
+  // edge 4 after mbist_en rises, which allows for its synchronizer, until
+  // mbist_en falls. The beat then resynchronizes the parser.
+  task automatic mbist_across_core_reset();
+    longint start;
+    int     edges;
+    bit     watching;
+    bit     reported;
+    string  name;
+    name = "mbist_repeat, run across a core reset";
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    watching = 1'b1;
+    reported = 1'b0;
+    wait_negedge();
+    mbist_en = 1'b1;
+    start = cycle;
+    fork
+      begin
+        edges = 0;
+        while (watching) begin
+          @(posedge clk);
+          edges++;
+          if (edges >= 4 && mbist_en && s_axis_tready && !reported) begin
+            reported = 1'b1;
+            if (core_reset_rise > 0.0 && rst_n && cycle > start + 500) begin
+              fail($sformatf("s_axis_tready high at edge %0d after rst_n rose, mbist_en high throughout%s",
+                             int'(($realtime - core_reset_rise) / period_ns + 0.5),
+                             s_axis_tvalid ? ", beat taken" : ""));
+            end else begin
+              fail($sformatf("s_axis_tready high at edge %0d after mbist_en rose", edges));
+            end
+          end
+        end
+      end
+    join_none
+    wait_cycles(4);
+    source_push(256'h0, 1'b1, 0);
+
+    // core reset 500 cycles into the run
+    wait_cycles(496);
+    if (mbist_done) begin
+      fail($sformatf("%s: mbist_done high 500 cycles into the run", name));
+    end
+    wait_negedge();
+    rst_n = 1'b0;
+    wait_cycles(5);
+    wait_negedge();
+    rst_n = 1'b1;
+    mbist_wait(cycle, name);
+    wait_cycles(10);
+    if (mbist_fail) begin
+      fail($sformatf("%s: mbist_fail high after the run", name));
+    end
+    check_register(REG_STATUS, 32'h00020000, 32'h00070000, {name, ": STATUS"});
+    check_fail_map('0, name);
+    check_register(REG_IRQ_STATUS, IRQ_ABORT | IRQ_BIST_DONE, 32'hFFFFFFFF, {name, ": IRQ_STATUS"});
+    wait_negedge();
+    mbist_en = 1'b0;
+    watching = 1'b0;
+
+    // the closing beat, then a job
+    wait_source_empty(200);
+    wait_cycles(30);
+    check_register(REG_ERROR, 0, 32'hFFFFFFFF, {name, ": ERROR after the closing beat"});
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    small_job(1, 32, 1, 50);
+    wait_jobs(3000);
   endtask
 
   // ==========================================================================
