@@ -16,8 +16,9 @@ Miltenberg-MAC Interface reaches. Rows 15 to 19 come from a second reading. Row
 20 was found in the design itself. Rows 21 to 25 were found by testbench
 runs, the four-state simulation and gate-level simulation after the first
 layouts. Rows 26 and 27 come from the first routed array, rows 28 to 37
-from the reports and sign-off of runs T8 and A9, and the later rows from
-the closure runs that followed. Section numbers refer
+from the reports and sign-off of runs T8 and A9, rows 38 to 59 from the
+closure runs that followed, and rows 60 to 64 from simulation at the block's
+ports and random draws of the benchmark layer after run A19. Section numbers refer
 to the Miltenberg-MAC Specification unless the Miltenberg-MAC Interface is
 named.
 
@@ -427,7 +428,8 @@ named.
        run is active. The MBIST controller keeps the tile's clock on until it
        is back in its idle state, so a later ``mbist_en`` starts a new run
        that clears the previous result.
-     - ``mbist_repeat``, ``mbist_fault`` and ``mbist`` with the assertions on
+     - ``mbist_repeat``, ``mbist_fault`` and ``mbist``, which the array's
+       sign-off runs as one bench run on the RTL and on every netlist
    * - 39
      - After the clock tree of run A10 the array missed setup by up to
        180.4 ps, all of it in clock-gating checks and at the stream ports:
@@ -675,3 +677,58 @@ named.
        sign-off after it (Makefile, ``signoff``).
      - The array's sign-off run again by ``make signoff-top`` after the
        tile's in A19's checkout (run record of 2026-12-24)
+   * - 60
+     - A tile whose lanes all end their rows of the job's last segment
+       before the window has taken the last block of the job's last vector
+       sends its last packet first. Computing then falls, the window stops,
+       and that vector's buffer is never released, so the top's credit count
+       of the tile stays one short. After two such jobs the next vector for
+       the tile waits for ever: a job of empty rows (N = 256, V = 1) sent
+       three times hangs on its third vector with STATUS 0x0000FE01.
+     - high
+     - The window releases the buffer of the job's last vector as the
+       tile's last packet leaves, unless it has already taken the vector's
+       last block (section 5.4).
+     - ``groups``: a job of empty rows and a job whose rows end at column
+       900 or 1500 of 2048, each sent three times
+   * - 61
+     - ``clk_reg`` came from a toggle flop through the register clock mux.
+       In simulation its edge followed the core registers' update at the
+       same core edge, so the register domain sampled core values one
+       ``clk_reg`` edge earlier than the netlist and the silicon do: after a
+       register reset a waiting read was taken at edge 6 instead of 8, and
+       at edge 14 instead of 16 with both pins released together.
+     - medium
+     - ``clk_reg`` is the core clock through a clock gate that passes every
+       second pulse, under the divider's enable, so its rising edges are
+       the core clock's own (section 2.1, Miltenberg-MAC Interface, section
+       1.3).
+     - ``reg_reset`` and ``both_reset``: the first read after each reset
+       length from 3 to 9 cycles at both phases of ``clk_reg``
+   * - 62
+     - The ``mbist_en`` synchronizer was reset by the core reset, so after a
+       core reset during a run it read low for two cycles while
+       ``mbist_en`` stayed high, and ``s_axis_tready`` rose at edges 5 and 6
+       as the new run began to overwrite the SRAMs.
+     - high
+     - The synchronizer has no reset (section 8.1 of the Miltenberg-MAC
+       Interface states the restart).
+     - ``mbist_repeat``: a core reset 500 cycles into a run with
+       ``mbist_en`` high, a beat waiting on the stream
+   * - 63
+     - The benchmark target was shown on one draw of the layer (seed 1,
+       29,880 cycles). Over 24 draws ``layer_cycles`` ranges from 29,238 to
+       30,771, and five draws exceed 30,000. One tile paces the array at up
+       to 240 cycles a vector, where its lanes wait 40 to 45 cycles a vector
+       at the edge of the 32-slot window, and 233 would meet the target.
+     - high
+     - Not fixed. The miss is listed with its worst figure in the open
+       items.
+     - ``make bench-draws`` over seeds 1 to 24
+   * - 64
+     - ``mbist_repeat``, the run that covers row 38, ran only in the bench
+       script, which neither CI nor ``make signoff`` calls.
+     - medium
+     - The array's sign-off bench list runs ``mbist,mbist_fault,mbist_repeat``
+       as one run.
+     - The sign-off bench and gate-level runs, in CI on the RTL

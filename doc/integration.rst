@@ -582,7 +582,10 @@ fault. In the release 1.0 run the ``mbist`` run passes in gate-level
 simulation of the tile's synthesized and final netlists in the tile's
 sign-off. The run list ``mbist,mbist_fault`` passes on the array's final
 netlist with the tiles' final netlists, among the 24 gate-level runs of the
-array's sign-off, all of which passed. The flat timing of the path from the
+array's sign-off, all of which passed. The array's sign-off now runs
+``mbist,mbist_fault,mbist_repeat`` as one bench run on the RTL and on every
+netlist, and CI runs it on the RTL. No layout of the RTL that holds the
+batch after run A19 has been signed off with that list yet. The flat timing of the path from the
 ``mbist_en`` synchronizer into the tiles is listed in section 7.
 
 
@@ -644,9 +647,10 @@ that bind the chip or the host.
        obligation, flagged in ``STATUS.ROW_FAULT`` and ``ERROR.ROW_ENDS``
        with ``IRQ_STATUS.ERROR`` (bench run ``malformed`` passes)
      - Release 1.0
-   * - Benchmark margin
-     - 29,880 cycles against 30,000, under 1%
-     - Release 1.0
+   * - Benchmark target
+     - missed on 5 of 24 random draws: 29,238 to 30,771 cycles against
+       30,000, 29,880 on the testbench's own draw
+     - ``make bench-draws`` at commit a49cadc
    * - Tile margins
      - met with setup +23.9 ps at SS, clock slew 45.8 ps at TT (limit
        60 ps) and tile skew 58.4 ps (limit 80 ps); skew of the tile's

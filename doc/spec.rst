@@ -761,11 +761,15 @@ Figure            ``workload``  Reference model  Target
 ``job_cycles``    31,765
 ================  ============  ===============  ==========
 
-Over three random draws of the benchmark the model gives 29,212 to 29,975
-cycles for ``layer_cycles``, so the margin against the target is under 1% and
-depends on the draw. Most of the loss against the ideal comes from lanes held
-within the 32-slot window, and the model with a 64-slot window gives 26,815
-cycles. These figures supersede the first estimate of 28,300 to 28,900 cycles.
+Over 24 random draws of the benchmark (``make bench-draws``, seeds 1 to 24)
+the testbench measures 29,238 to 30,771 cycles for ``layer_cycles``, and the
+model 29,204 to 30,736. Five draws exceed the target (seeds 2, 7, 17, 19 and
+22), so the target is not met for every draw. One tile paces the array, since
+a vector is sent only when every tile has freed a buffer, and each vector
+costs about 128 times that tile's cycles a vector. On seed 7 the pacing tile
+takes 240 cycles a vector, where its lanes wait 40 to 45 cycles at the edge
+of the 32-slot window, and the target needs 233 or less. The model with a
+64-slot window gives 26,815 cycles for seed 1. These figures supersede the first estimate of 28,300 to 28,900 cycles.
 The first model also put the layer at 30,200 to 31,200 cycles without the
 landing register and at about 31,000 with unsorted groups (estimates).
 
