@@ -174,6 +174,24 @@ module mac_array_tb;
     reg_cycle <= reg_cycle + 1;
   end
 
+  // Register clock edges by core edge
+  // clk_reg_out is high for half a core cycle and falls in the time step of
+  // clk's falling edge, so its level there is a race. Each core rising edge
+  // instead notes, a quarter period later, whether clk_reg_out rose since the
+  // last note, which for the register clock means in the same time step.
+  bit reg_clock_rose = 1'b0;
+  bit reg_clock_with_edge = 1'b0;
+
+  always @(posedge clk_reg_out) begin
+    reg_clock_rose = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    reg_clock_with_edge = reg_clock_rose;
+    reg_clock_rose = 1'b0;
+  end
+
   // Job contents and flow control draw from separate generators, so a
   // change of timing in the design never changes the data of a later job.
   logic [63:0] data_state = 64'h9E3779B97F4A7C15;
@@ -357,7 +375,7 @@ module mac_array_tb;
   always @(negedge clk) begin
     if (in_reset_window(core_reset_fall, core_reset_rise, 4.5, 2.5) &&
         in_reset_window(reg_reset_fall, reg_reset_rise, 4.5, 2.5)) begin
-      if (clk_reg_out) begin
+      if (reg_clock_with_edge) begin
         fail("clk_reg_out running while both domains are in reset");
       end
     end
@@ -1657,20 +1675,30 @@ module mac_array_tb;
   // By Interface 7.1 the register logic makes its first update at the
   // first clk_reg edge after edge 4, or at edge 14 when both pins rise
   // together, and takes the waiting read one clk_reg edge later. arready
-  // stays low up to the first update. The pins fall at a falling edge with
-  // clk_reg_out at the given level. Returns what went wrong, or an empty
-  // string.
+  // stays low up to the first update. The pins fall at the falling edge
+  // after a core edge with a clk_reg edge (phase 1) or without one (phase
+  // 0). Returns what went wrong, or an empty string.
   task automatic first_read_after_reset(input bit with_core, input int low_cycles, input bit phase,
                                         output string problem);
     string pins;
     string edges;
     int    update_edge;
     int    expected_edge;
+    int    searched;
     pins = with_core ? "both reset pins" : "reg_rst_n";
     problem = "";
+
+    // falling edge of the chosen phase
+    searched = 0;
     do begin
       wait_negedge();
-    end while (clk_reg_out != phase);
+      searched++;
+    end while (reg_clock_with_edge != phase && searched < 4);
+    if (reg_clock_with_edge != phase) begin
+      problem = $sformatf("clk_reg %s on 4 core edges in a row before %s fell", phase ? "did not rise" : "rose",
+                          pins);
+      return;
+    end
     reg_rst_n = 1'b0;
     if (with_core) begin
       rst_n = 1'b0;
@@ -1734,7 +1762,7 @@ module mac_array_tb;
     end
   endtask
 
-  // Every low length from 3 to 9 cycles from both clk_reg levels at the fall
+  // Every low length from 3 to 9 cycles from both clk_reg phases at the fall
   task automatic first_read_edges(input bit with_core);
     string problem;
     string first_problem;
