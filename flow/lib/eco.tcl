@@ -202,16 +202,57 @@ proc output_iterm_of_net {net} {
 # A register more than 50 um from the leaf buffer that drives it, such as
 # an output register at its pin whose leaf serves registers in the core
 # (``u_control.busy``, 108 um away, 67.6 ps of clock slew at TT in run T9),
-# gets a buffer of its own beside it.
-proc reach_far_registers {} {
+# moves to the nearest leaf of the same tree within 50 um, or else gets a
+# buffer of its own beside it. In T10 a buffer of its own on the far leaf's
+# wire put two BIST fail registers at their output pins 57.8 ps after the
+# port registers' mean at SS (limit 50), where a leaf 1 um away clocked
+# their neighbours within 32 ps of it.
+proc tree_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_clock_buffer $driver]} {
+      return $net
+    }
+    set input [lindex [lmap i [$driver getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0]
+    set net [$input getNet]
+  }
+}
+
+proc register_leaves {} {
   global block
-  set far_pins {}
+  set leaves {}
   foreach inst [$block getInsts] {
     if {![is_clock_buffer $inst] || [set out [output_iterm $inst]] eq "NULL"
         || [set net [$out getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
-    lassign [iterm_xy $out] driver_x driver_y
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]
+          && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves [list $net {*}[iterm_xy $out] [tree_root $net]]
+    }
+  }
+  return $leaves
+}
+
+proc reach_far_registers {} {
+  global block
+  set reach [expr {50.0 * [$block getDbUnitsPerMicron]}]
+  set leaves [register_leaves]
+  set far_pins {}
+  foreach leaf $leaves {
+    lassign $leaf net driver_x driver_y
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]
@@ -219,22 +260,44 @@ proc reach_far_registers {} {
         continue
       }
       lassign [iterm_xy $iterm] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > 50.0 * [$block getDbUnitsPerMicron]} {
-        lappend far_pins [list [$net getName] [$iterm getInst] [[$iterm getMTerm] getName]]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far_pins [list $net $iterm $x $y]
       }
     }
   }
+  set moved 0
+  set buffered 0
   foreach far $far_pins {
-    lassign $far net_name inst pin_name
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name \
+    lassign $far net iterm x y
+    set root [tree_root $net]
+    set nearest NULL
+    set nearest_distance $reach
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y leaf_root
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$leaf_net ne $net && $leaf_root eq $root && $distance <= $nearest_distance} {
+        set nearest $leaf_net
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne "NULL"} {
+      $iterm disconnect
+      $iterm connect $nearest
+      incr moved
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
       -load_pins [get_pins "[$inst getName]/$pin_name"] \
       -buffer_name clock_reach -net_name clock_reach_net
     set buffer [[output_iterm_of_net [[$inst findITerm $pin_name] getNet]] getInst]
     set box [$inst getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    incr buffered
   }
-  utl::info FLW 97 "[llength $far_pins] registers over 50 um from their leaf buffer given their own buffer"
+  utl::info FLW 97 "[llength $far_pins] registers over 50 um from their leaf buffer: $moved moved to a nearer leaf of their tree, $buffered given their own buffer"
 }
 
 # ----------------------------------------------------------------------------
