@@ -434,7 +434,9 @@ proc delay_early_registers {} {
 # route reached one of its two pins (RSZ-0074, on an output of the stream
 # out port in a trial of the second round on A14). The error names only its
 # message, so the nets are read from this stage's log, kept from the
-# repair, and the repair runs again.
+# repair, and the repair runs again. Its pin swaps do not respect a net
+# kept so (ODB-0372 on A20's second round), so a timing repair that stops
+# on one runs again without them.
 proc log_matches {pattern} {
   global eco_log
   set log $eco_log
@@ -452,6 +454,12 @@ proc guarded {command} {
   for {set attempt 0} {$attempt < 8} {incr attempt} {
     if {![catch {uplevel 1 $command} message]} {
       return
+    }
+    if {[string match "*ODB-0372*" $message] && [lindex $command 0] eq "repair_timing"
+        && "-skip_pin_swap" ni $command} {
+      lappend command -skip_pin_swap
+      utl::warn FLW 107 "repair swapped pins on a net kept from it (ODB-0372): run again without pin swaps"
+      continue
     }
     if {![string match "*RSZ-0074*" $message]} {
       error $message
