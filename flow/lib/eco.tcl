@@ -458,7 +458,7 @@ proc guarded {command} {
     if {[string match "*ODB-0372*" $message] && [lindex $command 0] eq "repair_timing"
         && "-skip_pin_swap" ni $command} {
       lappend command -skip_pin_swap
-      utl::warn FLW 107 "repair swapped pins on a net kept from it (ODB-0372): run again without pin swaps"
+      utl::warn FLW 123 "repair swapped pins on a net kept from it (ODB-0372): run again without pin swaps"
       continue
     }
     if {![string match "*RSZ-0074*" $message]} {
