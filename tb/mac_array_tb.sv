@@ -277,11 +277,13 @@ module mac_array_tb;
     return in_reset_window(reg_reset_fall, reg_reset_rise, 4.5, 2.5);
   endfunction
 
+  // The windows count clk cycles, so they hold only while clk is the core
+  // clock.
   always @(posedge clk) begin
-    if (core_quiet_window() && s_axis_tready) begin
+    if (!test_mode && core_quiet_window() && s_axis_tready) begin
       fail("s_axis_tready high while the core is in reset");
     end
-    if (result_quiet_window() && m_axis_tvalid) begin
+    if (!test_mode && result_quiet_window() && m_axis_tvalid) begin
       fail("m_axis_tvalid high while the core is in reset");
     end
   end
@@ -3285,6 +3287,95 @@ module mac_array_tb;
   endtask
 
   // ==========================================================================
+  // Test: scan_clock
+  // ==========================================================================
+
+  // Under test_mode both clock multiplexers pass scan_clk, so clk_reg_out
+  // follows it with the same polarity and the core takes scan_clk's rising
+  // edges. A core reset shows the core's edges at the pins: s_axis_tready
+  // falls after edge 3, here the third scan_clk rise. The scan_clk edges
+  // clock the core with scan_en low, which is no defined mode, so both
+  // domains are reset afterwards as at power-on.
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam int  SCAN_CYCLES    = 4;
+
+  // Phase 0 is the low phase before the first rise, phase 2k - 1 the high
+  // phase after rise k. rst_n falls in phase 0.
+  localparam int  SCAN_READY_LOW_PHASE = 5;
+
+  bit scan_clock_counting = 1'b0;
+  int scan_clock_edges = 0;
+
+  always @(posedge clk_reg_out) begin
+    if (scan_clock_counting) begin
+      scan_clock_edges++;
+    end
+  end
+
+  task automatic test_scan_clock();
+    int    wrong;
+    string first_wrong;
+    string ready_seen;
+    string ready_expected;
+
+    // test mode on an idle array
+    wait_negedge();
+    test_mode = 1'b1;
+    #(period_ns / 4.0);
+
+    // scan_clk low, then whole periods, checked in the middle of each phase
+    wrong = 0;
+    first_wrong = "";
+    ready_seen = "";
+    ready_expected = "";
+    scan_clock_edges = 0;
+    scan_clock_counting = 1'b1;
+    for (int phase = 0; phase <= 2 * SCAN_CYCLES; phase++) begin
+      if (phase > 0) begin
+        scan_clk = ~scan_clk;
+      end
+      #(SCAN_PERIOD_NS / 4.0);
+      if (clk_reg_out !== scan_clk) begin
+        if (wrong == 0) begin
+          first_wrong = $sformatf("clk_reg_out %b in the middle of scan_clk phase %0d (scan_clk %b)", clk_reg_out,
+                                  phase, scan_clk);
+        end
+        wrong++;
+      end
+      ready_seen = {ready_seen, $sformatf("%b", s_axis_tready)};
+      ready_expected = {ready_expected, phase < SCAN_READY_LOW_PHASE ? "1" : "0"};
+      if (phase == 0) begin
+        rst_n = 1'b0;
+      end
+      #(SCAN_PERIOD_NS / 4.0);
+    end
+    scan_clock_counting = 1'b0;
+    if (wrong > 0) begin
+      fail($sformatf("test_mode: %s, %0d of %0d phases differ from scan_clk", first_wrong, wrong,
+                     2 * SCAN_CYCLES + 1));
+    end
+    if (scan_clock_edges != SCAN_CYCLES) begin
+      fail($sformatf("test_mode: clk_reg_out rose %0d times in %0d scan_clk periods", scan_clock_edges,
+                     SCAN_CYCLES));
+    end
+    if (ready_seen != ready_expected) begin
+      fail($sformatf("test_mode: s_axis_tready %s in scan_clk phases 0 to %0d after rst_n fell, expected %s",
+                     ready_seen, 2 * SCAN_CYCLES, ready_expected));
+    end
+    $display("scan_clock: %0d scan_clk periods of %0.1f ns, %0d phases wrong, %0d clk_reg_out edges, tready %s",
+             SCAN_CYCLES, SCAN_PERIOD_NS, wrong, scan_clock_edges, ready_seen);
+
+    // back to func, scan_clk stopped low, core still in reset
+    wait_negedge();
+    test_mode = 1'b0;
+
+    // both domains restart
+    power_on();
+    check_defaults("after test mode");
+    stream_resync("test mode");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3321,6 +3412,7 @@ module mac_array_tb;
         "virus":        run_case("virus");
         "idle":         begin
                           test_idle();
+                          test_scan_clock();
                           test_idle_plan();
                         end
         "core_reset":   begin
