@@ -265,7 +265,9 @@ proc reach_far_registers {} {
       }
     }
   }
-  set moved 0
+  # Buffers first: a pin moved by odb ahead of insert_buffer leaves the
+  # estimated parasitics inconsistent (EST-0104 in A20's first round).
+  set moves {}
   set buffered 0
   foreach far $far_pins {
     lassign $far net iterm x y
@@ -281,9 +283,7 @@ proc reach_far_registers {} {
       }
     }
     if {$nearest ne "NULL"} {
-      $iterm disconnect
-      $iterm connect $nearest
-      incr moved
+      lappend moves [list $iterm $nearest]
       continue
     }
     set inst [$iterm getInst]
@@ -297,6 +297,12 @@ proc reach_far_registers {} {
     $buffer setPlacementStatus PLACED
     incr buffered
   }
+  foreach move $moves {
+    lassign $move iterm nearest
+    $iterm disconnect
+    $iterm connect $nearest
+  }
+  set moved [llength $moves]
   utl::info FLW 97 "[llength $far_pins] registers over 50 um from their leaf buffer: $moved moved to a nearer leaf of their tree, $buffered given their own buffer"
 }
 
