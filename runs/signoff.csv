@@ -30,15 +30,15 @@ mac_tile,bench_virus_cycles,3814
 mac_tile,bench_virus_end_ns,3904
 mac_tile,bench_virus_layer_cycles,2628
 mac_tile,bench_virus_start_ns,1277
-mac_tile,cell_area_um2,7271.13
+mac_tile,cell_area_um2,7202.67
 mac_tile,core_area_um2,19583.3
 mac_tile,die_area_um2,19852.3
 mac_tile,excepted_endpoints,0
 mac_tile,exceptions,6
-mac_tile,hold_slack_ns,0.01758
+mac_tile,hold_slack_ns,0.016428
 mac_tile,period_ns,1
-mac_tile,power_mw,46.0436
-mac_tile,setup_slack_ns,0.023857
-mac_tile,synth_cells,48481
+mac_tile,power_mw,45.2834
+mac_tile,setup_slack_ns,0.029579
+mac_tile,synth_cells,48463
 mac_tile,timed_endpoints,37797
-mac_tile,wire_length_um,300883
+mac_tile,wire_length_um,295853

@@ -461,9 +461,9 @@ proc guarded {command} {
     if {![catch {uplevel 1 $command} message]} {
       return
     }
-    if {[string match "*ODB-0372*" $message] && [lindex $command 0] eq "repair_timing"
-        && "-skip_pin_swap" ni $command} {
-      lappend command -skip_pin_swap
+    if {[string match "*ODB-0372*" $message] && [string match "repair_timing *" $command]
+        && [string first -skip_pin_swap $command] < 0} {
+      append command " -skip_pin_swap"
       utl::warn FLW 123 "repair swapped pins on a net kept from it (ODB-0372): run again without pin swaps"
       continue
     }

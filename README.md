@@ -10,40 +10,33 @@ SRAMs in ping-pong and a 32-slot activation window. The top parses the
 them, merges the partial sums onto the 128-bit output stream and holds the
 AXI4-Lite registers on a divided clock.
 
-This commit signs off Miltenberg-MAC as a whole: run A19 is release 1.0's
-array with the skew stage of commit e4fa94c after its ECO stage, built
-and judged by one `make signoff THREADS=10 SIGNOFF_JOBS_TILE=4
-SIGNOFF_JOBS_TOP=8 SIGNOFF_FLAGS=--record` in a clean checkout of
-e4fa94c (runs/2026-12-24_skew_stage.rst). Its build folder began as a
-copy of the release run's, and the flow's content stamps ran again only
-the tile's final stage (same database bit for bit), the array's skew and
-final stages, both sign-off runs, the own checks and the hand-off views.
-In that run the array's sign-off, begun beside the tile's, failed only
-its levels check, which wants the tile's finished run; `make signoff`
-now runs it after the tile's (commit 5949f44), and `make signoff-top`
-run again in the same checkout after the tile's run passed.
+This commit is not signed off as a whole. It holds a batch of RTL changes
+after run A19 (commit a49cadc, design review rows 60 to 62): the window
+releases the last vector's buffer when a tile's rows all end early (a job
+sequence hung on it), the register clock is the core clock through a clock
+gate that passes every second pulse (the divider flop's clock let the RTL
+sample core values one register clock edge early), and the `mbist_en`
+synchronizer has no reset (a core reset during MBIST opened the stream
+input). The layout is being rebuilt on it (runs/2026-12-25_rtl_batch.rst):
 
-- `mac_tile` (T9): SIGNOFF PASS, 28 checks passed.
-- `mac_array` (A19): SIGNOFF PASS, 30 checks passed (setup and hold in
-  every mode and corner, clocks, electrical, IR, LVS, routing, DRC over
-  420 windows, equivalence, gate-level simulation, the planted SRAM fault,
-  mutants, coverage and the levels check among them).
-- Own checks, all in the same `make signoff`: floorplan (both levels),
-  scan shift, four-state reset, flat timing, skew through the hierarchy
-  (89.9 ps at SS against 100 ps), Vt mix, idle power, clock budget,
-  combined IR and the hand-off views pass, and every bad case is
-  rejected. `make signoff` itself ended with an error, because its summary
-  also holds the first, failed array verdict.
+- `mac_tile` (T11, RTL of a49cadc, flow of 24898e6): SIGNOFF PASS, 28
+  checks passed, built from an empty folder at 10 threads (T10) with its
+  ECO, final and view stages run again on the mended ECO stage.
+- `mac_array` (A21, on T11): built through routing and its ECO stage in
+  this checkout's flow; its skew plan, final stage and sign-off have not
+  run, so the array of this RTL is not signed off.
 
-Release 1.0 is commit c823f30 (tag `release-1.0`): the design of 6b9d15d,
-built by `make signoff` from an empty build folder, which rebuilt T9 and
-A18 bit for bit and ended SIGNOFF PASS on both levels, with skew through
-the hierarchy at 127.5 ps against 100 ps left open
-(runs/2026-12-23_release.rst).
+The last design signed off at both levels is A19 (commit e4fa94c, RTL
+before the batch): `mac_tile` T9 SIGNOFF PASS (28), `mac_array` A19
+SIGNOFF PASS (30), every own check passing, skew through the hierarchy
+89.9 ps at SS (runs/2026-12-24_skew_stage.rst). Release 1.0 is commit
+c823f30 (tag `release-1.0`), the design of 6b9d15d built by `make signoff`
+from an empty folder (runs/2026-12-23_release.rst). The benchmark target
+is missed on five of 24 random draws of the layer (signoff/pending).
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
-The picture shows the routed tile (run T9): the six SRAMs along the north
+The picture shows the routed tile (run T11): the six SRAMs along the north
 edge in three pairs, the lanes below the weight SRAMs, the window under the
 activation pair, and the result path along the south edge, where every pin
 faces the spine. The routed array (run A18, release run; A19 adds two cells to it) is in doc/figures/mac_array_route.png:
@@ -52,80 +45,77 @@ spine. Global-routing congestion maps (doc/figures/*_congestion.png; the
 tiles count as full at the top, which may use only M7 over them) and static
 VDD and VSS drop maps on the virus workload (doc/figures/*_ir_vdd.png,
 *_ir_vss.png, drawn by scripts/ir_map.py from the sign-off runs' pin
-voltages) sit beside them.
+voltages, those of the tile from T9's run) sit beside them.
 
 ## Targets and results
 
 The table lists each target of the specification against the measured
-figure. Every figure comes from A19's run of commit e4fa94c: the sign-off
-of each level, or the own check that the row names. Every
-timing, IR and power figure rests on the SRAMs' typical-only timing or
-power view and is an estimate.
+figure. The tile's column comes from T11's sign-off, on the RTL of this
+commit. The array's column comes from A19's run of commit e4fa94c, whose
+RTL lacks the batch, and stands until the array of this RTL is signed off.
+Throughput comes from `make bench-draws` on this RTL. Every timing, IR and
+power figure rests on the SRAMs' typical-only timing or power view and is
+an estimate.
 
-| Target (specification) | Limit | mac_tile (T9) | mac_array (A19) |
+| Target (specification) | Limit | mac_tile (T11, this RTL) | mac_array (A19, RTL of e4fa94c) |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +23.9 ps | +20.3 ps at SS, +130.1 ps at TT, +186.5 ps at FF |
-| Hold at SS, TT and FF, every mode | slack >= 0 | +17.6 ps at FF | +6.5 ps at SS, +9.4 ps at TT, +3.7 ps at FF |
-| Skew within a tile | 80 ps | 58.4 ps at SS (sign-off); 60.8 ps at SS (`check-skew`) | 60.8 ps at SS inside the array (`check-skew`) |
-| Skew through the hierarchy | 100 ps | -- | 89.9 ps at SS, 90.8 ps at TT, 90.7 ps at FF (`check-skew`; release 1.0: 127.5 ps at SS) |
-| Clock slew at TT | 60 ps | 45.8 ps | 40.3 ps |
-| Port registers from their mean | 50 ps | 37.5 ps at SS over 441 | 32.9 ps at SS over 571 |
-| Signal slew at SS | 0.32 ns | 0.253 ns worst | 0.304 ns worst |
-| SLVT share of cells | 25% | 5.9% (3,413 of 57,920) | 4.9% (2,279 of 46,105) (`check-vt`) |
+| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +29.6 ps | +20.3 ps at SS, +130.1 ps at TT, +186.5 ps at FF |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +32.4 ps at SS, +21.9 ps at TT, +16.4 ps at FF | +6.5 ps at SS, +9.4 ps at TT, +3.7 ps at FF |
+| Skew within a tile | 80 ps | 45.3 ps (sign-off) | 60.8 ps at SS inside the array (`check-skew`) |
+| Skew through the hierarchy | 100 ps | -- | 89.9 ps at SS, 90.8 ps at TT, 90.7 ps at FF (`check-skew`) |
+| Clock slew at TT | 60 ps | 43.2 ps | 40.3 ps |
+| Port registers from their mean | 50 ps | 28.5 ps at SS over 462 (T10: 57.8 ps, section 3 of the run record) | 32.9 ps at SS over 571 |
+| Signal slew at SS | 0.32 ns | 0.254 ns worst | 0.304 ns worst |
+| SLVT share of cells | 25% | 6.1% (flow report) | 4.9% (2,279 of 46,105) (`check-vt`) |
 | Idle power against full load | 14% | -- | 2.94%: 6.42 mW idle against 218.17 mW at full load, standard cells at TT (`check-idle-power`) |
-| Static IR at 1.25 x virus power, per rail | 3% | 0.367% VDD, 0.277% VSS at virus power (share 0.4%) | 1.523% VDD, 1.529% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26% (`check-ir-sum`) |
-| Power on the virus at TT | -- | 46.04 mW (SRAMs at their model's 2.85 mW) | 383.7 mW |
+| Static IR at 1.25 x virus power, per rail | 3% | 0.304% VDD, 0.300% VSS at virus power (share 0.4%) | 1.523% VDD, 1.529% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26% (`check-ir-sum`) |
+| Power on the virus at TT | -- | 45.28 mW (SRAMs at their model's power) | 383.7 mW |
 | Outline | tile 19,860 um2, array 207,200 um2 | 19,852 um2 (199.26 x 99.63 um) | 207,167 um2 (837.648 x 247.320 um) |
-| Placed cells | -- | 57,920 standard cells, 6 SRAMs | 46,105 standard cells and 8 tiles; 509,465 standard cells flat with 48 SRAMs |
-| Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | 29,880 cycles (bench `benchmark`) |
+| Placed cells | -- | 57,198 standard cells, 6 SRAMs | 46,105 standard cells and 8 tiles; 509,465 standard cells flat with 48 SRAMs |
+| Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | missed: 29,238 to 30,771 cycles over 24 draws, five above 30,000 (`make bench-draws`, this RTL); 29,880 on the bench's own draw |
 | DRC, LVS, routing | clean | clean | clean (DRC on the 420 windows drawn, LVS as a trace of the metal to the cells' pins) |
 | Scan shift, all chains, final netlist | pass | pass: 2 chains of 2,980 (`check-scan-tile`) | pass: 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`) |
-| Memory BIST, 48 SRAMs, final netlist | pass | -- | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults) |
+| Memory BIST, 48 SRAMs, final netlist | pass | pass: `mbist` in the tile's gate-level runs | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults); `mbist_repeat` joined the run list after A19 |
 | Four-state reset, control outputs known | pass | -- | pass: no unknown sample over 257 cycles (`check-xprop`) |
 | Flat timing across the hierarchy | pass | -- | pass: setup +20.3 ps at SS, hold +3.7 ps at FF in every mode (`check-flat-timing`) |
-| Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% (survivors below) |
-| Line and branch coverage | sign-off | 98.8%, 98.6% | 98.1%, 96.7% |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% in A19; 93.3%, 95% on this RTL (survivors below) |
+| Line and branch coverage | sign-off | 98.8%, 99.1% | 98.1%, 96.7% |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS for A19; the array of this RTL is not signed off |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model
-(model/), the RTL of both levels with the batch of changes after the freeze
-(specification 11.3), the self-checking testbench (14 runs, coverage and
-mutants in CI), constraints for the functional, shift and memory-BIST modes,
-the Tcl flow from synthesis through the ECO stage (and at the array the
-skew stage) to GDS and timing views, the hand-off views (`make handoff`),
-and the project's own checks, each with the bad case that it rejects. In
-A19's run both levels end SIGNOFF PASS, and every own check passes, skew
-through the hierarchy included.
+(model/), the RTL of both levels with the batch after A19, the
+self-checking testbench (14 runs, coverage and mutants in CI, the checks
+of design review rows 60 to 62 among them, each seen to fail on the RTL
+before the batch), constraints for the functional, shift and memory-BIST
+modes, the Tcl flow from synthesis through the ECO stage (and at the array
+the skew stage) to GDS and timing views, the hand-off views (`make
+handoff`), and the project's own checks, each with the bad case that it
+rejects. The tile of this RTL (T11) is signed off.
 
-Open (signoff/pending holds no row: no check misses):
+Open:
 
-- The release run's `make signoff` was stopped between its steps and
-  the rest started by hand in its checkout; its skew check and the skew
-  check's bad case were judged with scripts/check_skew.tcl on the run's own
-  timing sessions, since the check target's second pass of sessions was
-  stopped to give the array's sign-off the machine.
-- A19's build folder began with the release run's stages, whose inputs
-  e4fa94c left unchanged; no run of e4fa94c or later has built every stage
-  from an empty folder. Its array sign-off was run again by hand as its
-  make target after the tile's (review row 59).
-- flow/lib/eco_route.tcl, the skew stage's route procedures, repeats
-  those of flow/lib/eco.tcl; the ECO stage is to source it at the next
-  rebuild of both levels, since a change of its script runs both ECO
-  stages again. The skew plan (flow/mac_array/skew_changes.tcl) is tied to
-  A18's ECO database by its checksum and must be read again
-  (`make skew-plan top_FINAL_FROM=5_3_eco`) once that database changes.
-- The ECO stage's first round at the array took 123 minutes: its
-  incremental route did not converge and its second route stopped on
-  DRT-1231 at a scan input pin of the scheduler's plan table, so the
-  whole design was routed again.
+- Throughput (signoff/pending, row `throughput`): over 24 random draws of
+  the benchmark layer `layer_cycles` is 29,238 to 30,771 cycles, and five
+  draws exceed 30,000. One tile paces the array, and its lanes wait at the
+  edge of the 32-slot window. On seed 22 the bench runs 293 cycles above
+  the reference model, against 33 to 41 on the other draws, and that gap
+  is not explained.
+- The array of this RTL (A21) has no skew plan, final stage, sign-off or
+  own checks yet. The skew plan (flow/mac_array/skew_changes.tcl) and its
+  hand-chosen leaves (flow/mac_array/skew_leaves.tcl) are those of A18's
+  ECO database, whose checksum the plan keeps, so the skew stage stops on
+  A21's until `make skew-plan top_FINAL_FROM=5_3_eco` reads A21's arrivals
+  and the leaves are chosen again. `make signoff` from an empty folder has
+  therefore not run on this RTL, and the own checks' figures in the array
+  column are A19's.
+- A20, the array on T10 (the tile before the ECO stage's leaf change),
+  was built for the clock stage's register clock gate and the ECO stage's
+  retry on ODB-0372; it is not a result.
 - `make final-abstract-top` stops at TT, because the array's settings
   name no TT view of the tile. The flow and sign-off do not use those
   views, and the hand-off views are written.
-- The benchmark margin is under 1% and depends on the random draw (the
-  model gives 29,212 to 29,975 over three draws;
-  runs/2026-12-20_throughput.rst).
 
 Sign-off limits stand as locked; no row of signoff/pending asks for a
 different limit.
@@ -138,7 +128,13 @@ which draws its mutants from the RTL as it stands, caught 28 of 30 and
 19 of 20 (93.3% and 95%) in A14's sign-off run at commit 4d9b16b, and the
 same shares in every array run since, the release run's included. The
 tile's runs on its rebuilt final database, the release run's included,
-gave the same shares as T9's. The survivors are:
+gave the same shares as T9's, and so did T11's sign-off and the array's
+mutant check on the RTL of this commit (`signoff run --only
+bench,mutants`). On the RTL of this commit the array's draw first left a
+fifth survivor, the core clock mux's scan clock input inverted
+(`clock_mux.sv:13`), which no run reached because none raised
+`test_mode`; the `idle` run now checks `clk_reg_out` and the core's
+edges under `test_mode` and catches it. The survivors are:
 
 | Level | Place | Mutant |
 |---|---|---|
@@ -202,6 +198,11 @@ DRC, in 420 windows, wants 8 or more. `SIGNOFF_FLAGS=--record` writes the
 runs' figures to runs/signoff.csv. `make handoff` writes the hand-off views
 of both levels into build/handoff/. `make maps-tile` and `make maps-top`
 draw the congestion and drop maps once a level's sign-off run has ended.
+The array's skew stage stops on any ECO database other than the one that
+its plan names, so after a change ahead of it `make skew-plan
+top_FINAL_FROM=5_3_eco` must read the plan again before `make signoff` can
+finish. `make bench-draws` plays the benchmark layer over seeds 1 to 24
+(outside CI, about 10 minutes).
 
 ## Tools
 
