@@ -39,6 +39,10 @@ A16  mac_array  29ec465  final, GDS      -32.2   -387.3  -27.8    0         0   
 A17  mac_array  683b06d  final, GDS      +18.7   0       +4.0     0         0    7,244     46,106
 A18  mac_array  ac8bf7f  final, GDS      +17.2   0       +4.0     0         0    7,244     46,103
 A19  mac_array  e4fa94c  final, GDS      +17.2   0       +3.7     0         0    7,244     46,105
+T10  mac_tile   a49cadc  final, GDS      +29.1   0       +7.6     0         0    7,203     57,199
+T11  mac_tile   a49cadc  final, GDS      +29.6   0       +17.3    0         0    7,203     57,198
+A20  mac_array  a49cadc  ECO, round 1    -5.1    -5.1    -7.3     0         0    --        --
+A21  mac_array  a49cadc  detailed route  -18.6   -55.5   -16.9    0         0    7,306     46,698
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -85,6 +89,9 @@ Records of the runs that decided something:
   enable, the array's clock stage repairs and its hold repair with one
   corner a session (T8, A8, A9); T8 signed off, and the whole sign-off run
   of A9.
+* 2026-12-25_rtl_batch.rst: the RTL batch after A19, the benchmark over
+  24 draws, the tile rebuilt and signed off (T10, T11), the array on it
+  (A20, A21).
 
 A10's figures are those of its clock stage (it was stopped in global
 routing), and T9's RTL column names the batch; its ECO and view stages ran
@@ -109,6 +116,17 @@ second round delays no register of the register domain. The release run
 built T9, with its final stage, and A18 again with the same databases, so
 it adds no row. A19 is A18's ECO database with the skew stage of commit
 e4fa94c after it; its other stages are the release run's.
+
+T10 was built from an empty folder on the RTL batch of a49cadc; its
+sign-off failed on the port registers' spread alone. T11 is T10's routed
+database with the ECO stage of 24898e6, which moves a far register to a
+nearer leaf, and is signed off. A20 is the array on T10's views, built to
+try the register clock gate in the clock stage; its ECO stage stopped in
+its second round (ODB-0372, then STA-0571 in the retry), which commits
+74cb453 and 86cd075 mend. A21 is the array on T11's views, built by make
+in the checkout of 24898e6 through detailed routing, with its ECO stage
+run at 86cd075 by the same commands outside make (section 4 of the run
+record).
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the
