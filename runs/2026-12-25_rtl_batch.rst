@@ -165,3 +165,31 @@ Stage        Cells   Area um2  Setup ps  TNS ps  Hold ps
 
 Global routing ended without overflow and detailed routing without a
 violation.
+
+Its ECO stage's rounds, as the rounds file lists them (setup WNS and TNS
+at SS, hold WNS and TNS, slew pins; ps)::
+
+    result 5_2_route  -18.6  -55.5  -16.9  -3113.5  0
+    round 1: cells: 740 new, 23 changed, 836 with pins swapped; nets routed again: 2920; router violations: 0
+    result 5_3_eco_1  +6.0    0.0   -9.3    -12.8   0
+
+The first round met setup and slew in 17 minutes and left hold at
+-9.3 ps. The second round's incremental route stopped on DRT-1231 at the
+scan enable of ``u_scheduler.u_plan_table.entries[806]``, as A18's first
+round did on that table, and its whole-design route from a fresh global
+route had not ended when this record was written; nothing after it ran.
+
+5 What was not run
+==================
+
+* The array of this RTL has no skew plan, skew stage, final stage,
+  sign-off run or own checks. Its skew plan and leaves are A18's and must
+  be read again from A21's ECO database once that stage ends.
+* No ``make signoff`` has run from an empty folder on this RTL. T11 and
+  A21 were built by make in two checkouts, T11's build folder a copy of
+  T10's, and A21's ECO stage outside make.
+* The array's mutant and bench checks ran on the RTL of this batch
+  (``signoff run --only bench,mutants``: 16 of 16 bench items, 28 of 30
+  and 19 of 20 mutants caught); the gate-level runs, the list
+  ``mbist,mbist_fault,mbist_repeat`` on netlists among them, did not run
+  at the array.

@@ -42,7 +42,7 @@ A19  mac_array  e4fa94c  final, GDS      +17.2   0       +3.7     0         0   
 T10  mac_tile   a49cadc  final, GDS      +29.1   0       +7.6     0         0    7,203     57,199
 T11  mac_tile   a49cadc  final, GDS      +29.6   0       +17.3    0         0    7,203     57,198
 A20  mac_array  a49cadc  ECO, round 1    -5.1    -5.1    -7.3     0         0    --        --
-A21  mac_array  a49cadc  detailed route  -18.6   -55.5   -16.9    0         0    7,306     46,698
+A21  mac_array  a49cadc  ECO, round 1    +6.0    0       -9.3     0         0    --        --
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -124,9 +124,11 @@ nearer leaf, and is signed off. A20 is the array on T10's views, built to
 try the register clock gate in the clock stage; its ECO stage stopped in
 its second round (ODB-0372, then STA-0571 in the retry), which commits
 74cb453 and 86cd075 mend. A21 is the array on T11's views, built by make
-in the checkout of 24898e6 through detailed routing, with its ECO stage
-run at 86cd075 by the same commands outside make (section 4 of the run
-record).
+in the checkout of 24898e6 through detailed routing (setup -18.6 ps, TNS
+-55.5 ps, hold -16.9 ps, 7,306 um2, 46,698 cells), with its ECO stage run
+at 86cd075 by the same commands outside make; its row gives the first
+round, and the second was still routing when the record was written
+(section 4 of the run record).
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the

@@ -22,9 +22,12 @@ input). The layout is being rebuilt on it (runs/2026-12-25_rtl_batch.rst):
 - `mac_tile` (T11, RTL of a49cadc, flow of 24898e6): SIGNOFF PASS, 28
   checks passed, built from an empty folder at 10 threads (T10) with its
   ECO, final and view stages run again on the mended ECO stage.
-- `mac_array` (A21, on T11): built through routing and its ECO stage in
-  this checkout's flow; its skew plan, final stage and sign-off have not
-  run, so the array of this RTL is not signed off.
+- `mac_array` (A21, on T11): built through detailed routing (setup
+  -18.6 ps, hold -16.9 ps, no overflow, no router violation) and one ECO
+  round (setup +6.0 ps, hold -9.3 ps, slew met); its second ECO round met
+  DRT-1231 and its whole-design route had not ended, and its skew plan,
+  final stage and sign-off have not run, so the array of this RTL is not
+  signed off.
 
 The last design signed off at both levels is A19 (commit e4fa94c, RTL
 before the batch): `mac_tile` T9 SIGNOFF PASS (28), `mac_array` A19
