@@ -45,6 +45,9 @@ if {![info exists eco_full_reroute]} {
 if {![info exists eco_pad_sites]} {
   set eco_pad_sites 0
 }
+if {![info exists eco_port_reference_extracted]} {
+  set eco_port_reference_extracted 0
+}
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set rounds_file $build_dir/reports/5_3_eco_rounds.txt
@@ -73,8 +76,30 @@ if {![info exists eco_estimate_changed_nets]} {
 if {$eco_estimate_changed_nets} {
   estimate_parasitics -placement
 }
+
+# The port budgets count from the register clock pin nearest the mean
+# arrival, which at_mean_arrival chooses when the constraints are read, and
+# sign-off reads them over the extracted wires. Chosen at the load, before
+# any wire was read, the reference on A21's first-round database put the
+# stream inputs' hold at FF at -19.0 ps, where wires first and then the
+# constraints, one corner loaded, give -11.6 ps, and the second round
+# buffered 207 endpoints for it. Where a level's ECO settings ask for it,
+# the constraints are read again over the extracted wires, and the wires
+# once more after them, since the constraints set the port loads. The
+# tile's ECO was built and signed off (T11) with the choice at the load.
+proc read_port_reference {stage} {
+  global build_dir
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/$stage.spef
+  }
+}
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/$source_stage.spef
+}
+if {$eco_port_reference_extracted} {
+  read_port_reference $source_stage
 }
 set block [ord::get_db_block]
 
@@ -625,6 +650,9 @@ if {[llength $unrouted] > 0} {
 }
 save_design 5_3_eco_$round
 extract_corners 5_3_eco_$round
+if {$eco_port_reference_extracted} {
+  read_port_reference 5_3_eco_$round
+}
 set figures [eco_figures]
 note_line result 5_3_eco_$round $figures
 report_paths [expr {$eco_rounds == 1 ? "after" : "round_$round"}]

@@ -37,3 +37,7 @@ set eco_full_reroute     1
 # New and changed cells keep a free site on either side while they are
 # legalized (flow/lib/eco.tcl, A15's first round).
 set eco_pad_sites        1
+
+# The port budgets' reference pin is chosen over the extracted wires
+# (flow/lib/eco.tcl).
+set eco_port_reference_extracted 1
