@@ -172,6 +172,24 @@ proc seed_guide {name x_low x_high members} {
     $name $x_low $x_high $count]
 }
 
+# ----------------------------------------------------------------------------
+# West pin field
+# ----------------------------------------------------------------------------
+# The stream input and the register port enter over the spine's height on
+# the west edge, 375 pins on M4 and M6. A strip of the spine along
+# them holds no cells, so that their wires can reach the stream registers
+# behind it and the hold cells added on those inputs find room there. On
+# A21 the placer packed 112 of the 256 stream input registers within 8 um
+# of the edge, and 376 of the 601 violations that the ECO's route left lay
+# there.
+# It covers the spine's rows clear of the tiles' keep-outs, which the taps
+# stage leaves whole, and not their end caps.
+set pin_field_depth [on_sites 8.0]
+set end_cap_width   [expr {double([[[ord::get_db] findMaster $tap_cell] getWidth]) / $dbu}]
+odb::dbBlockage_create $block [expr {round(($core_margin + $end_cap_width) * $dbu)}] \
+  [lindex $spine_rows 0 0] [expr {round($pin_field_depth * $dbu)}] \
+  [expr {[lindex $spine_rows end 0] + round($row_height * $dbu)}]
+
 # The stream gate's enable registers for accepted beats and for the busy
 # flags of each end start at their end.
 set west_members [guide_members {
@@ -179,7 +197,7 @@ set west_members [guide_members {
   u_tile_tracker.* u_job_tracker.* u_reg_block.* u_event_hold.*
 }]
 set west_end [expr {max($west_channel + $tile_width / 2.0, [guide_length $west_members])}]
-seed_guide west 0.0 [on_sites $west_end] $west_members
+seed_guide west $pin_field_depth [on_sites [expr {$pin_field_depth + $west_end}]] $west_members
 
 # The core reset reaches every register of the array and the clock gate
 # enables at the east end, so its synchronizer sits at the middle of the
