@@ -259,6 +259,22 @@ set cone_x [expr {$register_gate_x + 2 * ([[$register_gate getBBox] xMax] - [[$r
 foreach inst $cone {
   $inst setLocation $cone_x $sync_y
 }
+
+# The gate's test enable is tied low by a cell of its own, which placement
+# left among the clock and reset logic at the middle of the spine. On A22
+# its 317 um wire gave the pin 498 ps of slew at SS. Tie cells on the
+# gate's pins move with it.
+set tie_x [expr {$cone_x + 4 * ([[$register_gate getBBox] xMax] - [[$register_gate getBBox] xMin])}]
+foreach iterm [$register_gate getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [single_load_driver [$iterm getNet]]
+  if {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]} {
+    $driver setLocation $tie_x $sync_y
+    utl::info FLW 124 "[$driver getName] on the register clock gate's [[$iterm getMTerm] getName] moved beside it"
+  }
+}
 utl::info FLW 76 [format "register clock gate moved beside the register reset synchronizer at (%.1f, %.1f) um with %d gates of its enable" \
   [expr {double($register_gate_x) / $dbu}] [expr {double($sync_y) / $dbu}] [llength $cone]]
 
