@@ -17,8 +17,9 @@ Miltenberg-MAC Interface reaches. Rows 15 to 19 come from a second reading. Row
 runs, the four-state simulation and gate-level simulation after the first
 layouts. Rows 26 and 27 come from the first routed array, rows 28 to 37
 from the reports and sign-off of runs T8 and A9, rows 38 to 59 from the
-closure runs that followed, and rows 60 to 64 from simulation at the block's
-ports and random draws of the benchmark layer after run A19. Section numbers refer
+closure runs that followed, rows 60 to 64 from simulation at the block's
+ports and random draws of the benchmark layer after run A19, and rows 65 to
+67 from the array's ECO runs on that RTL. Section numbers refer
 to the Miltenberg-MAC Specification unless the Miltenberg-MAC Interface is
 named.
 
@@ -732,3 +733,32 @@ named.
      - The array's sign-off bench list runs ``mbist,mbist_fault,mbist_repeat``
        as one run.
      - The sign-off bench and gate-level runs, in CI on the RTL
+   * - 65
+     - The ECO stage read the constraints at its load, before any wire, so
+       the port budgets' reference pin (the register clock pin nearest the
+       mean arrival) was picked on unextracted arrivals. On A21's
+       first-round database the stream inputs' hold at FF read -19.0 ps in
+       the ECO and -11.6 ps the way sign-off reads it, and a round that
+       looked nearly closed was not.
+     - high
+     - At the array the ECO stage reads the constraints again over the
+       extracted wires, at its load and after each round's extraction.
+     - A22's ECO rounds, checked one corner a session with the wires read
+       first
+   * - 66
+     - The placer packed 112 of the 256 stream input registers within 8 um
+       of the west edge, among 375 pins. The ECO's hold cells on those
+       inputs had no room, and its route stood at 601 violations, 376 of
+       them in that strip.
+     - high
+     - A strip 8 um deep of the spine along the west pins holds no cells
+       (section 8.2).
+     - A22: the first ECO round routed 569 new cells with no violation
+   * - 67
+     - The clock stage moved the register clock gate 317 um west and left
+       the tie cell on its test enable behind, which gave that pin 498 ps
+       of slew at SS against 320 ps.
+     - medium
+     - Tie cells that drive the register clock gate's inputs alone move
+       with it.
+     - A23's ECO rounds, which count the slew pins of every round

@@ -884,7 +884,12 @@ bus and result bus stages stand under that pair. The core reset
 synchronizer, the test control, the arbiter and the pair stages are anchored
 at their seeds through global placement, because placement left free drew
 them towards the stream gate and the west pins (design review row 39). The
-register clock divider is placed freely (design review row 42). Top-level
+register clock divider is placed freely (design review row 42). The 375
+pins of the stream input and the register port enter the spine on the west
+edge, on M4 and M6, and a strip 8 um deep of the spine's rows along them
+holds no cells, so that the stream input registers stand behind the pins
+and the hold cells on those inputs find room (design review row 66).
+Top-level
 signals stay in the spine and the channels and route up to M7. Power uses M8
 and M9.
 

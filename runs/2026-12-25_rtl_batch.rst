@@ -176,15 +176,18 @@ at SS, hold WNS and TNS, slew pins; ps)::
 The first round met setup and slew in 17 minutes and left hold at
 -9.3 ps. The second round's incremental route stopped on DRT-1231 at the
 scan enable of ``u_scheduler.u_plan_table.entries[806]``, as A18's first
-round did on that table, and its whole-design route from a fresh global
-route had not ended when this record was written; nothing after it ran.
+round did on that table, took that net up and routed again. Read the way
+sign-off reads them, these figures were not those of the database: the
+round had picked the port budgets' reference before any wire was read, and
+the second round buffered 207 endpoints for it (runs/2026-12-25_array_eco_closure.rst,
+where A21's ECO ends).
 
 5 What was not run
 ==================
 
 * The array of this RTL has no skew plan, skew stage, final stage,
-  sign-off run or own checks. Its skew plan and leaves are A18's and must
-  be read again from A21's ECO database once that stage ends.
+  sign-off run or own checks in this record; the array's later runs are
+  in runs/2026-12-25_array_eco_closure.rst.
 * No ``make signoff`` has run from an empty folder on this RTL. T11 and
   A21 were built by make in two checkouts, T11's build folder a copy of
   T10's, and A21's ECO stage outside make.

@@ -43,6 +43,8 @@ T10  mac_tile   a49cadc  final, GDS      +29.1   0       +7.6     0         0   
 T11  mac_tile   a49cadc  final, GDS      +29.6   0       +17.3    0         0    7,203     57,198
 A20  mac_array  a49cadc  ECO, round 1    -5.1    -5.1    -7.3     0         0    --        --
 A21  mac_array  a49cadc  ECO, round 1    +6.0    0       -9.3     0         0    --        --
+A22  mac_array  a49cadc  ECO, round 3    +8.0    0       +5.0     0         0    --        --
+A23  mac_array  a49cadc  detailed route  -23.7   -95.7   -7.4     0         0    7,323     46,771
 ===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
@@ -92,6 +94,9 @@ Records of the runs that decided something:
 * 2026-12-25_rtl_batch.rst: the RTL batch after A19, the benchmark over
   24 draws, the tile rebuilt and signed off (T10, T11), the array on it
   (A20, A21).
+* 2026-12-25_array_eco_closure.rst: the port budgets' reference in the
+  ECO stage, the west pin strip and the register clock gate's tie cell
+  (A21's ECO, A22, A23).
 
 A10's figures are those of its clock stage (it was stopped in global
 routing), and T9's RTL column names the batch; its ECO and view stages ran
@@ -127,8 +132,15 @@ its second round (ODB-0372, then STA-0571 in the retry), which commits
 in the checkout of 24898e6 through detailed routing (setup -18.6 ps, TNS
 -55.5 ps, hold -16.9 ps, 7,306 um2, 46,698 cells), with its ECO stage run
 at 86cd075 by the same commands outside make; its row gives the first
-round, and the second was still routing when the record was written
-(section 4 of the run record).
+round as that round read it, with the port budgets' reference picked
+before any wire was read (sign-off's reading of that database is setup
+-7.3 ps and hold -11.6 ps). A22 is the array built from the floorplan at
+dfef1eb, with the west pin strip and the port reference read over the
+wires; its row gives the third ECO round, which left the register clock
+gate's test enable at 498 ps of slew (2026-12-25_array_eco_closure.rst). A23
+is A22's placement with the clock stage of 13655d3, which moves that tie
+cell, built through detailed routing; its first ECO round's route had not
+converged when the record was written.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the

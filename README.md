@@ -17,17 +17,24 @@ sequence hung on it), the register clock is the core clock through a clock
 gate that passes every second pulse (the divider flop's clock let the RTL
 sample core values one register clock edge early), and the `mbist_en`
 synchronizer has no reset (a core reset during MBIST opened the stream
-input). The layout is being rebuilt on it (runs/2026-12-25_rtl_batch.rst):
+input). The layout is being rebuilt on it (runs/2026-12-25_rtl_batch.rst,
+runs/2026-12-25_array_eco_closure.rst):
 
 - `mac_tile` (T11, RTL of a49cadc, flow of 24898e6): SIGNOFF PASS, 28
   checks passed, built from an empty folder at 10 threads (T10) with its
-  ECO, final and view stages run again on the mended ECO stage.
-- `mac_array` (A21, on T11): built through detailed routing (setup
-  -18.6 ps, hold -16.9 ps, no overflow, no router violation) and one ECO
-  round (setup +6.0 ps, hold -9.3 ps, slew met); its second ECO round met
-  DRT-1231 and its whole-design route had not ended, and its skew plan,
-  final stage and sign-off have not run, so the array of this RTL is not
-  signed off.
+  ECO, final and view stages run again on the mended ECO stage. The ECO
+  stage of this commit writes the same tile database.
+- `mac_array`: not signed off. Read as sign-off reads them, A21's ECO
+  rounds had picked the port budgets' reference pin before any wire was
+  read. The ECO stage now reads the constraints again over the extracted
+  wires, the floorplan keeps an 8 um strip along the west pins free of
+  cells, and the clock stage moves the register clock gate's tie cell
+  with the gate. A22 (the strip, from the floorplan) closed setup
+  (+8.0 ps) and hold (+5.0 ps) in three ECO rounds with one slew pin left,
+  the tie cell's. A23 (the tie cell, from the clock tree) reached detailed
+  routing without a violation, and its first ECO round's route stopped
+  converging after DRT-1231. No final stage, skew stage or sign-off has
+  run on the array of this RTL.
 
 The last design signed off at both levels is A19 (commit e4fa94c, RTL
 before the batch): `mac_tile` T9 SIGNOFF PASS (28), `mac_array` A19
@@ -105,14 +112,16 @@ Open:
   edge of the 32-slot window. On seed 22 the bench runs 293 cycles above
   the reference model, against 33 to 41 on the other draws, and that gap
   is not explained.
-- The array of this RTL (A21) has no skew plan, final stage, sign-off or
-  own checks yet. The skew plan (flow/mac_array/skew_changes.tcl) and its
-  hand-chosen leaves (flow/mac_array/skew_leaves.tcl) are those of A18's
-  ECO database, whose checksum the plan keeps, so the skew stage stops on
-  A21's until `make skew-plan top_FINAL_FROM=5_3_eco` reads A21's arrivals
-  and the leaves are chosen again. `make signoff` from an empty folder has
-  therefore not run on this RTL, and the own checks' figures in the array
-  column are A19's.
+- The array of this RTL (A23) has no ECO database: its first round's
+  route stood at 1,059 violations after DRT-1231 on an untouched scan
+  enable pin, whose cause is not known. The skew plan
+  (flow/mac_array/skew_changes.tcl) is that of A18's ECO database, whose
+  checksum it keeps, so the skew stage stops until `make skew-plan
+  top_FINAL_FROM=5_3_eco` reads the plan from the new ECO database, and
+  flow/mac_array/skew_leaves.tcl holds no leaf change until they are
+  chosen again from it. `make signoff` from an empty folder has therefore
+  not run on this RTL, and the own checks' figures in the array column are
+  A19's.
 - A20, the array on T10 (the tile before the ECO stage's leaf change),
   was built for the clock stage's register clock gate and the ECO stage's
   retry on ODB-0372; it is not a result.
