@@ -163,8 +163,29 @@ wires, since the route had stopped before any, and was not kept. The same
 round's repair and legalization, run in a session of its own at 4
 threads, left no new or changed cell within 2 um of that register.
 
-The round was running its rounds on the violating nets when this record
-was written, and A23 has no ECO database yet.
+The round was stopped in its rounds on the violating nets, before the
+whole-design route from a fresh global route, and A23 has no ECO database.
+
+The round was then run again in a session of its own at 10 threads up to
+the same DRT-1231 (the same pin, so the stage repeats), the scan enable's
+net taken up, and the database written. A second session read that
+database and ran ``detailed_route`` with the round's pass limit. With no
+incremental state, it routed every net again from the stored global
+routes (345,000 wires in track assignment), and ended with no violation in
+12 minutes::
+
+    [INFO DRT-0199]   Number of violations = 3832.
+    [INFO DRT-0199]   Number of violations = 240.
+    [INFO DRT-0199]   Number of violations = 106.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+That database was not kept, and its timing was not read. The ECO stage
+does not yet do this; its fallback after DRT-1231 is the whole-design
+route from a fresh global route, with which the release run's first ECO
+round took 123 minutes (runs/2026-12-23_release.rst).
 
 6 What was not run
 ==================
@@ -175,7 +196,10 @@ was written, and A23 has no ECO database yet.
   from the plan that ``make skew-plan top_FINAL_FROM=5_3_eco`` reads from
   the ECO database.
 * The cause of DRT-1231 on untouched scan enable pins, and why the route
-  then holds its violations in A21 and A23 and not in A22, is not known.
+  in the same session then holds its violations in A21 and A23 and not in
+  A22, is not known. A whole route from the stored global routes in a
+  fresh session settled A23's first round (section 5), but no ECO stage
+  has used it.
 * Sign-off has not judged A22 or A23. The figures above are the flow's own,
   and the one-corner readings were made in OpenROAD sessions of the
   project's, not by the sign-off command.

@@ -114,7 +114,9 @@ Open:
   is not explained.
 - The array of this RTL (A23) has no ECO database: its first round's
   route stood at 1,059 violations after DRT-1231 on an untouched scan
-  enable pin, whose cause is not known. The skew plan
+  enable pin, whose cause is not known. The same round's database, routed
+  whole from its stored global routes in a session of its own, ended with
+  no violation in 12 minutes; the ECO stage does not do that yet. The skew plan
   (flow/mac_array/skew_changes.tcl) is that of A18's ECO database, whose
   checksum it keeps, so the skew stage stops until `make skew-plan
   top_FINAL_FROM=5_3_eco` reads the plan from the new ECO database, and
