@@ -182,8 +182,14 @@ routes (345,000 wires in track assignment), and ended with no violation in
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0199]   Number of violations = 0.
 
-That database was not kept, and its timing was not read. The ECO stage
-does not yet do this; its fallback after DRT-1231 is the whole-design
+That database was not kept, and its timing was not read. A trial of the
+ECO stage that, after DRT-1231, took up every signal wire (46,571 nets) and
+routed them again in the same session read 16,709, 2,877, 2,205 and 1,093
+violations over its first passes and then 1,059 from its 5th to its 24th,
+the count of the first retry. The violations therefore come from what the
+stopped route leaves in the session, not from the wires, and only a new
+session routed the round clean. That trial was not kept, and the ECO stage
+does not yet route in a new session after DRT-1231; its fallback after DRT-1231 is the whole-design
 route from a fresh global route, with which the release run's first ECO
 round took 123 minutes (runs/2026-12-23_release.rst).
 

@@ -116,7 +116,9 @@ Open:
   route stood at 1,059 violations after DRT-1231 on an untouched scan
   enable pin, whose cause is not known. The same round's database, routed
   whole from its stored global routes in a session of its own, ended with
-  no violation in 12 minutes; the ECO stage does not do that yet. The skew plan
+  no violation in 12 minutes, and every wire routed again in the same
+  session held 1,059; the ECO stage does not yet route in a new session
+  after DRT-1231. The skew plan
   (flow/mac_array/skew_changes.tcl) is that of A18's ECO database, whose
   checksum it keeps, so the skew stage stops until `make skew-plan
   top_FINAL_FROM=5_3_eco` reads the plan from the new ECO database, and
