@@ -188,10 +188,10 @@ routed them again in the same session read 16,709, 2,877, 2,205 and 1,093
 violations over its first passes and then 1,059 from its 5th to its 24th,
 the count of the first retry. The violations therefore come from what the
 stopped route leaves in the session, not from the wires, and only a new
-session routed the round clean. That trial was not kept, and the ECO stage
-does not yet route in a new session after DRT-1231; its fallback after DRT-1231 is the whole-design
-route from a fresh global route, with which the release run's first ECO
-round took 123 minutes (runs/2026-12-23_release.rst).
+session routed the round clean. That trial was not kept. The ECO stage
+does not yet route in a new session after DRT-1231. Its fallback there is
+the whole-design route from a fresh global route, with which the release
+run's first ECO round took 123 minutes (runs/2026-12-23_release.rst).
 
 6 What was not run
 ==================
