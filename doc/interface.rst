@@ -312,8 +312,8 @@ between any two beats. ``s_axis_tready`` is low in the following cases:
   before it is unfinished (section 4.3),
 * on a group packet's header beat until its tile has drained the previous job
   or a steal takes the group (Miltenberg-MAC Specification, section 4.3),
-* on a vector packet while some tile of the job's mask has no free activation
-  buffer,
+* after the first data beat of a vector packet while some tile of the job's
+  mask has no free activation buffer,
 * while the parser cannot pass on the beat it holds.
 
 ``mbist_en`` reaches the ready through its two-flop synchronizer. Counting
@@ -345,10 +345,11 @@ stream to progress.
 A job header may follow the last vector packet of the previous job directly.
 The block takes its first beat once the parser has passed on the previous
 job's last vector beat, which it does one activation word a cycle, so up to 4
-edges after that beat is accepted. A job is unfinished from its header's first beat until
-it is done, and a dropped job is finished when it is dropped. A job is done
-when all G x V of its packets have been accepted and the parser has finished
-its last vector packet.
+edges after that beat is accepted, or later where that beat is the only data
+beat of its vector and waits for a free activation buffer. A job is
+unfinished from its header's first beat until it is done, and a dropped job is
+finished when it is dropped. A job is done when all G x V of its packets have
+been accepted and the parser has finished its last vector packet.
 
 While the older of the two jobs before a header is unfinished, the block takes
 the header and the first beat of its table and holds ``s_axis_tready`` low on
