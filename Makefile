@@ -303,12 +303,20 @@ $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef &: $$($(1)_DIR)/stamps/de
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/lib/eco.tcl flow/lib/eco_route.tcl $(wildcard flow/$(2)/eco.tcl) $(CLOSURE) $$($(1)_SDC) $$($(1)_SETUP) FORCE
 	$$(checksum)
 # It runs in rounds, each in a session of its own; a level's ECO settings
-# give their number (at most four), and a round past it ends at once.
+# give their number (at most four), and a round past it ends at once. A
+# round whose route stopped on pins without access leaves 5_3_eco.resume,
+# and a new session of the same round routes its design (at most twice).
 $$($(1)_DIR)/5_3_eco.odb $$($(1)_DIR)/5_3_eco.spef &: $$($(1)_DIR)/stamps/eco
 	@mkdir -p $$(@D)/logs
+	@rm -f $$(@D)/5_3_eco.resume
 	@for round in 1 2 3 4; do \
-	  $$($(1)_ENV) ECO_ROUND=$$$$round $(OPENROAD) flow/lib/eco.tcl > $$(@D)/logs/5_3_eco_$$$$round.log 2>&1 \
-	    || { tail -20 $$(@D)/logs/5_3_eco_$$$$round.log; exit 1; }; \
+	  for pass in 1 2 3; do \
+	    log=$$(@D)/logs/5_3_eco_$$$$round$$$$(test $$$$pass = 1 || echo _$$$$pass).log; \
+	    $$($(1)_ENV) ECO_ROUND=$$$$round ECO_LOG=$$$$log $(OPENROAD) flow/lib/eco.tcl > $$$$log 2>&1 \
+	      || { tail -20 $$$$log; exit 1; }; \
+	    test -f $$(@D)/5_3_eco.resume || break; \
+	  done; \
+	  test ! -f $$(@D)/5_3_eco.resume || { echo "ECO round $$$$round: route stopped on pins without access in three sessions"; exit 1; }; \
 	done
 	@test -f $$(@D)/5_3_eco.done || { echo "ECO stage ended without a result"; exit 1; }
 

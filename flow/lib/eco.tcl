@@ -52,16 +52,34 @@ if {![info exists eco_port_reference_extracted]} {
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set rounds_file $build_dir/reports/5_3_eco_rounds.txt
 set done_file   $build_dir/5_3_eco.done
-if {$round == 1} {
+# A round whose route stopped on pins without access (flow/lib/eco_route.tcl)
+# leaves its design and this file, and the next session of the same round
+# routes that design.
+set resume_file $build_dir/5_3_eco.resume
+set resuming [file exists $resume_file]
+if {$round == 1 && !$resuming} {
   file delete -force $rounds_file $done_file
-  foreach old [glob -nocomplain $build_dir/5_3_eco_\[0-9\].odb $build_dir/5_3_eco_\[0-9\].spef] {
+  foreach old [glob -nocomplain $build_dir/5_3_eco_\[0-9\].odb $build_dir/5_3_eco_\[0-9\].spef \
+      $build_dir/5_3_eco_\[0-9\]_access.odb] {
     file delete -force $old
   }
 } elseif {$round > $eco_rounds || [file exists $done_file]} {
   exit
 }
-set source_stage [expr {$round == 1 ? "5_2_route" : "5_3_eco_[expr {$round - 1}]"}]
-load_clocked_design $source_stage
+if {$resuming} {
+  set handle [open $resume_file]
+  set resume [read $handle]
+  close $handle
+  file delete -force $resume_file
+  if {[dict get $resume round] != $round} {
+    utl::error FLW 125 "$resume_file belongs to round [dict get $resume round], not to round $round"
+  }
+  set source_stage 5_3_eco_${round}_access
+  load_clocked_design $source_stage
+} else {
+  set source_stage [expr {$round == 1 ? "5_2_route" : "5_3_eco_[expr {$round - 1}]"}]
+  load_clocked_design $source_stage
+}
 # A net whose driver or loads the repair changes loses its extracted
 # parasitics. With nothing to estimate it from, the resizer timed such a
 # net as a bare pin load: in a trial on A15 a first round's repair read
@@ -73,7 +91,7 @@ load_clocked_design $source_stage
 if {![info exists eco_estimate_changed_nets]} {
   set eco_estimate_changed_nets 0
 }
-if {$eco_estimate_changed_nets} {
+if {$eco_estimate_changed_nets && !$resuming} {
   estimate_parasitics -placement
 }
 
@@ -95,11 +113,13 @@ proc read_port_reference {stage} {
     read_spef -corner $corner $build_dir/$stage.spef
   }
 }
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/$source_stage.spef
-}
-if {$eco_port_reference_extracted} {
-  read_port_reference $source_stage
+if {!$resuming} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/$source_stage.spef
+  }
+  if {$eco_port_reference_extracted} {
+    read_port_reference $source_stage
+  }
 }
 set block [ord::get_db_block]
 
@@ -158,7 +178,7 @@ proc all_met {figures} {
   return [expr {$setup >= 0.0 && $hold >= 0.0 && $slew == 0}]
 }
 
-if {$round == 1} {
+if {$round == 1 && !$resuming} {
   set before [eco_figures]
   report_paths before
 }
@@ -166,7 +186,7 @@ if {$round == 1} {
 # ----------------------------------------------------------------------------
 # Legalization and route of the changes
 # ----------------------------------------------------------------------------
-set eco_log           $build_dir/logs/5_3_eco_$round.log
+set eco_log           [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$build_dir/logs/5_3_eco_$round.log"}]
 set eco_report_prefix $build_dir/reports/5_3_eco
 source flow/lib/eco_route.tcl
 
@@ -613,27 +633,45 @@ proc finish {in_memory} {
   }
 }
 
-if {$round == 1} {
-  note_line result 5_2_route $before
+if {$resuming} {
+  foreach name {new_cells changed_cells rewired_cells routed_again freed_pins} {
+    set $name [dict get $resume $name]
+  }
+} else {
+  if {$round == 1} {
+    note_line result 5_2_route $before
+  }
+  set freed_pins {}
+  note_design
+  # The global router's state is built from the routed design first, so that
+  # the changed nets can be routed again incrementally.
+  global_route -start_incremental
+  if {$round == 1} {
+    move_clock_leaves
+    reach_far_registers
+  } elseif {$eco_early_clock_ps ne {}} {
+    delay_early_registers
+  }
+  repair_round
+  legalize_changes
+  take_up_changed_nets
+  global_route -end_incremental
+  set routed_again [dict size $touched]
 }
-set freed_pins {}
-note_design
-# The global router's state is built from the routed design first, so that
-# the changed nets can be routed again incrementally.
-global_route -start_incremental
-if {$round == 1} {
-  move_clock_leaves
-  reach_far_registers
-} elseif {$eco_early_clock_ps ne {}} {
-  delay_early_registers
-}
-repair_round
-legalize_changes
-take_up_changed_nets
-global_route -end_incremental
 set violations [route_changes]
 set label [result_label 5_3_eco_$round]
-set line "cells: $new_cells new, $changed_cells changed[expr {$rewired_cells > 0 ? ", $rewired_cells with pins swapped" : ""}]; nets routed again: [dict size $touched]; router violations: $violations"
+if {$violations eq "resume"} {
+  save_design 5_3_eco_${round}_access
+  set handle [open $resume_file w]
+  puts $handle [dict create round $round new_cells $new_cells changed_cells $changed_cells \
+    rewired_cells $rewired_cells routed_again $routed_again freed_pins $freed_pins]
+  close $handle
+  note_line note "$label: route stopped on pins without access (DRT-1231), [dict size $freed_pins] pins' nets taken up, routed in a new session"
+  utl::warn FLW 126 "route stopped on pins without access: design written as 5_3_eco_${round}_access, to be routed in a new session"
+  report_elapsed 5_3_eco
+  exit
+}
+set line "cells: $new_cells new, $changed_cells changed[expr {$rewired_cells > 0 ? ", $rewired_cells with pins swapped" : ""}]; nets routed again: $routed_again; router violations: $violations"
 if {$eco_rounds > 1} {
   set line "$label: $line"
 }

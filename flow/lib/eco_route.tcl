@@ -129,6 +129,16 @@ proc take_up_changed_nets {} {
 # and the route runs again. Should that not settle it in six rounds, every
 # signal wire is taken up and the design is routed again from the global
 # routes, which stay.
+# Where a stage asks for it (eco_access_new_session), the route runs again
+# in a new session instead: route_changes then returns "resume" once the
+# named pins' nets are taken up, and the stage writes the design and ends.
+# On A23's first ECO round the router stopped on an untouched scan enable
+# pin; in the same session it then held 1,059 violations through 24 passes,
+# with that pin's net taken up and with every wire taken up, while a new
+# session that read the written design routed it with no violation.
+if {![info exists eco_access_new_session]} {
+  set eco_access_new_session 0
+}
 proc access_pins {} {
   global eco_log
   set log $eco_log
@@ -212,7 +222,7 @@ proc route_whole_design {} {
 }
 
 proc route_changes {} {
-  global block eco_report_prefix freed_pins eco_full_reroute
+  global block eco_report_prefix freed_pins eco_full_reroute eco_access_new_session
   set routed 0
   for {set attempt 0} {$attempt < 6} {incr attempt} {
     if {![catch {eco_detailed_route} message]} {
@@ -242,6 +252,9 @@ proc route_changes {} {
     utl::warn FLW 91 "detailed route stopped on a pin without access, $freed new pins, their nets taken up"
     if {$freed == 0} {
       break
+    }
+    if {$eco_access_new_session} {
+      return resume
     }
   }
   if {!$routed} {

@@ -41,3 +41,7 @@ set eco_pad_sites        1
 # The port budgets' reference pin is chosen over the extracted wires
 # (flow/lib/eco.tcl).
 set eco_port_reference_extracted 1
+
+# A route that stops on pins without access (DRT-1231) runs again in a new
+# session of the same round (flow/lib/eco_route.tcl, A23's first round).
+set eco_access_new_session 1

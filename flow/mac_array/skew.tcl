@@ -23,8 +23,11 @@ foreach name {skew_leaf_delays skew_leaf_masters skew_leaf_lifts} {
 # Only the nets that the plan changes are routed again. The ECO settings'
 # whole-design route from a fresh global route is left out here, since it
 # would move every clock wire that the plan was read from; an incremental
-# route that leaves violations ends the step instead.
+# route that leaves violations ends the step instead, and so does a route
+# that stops on pins without access once their nets are routed again in the
+# same session.
 set eco_full_reroute 0
+set eco_access_new_session 0
 set eco_log           $build_dir/logs/5_4_skew.log
 set eco_report_prefix $build_dir/reports/5_4_skew
 source flow/lib/eco_route.tcl
