@@ -723,8 +723,8 @@ named.
        to 240 cycles a vector, where its lanes wait 40 to 45 cycles a vector
        at the edge of the 32-slot window, and 233 would meet the target.
      - high
-     - Not fixed. The miss is listed with its worst figure in the open
-       items.
+     - Not fixed. The miss is listed in the open items with the worst
+       figure known, from 400 draws and one further draw.
      - ``make bench-draws`` over seeds 1 to 24
    * - 64
      - ``mbist_repeat``, the run that covers row 38, ran only in the bench

@@ -648,9 +648,12 @@ that bind the chip or the host.
        with ``IRQ_STATUS.ERROR`` (bench run ``malformed`` passes)
      - Release 1.0
    * - Benchmark target
-     - missed on 5 of 24 random draws: 29,238 to 30,771 cycles against
-       30,000, 29,880 on the testbench's own draw
-     - ``make bench-draws`` at commit a49cadc
+     - missed: 28,737 to 30,780 cycles over 400 random draws, 66 above
+       30,000, and 31,291 cycles on a further draw simulated at the
+       block's ports, the worst known; the pacing tile takes up to about
+       244 cycles a vector against the 233 that the target needs; 29,880
+       on the testbench's own draw
+     - ``make bench-draws``, seeds 1 to 400
    * - Tile margins
      - met with setup +23.9 ps at SS, clock slew 45.8 ps at TT (limit
        60 ps) and tile skew 58.4 ps (limit 80 ps); skew of the tile's

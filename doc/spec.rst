@@ -761,14 +761,17 @@ Figure            ``workload``  Reference model  Target
 ``job_cycles``    31,765
 ================  ============  ===============  ==========
 
-Over 24 random draws of the benchmark (``make bench-draws``, seeds 1 to 24)
-the testbench measures 29,238 to 30,771 cycles for ``layer_cycles``, and the
-model 29,204 to 30,736. Five draws exceed the target (seeds 2, 7, 17, 19 and
-22), so the target is not met for every draw. One tile paces the array, since
-a vector is sent only when every tile has freed a buffer, and each vector
-costs about 128 times that tile's cycles a vector. On seed 7 the pacing tile
-takes 240 cycles a vector, where its lanes wait 40 to 45 cycles at the edge
-of the 32-slot window, and the target needs 233 or less. The model with a
+Over 400 random draws of the benchmark (``make bench-draws``, seeds 1 to
+400) the testbench measures 28,737 to 30,780 cycles for ``layer_cycles``, and
+the model 28,697 to 30,744; 66 draws exceed the target. One further draw of
+the same layer, simulated at the block's ports outside these seeds, takes
+31,291 cycles with every sum right (``load_cycles`` 1,882), the worst known,
+so the target is not met for every draw. One tile paces the array, since a
+vector is sent only when every tile has freed a buffer, and each vector costs
+about 128 times that tile's cycles a vector: up to about 244 cycles a vector
+on the worst known draw (31,291 cycles over 128 vectors), where on seed 7
+(30,771 cycles) its lanes wait 40 to 45 cycles a vector at the edge of the
+32-slot window. The target needs 233 or less. The model with a
 64-slot window gives 26,815 cycles for seed 1. These figures supersede the first estimate of 28,300 to 28,900 cycles.
 The first model also put the layer at 30,200 to 31,200 cycles without the
 landing register and at about 31,000 with unsorted groups (estimates).

@@ -82,7 +82,7 @@ an estimate.
 | Power on the virus at TT | -- | 45.28 mW (SRAMs at their model's power) | 383.7 mW |
 | Outline | tile 19,860 um2, array 207,200 um2 | 19,852 um2 (199.26 x 99.63 um) | 207,167 um2 (837.648 x 247.320 um) |
 | Placed cells | -- | 57,198 standard cells, 6 SRAMs | 46,105 standard cells and 8 tiles; 509,465 standard cells flat with 48 SRAMs |
-| Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | missed: 29,238 to 30,771 cycles over 24 draws, five above 30,000 (`make bench-draws`, this RTL); 29,880 on the bench's own draw |
+| Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | missed: 28,737 to 30,780 cycles over 400 draws, 66 above 30,000 (`make bench-draws`, seeds 1 to 400, this RTL); 31,291 on a further draw simulated at the block's ports, the worst known (about 244 cycles a vector in the pacing tile); 29,880 on the bench's own draw |
 | DRC, LVS, routing | clean | clean | clean (DRC on the 420 windows drawn, LVS as a trace of the metal to the cells' pins) |
 | Scan shift, all chains, final netlist | pass | pass: 2 chains of 2,980 (`check-scan-tile`) | pass: 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`) |
 | Memory BIST, 48 SRAMs, final netlist | pass | pass: `mbist` in the tile's gate-level runs | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults); `mbist_repeat` joined the run list after A19 |
@@ -106,12 +106,15 @@ rejects. The tile of this RTL (T11) is signed off.
 
 Open:
 
-- Throughput (signoff/pending, row `throughput`): over 24 random draws of
-  the benchmark layer `layer_cycles` is 29,238 to 30,771 cycles, and five
-  draws exceed 30,000. One tile paces the array, and its lanes wait at the
-  edge of the 32-slot window. On seed 22 the bench runs 293 cycles above
-  the reference model, against 33 to 41 on the other draws, and that gap
-  is not explained.
+- Throughput (signoff/pending, row `throughput`): over 400 random draws of
+  the benchmark layer (`make bench-draws`, seeds 1 to 400) `layer_cycles`
+  is 28,737 to 30,780 cycles, and 66 draws exceed 30,000; a further draw
+  simulated at the block's ports took 31,291 cycles, the worst known. One
+  tile paces the array, at up to about 244 cycles a vector against the 233
+  that the target needs, and its lanes wait at the edge of the 32-slot
+  window. On 17 of the 400 draws the bench runs 117 to 546 cycles above the
+  reference model, against 29 to 75 on the others, and that gap is not
+  explained.
 - The array of this RTL (A23) has no ECO database: its first round's
   route stood at 1,059 violations after DRT-1231 on an untouched scan
   enable pin, whose cause is not known. The same round's database, routed
