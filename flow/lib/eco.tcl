@@ -48,6 +48,9 @@ if {![info exists eco_pad_sites]} {
 if {![info exists eco_port_reference_extracted]} {
   set eco_port_reference_extracted 0
 }
+if {![info exists eco_port_hold_ports]} {
+  set eco_port_hold_ports {}
+}
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set rounds_file $build_dir/reports/5_3_eco_rounds.txt
@@ -531,15 +534,59 @@ proc guarded {command} {
   error "repair stopped on RSZ-0074 eight times"
 }
 
+# Where a level's ECO settings name input ports whose hold another mode
+# budgets more tightly than the functional mode that the flow times
+# (eco_port_hold_ports), the registers that capture them within the extra
+# and the margin take the larger hold uncertainty eco_port_hold_uncertainty_ps
+# through the hold repair, and the clock's own after it. Registers whose
+# clock pins the flow constraints give an uncertainty of their own
+# (eco_port_hold_skip) are left out, since it would be lost after the repair.
+if {![info exists eco_port_hold_skip]} {
+  set eco_port_hold_skip {}
+}
+proc port_hold_clock_pins {} {
+  global eco_port_hold_ports eco_port_hold_extra_ps eco_hold_margin_ps eco_port_hold_skip
+  set pins {}
+  if {[llength $eco_port_hold_ports] == 0} {
+    return $pins
+  }
+  set ports [get_ports $eco_port_hold_ports]
+  set limit [expr {$eco_port_hold_extra_ps + $eco_hold_margin_ps}]
+  foreach path_end [find_timing_paths -path_delay min -from $ports -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+    set cell_name [get_full_name [get_cells -of_objects [$path_end pin]]]
+    set skip 0
+    foreach pattern $eco_port_hold_skip {
+      if {[string match $pattern $cell_name]} {
+        set skip 1
+      }
+    }
+    set clock_pin [get_pins -quiet "$cell_name/CLK"]
+    if {!$skip && [llength $clock_pin] > 0} {
+      dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  utl::info FLW 127 "[dict size $pins] registers capture [join $eco_port_hold_ports {, }] within $limit ps of hold: [join [lsort [dict keys $pins]] { }]"
+  return [dict values $pins]
+}
+
 set held_nets {}
 proc repair_round {} {
   global eco_slew_margin_pct eco_setup_margin_ps eco_hold_margin_ps hold_delay_cells dont_use_cells
+  global eco_port_hold_uncertainty_ps
   guarded {repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct}
   guarded {repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal}
   if {[info exists hold_delay_cells]} {
     unset_dont_use $hold_delay_cells
   }
+  set port_pins [port_hold_clock_pins]
+  if {[llength $port_pins] > 0} {
+    set_clock_uncertainty -hold $eco_port_hold_uncertainty_ps $port_pins
+  }
   guarded {repair_timing -hold -hold_margin $eco_hold_margin_ps}
+  if {[llength $port_pins] > 0} {
+    unset_clock_uncertainty -hold $port_pins
+  }
   if {[info exists hold_delay_cells]} {
     set_dont_use $dont_use_cells
   }

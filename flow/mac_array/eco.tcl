@@ -45,3 +45,16 @@ set eco_port_reference_extracted 1
 # A route that stops on pins without access (DRT-1231) runs again in a new
 # session of the same round (flow/lib/eco_route.tcl, A23's first round).
 set eco_access_new_session 1
+
+# In the shift mode the stream and scan inputs' budgets count from the mean
+# clock arrival of every register on scan_clk, where the functional mode
+# that the flow times counts from that of every register on clk. On A23's
+# ECO database the flat sessions at FF read the same 84 paths from these
+# ports 10.0 ps worse in the shift mode (s_axis_tdata[167] into its beat
+# register -7.7 ps, against +2.3 ps), so the hold repair gives their
+# captures 10 ps more than sign-off's 8 ps of hold uncertainty.
+set eco_port_hold_ports          {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready scan_in*}
+set eco_port_hold_extra_ps       10
+set eco_port_hold_uncertainty_ps 18
+# The result bus captures keep the flow constraints' own hold uncertainty.
+set eco_port_hold_skip           {u_result_bus.*}
