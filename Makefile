@@ -366,8 +366,18 @@ SKEW_LEAVES := flow/mac_array/skew_leaves.tcl
 $(top_DIR)/stamps/skew: $(top_DIR)/5_3_eco.odb $(top_DIR)/5_3_eco.spef flow/mac_array/skew.tcl flow/lib/eco_route.tcl \
     flow/mac_array/eco.tcl $(SKEW_PLAN) $(CLOSURE) $(top_SDC) $(top_SETUP) FORCE
 	$(checksum)
+# A route that stopped on pins without access leaves 5_4_skew.resume, and a
+# new session routes the stage's design (at most twice).
 $(top_DIR)/5_4_skew.odb $(top_DIR)/5_4_skew.spef &: $(top_DIR)/stamps/skew
-	$(call run_openroad,$(top_ENV) SKEW_PLAN=$(SKEW_PLAN),flow/mac_array/skew.tcl,5_4_skew)
+	@mkdir -p $(@D)/logs
+	@rm -f $(@D)/5_4_skew.resume
+	@for pass in 1 2 3; do \
+	  log=$(@D)/logs/5_4_skew$$(test $$pass = 1 || echo _$$pass).log; \
+	  $(top_ENV) SKEW_PLAN=$(SKEW_PLAN) ECO_LOG=$$log $(OPENROAD) flow/mac_array/skew.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  test -f $(@D)/5_4_skew.resume || break; \
+	done; \
+	test ! -f $(@D)/5_4_skew.resume || { echo "skew stage: route stopped on pins without access in three sessions"; exit 1; }
 
 .PHONY: skew-top skew-plan skew-arrivals
 skew-top: $(top_DIR)/5_4_skew.odb
@@ -377,7 +387,7 @@ skew-top: $(top_DIR)/5_4_skew.odb
 SKEW_ARRIVALS = $(TIMING_CHECKS)/arrivals
 skew-arrivals:
 	@$(MAKE) --no-print-directory -j $(TIMING_JOBS) \
-	  $(foreach name,flat_func_ss flat_func_tt flat_func_ff flat_shift_ss flat_shift_ff,$(SKEW_ARRIVALS)/$(name).rpt)
+	  $(foreach name,$(SKEW_SESSIONS),$(SKEW_ARRIVALS)/$(name).rpt)
 
 skew-plan:
 	@test "$(top_FINAL_FROM)" = 5_3_eco || { echo "skew-plan reads the ECO stage's database: give top_FINAL_FROM=5_3_eco"; exit 1; }

@@ -53,8 +53,11 @@ $(TIMING_CHECKS)/%.rpt: FORCE
 # (Makefile, skew-arrivals) run scripts/clock_arrivals.tcl, which sources it
 # and then lists each clock pin's arrival and group.
 SESSION_SCRIPT = scripts/timing_session.tcl
+# A pattern rule without a recipe adds no prerequisite, so the stitched
+# parasitics are named for each listing.
 $(TIMING_CHECKS)/arrivals/%.rpt: SESSION_SCRIPT = scripts/clock_arrivals.tcl
-$(TIMING_CHECKS)/arrivals/flat_%.rpt: $(BOUNDARY_SPEF)
+SKEW_SESSIONS := flat_func_ss flat_func_tt flat_func_ff flat_shift_ss flat_shift_ff
+$(foreach name,$(SKEW_SESSIONS),$(TIMING_CHECKS)/arrivals/$(name).rpt): $(BOUNDARY_SPEF)
 
 # Every flat mode and corner, the flat typical corner for skew alone, and
 # the tile alone at each corner. About 480,000 cells are read flat, so the
