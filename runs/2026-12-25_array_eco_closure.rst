@@ -19,13 +19,13 @@ dc05fb8      The array's ECO reads the constraints again over    array ECO (the 
              reference pin is chosen on them                     database, SHA-256 ba5a3f5d...)
 dfef1eb      An 8 um strip of the spine along the west pins      array from the floorplan
              holds no cells
-13655d3      The tie cell on the register clock gate's test      array from the clock tree
+1708d3b      The tie cell on the register clock gate's test      array from the clock tree
              enable moves with the gate
 ===========  ==================================================  ===========================
 
 A22 is the array built by ``make route-top`` and ``make eco-top
 THREADS=10`` at dfef1eb on T11's views, from the floorplan. A23 is A22's
-placement built again from the clock tree at 13655d3. Every timing figure
+placement built again from the clock tree at 1708d3b. Every timing figure
 rests on the SRAMs' typical-only view and is an estimate.
 
 2 Port reference
@@ -126,7 +126,7 @@ synchronizer at (100.4, 110.2) um, and its TIELOx1 (``u_icg_5``) stayed
 at (417.6, 105.3) um, among the clock and reset logic at the middle of the
 spine, 317 um of wire away. The repair did not take up the tie net. The
 clock stage now moves tie cells that drive the gate's inputs alone
-beside it (13655d3)::
+beside it (1708d3b)::
 
     [INFO FLW-0124] u_clock_reset.u_reg_clock_gate.u_icg_5 on the register clock gate's SE moved beside it
 
@@ -137,7 +137,7 @@ clock tree.
 =====
 
 A23 ran the clock tree, routing and ECO stages again on A22's placement at
-13655d3 (``make route-top`` and ``make eco-top THREADS=10``). The clock
+1708d3b (``make route-top`` and ``make eco-top THREADS=10``). The clock
 stage moved the tie cell, and the ECO's first reading had no slew pin:
 
 ===========  ======  ========  ========  ======  =======

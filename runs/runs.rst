@@ -138,7 +138,7 @@ before any wire was read (sign-off's reading of that database is setup
 dfef1eb, with the west pin strip and the port reference read over the
 wires; its row gives the third ECO round, which left the register clock
 gate's test enable at 498 ps of slew (2026-12-25_array_eco_closure.rst). A23
-is A22's placement with the clock stage of 13655d3, which moves that tie
+is A22's placement with the clock stage of 1708d3b, which moves that tie
 cell, built through detailed routing; its first ECO round's route had not
 converged when the record was written.
 
