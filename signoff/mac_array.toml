@@ -122,4 +122,4 @@ reason = "asynchronous register reset into its synchronizer on the core clock"
 # A stuck SRAM cell in the model, which the clean MBIST of the mbist run reports
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
-fails = "bench:run/test=mbist,mbist_fault"
+fails = "bench:run/test=mbist,mbist_fault,mbist_repeat"
