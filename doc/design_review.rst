@@ -19,7 +19,7 @@ layouts. Rows 26 and 27 come from the first routed array, rows 28 to 37
 from the reports and sign-off of runs T8 and A9, rows 38 to 59 from the
 closure runs that followed, rows 60 to 64 from simulation at the block's
 ports and random draws of the benchmark layer after run A19, and rows 65 to
-67 from the array's ECO runs on that RTL. Section numbers refer
+68 from the array's ECO runs on that RTL. Section numbers refer
 to the Miltenberg-MAC Specification unless the Miltenberg-MAC Interface is
 named.
 
@@ -762,3 +762,15 @@ named.
      - Tie cells that drive the register clock gate's inputs alone move
        with it.
      - A23's ECO rounds, which count the slew pins of every round
+   * - 68
+     - In the shift mode the stream and scan inputs count from the mean
+       clock arrival of every register on ``scan_clk``, and their capture
+       registers' clock lay 10 ps further after that reference at FF than
+       in the functional mode. The flow times the functional mode alone,
+       so on A23's ECO database 84 such captures met hold in it (+2.3 ps
+       and up) and missed it in the shift mode (-7.7 ps).
+     - high
+     - At the array the ECO's hold repair gives the captures of the
+       inputs that the shift mode times 10 ps more hold uncertainty.
+     - The flat sessions of ``make skew-plan`` and ``check-flat-timing``,
+       and sign-off's slack check, in the shift mode at FF

@@ -9,43 +9,44 @@ before the clock tree. They rest on the SRAMs' typical-only view and are
 estimates. Overflow and DRC count are given once global and detailed routing
 have run.
 
-===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
-Run  Level      RTL      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2  Cells
-===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
-T1   mac_tile   5083691  detailed place  +114.4  0       -2.2     --        --   6,320     47,242
-T2   mac_tile   cf9f0f7  detailed place  +6.8    0       -11.4    --        --   6,245     46,704
-T3   mac_tile   5083691  clock tree      +18.2   0       +19.9    --        --   7,074     56,251
-T4   mac_tile   cf9f0f7  global route    -28.0   -67.5   +20.0    0         --   7,230     57,461
-T5   mac_tile   cf9f0f7  final, GDS      +14.0   0       +6.3     0         0    7,230     57,461
-T6   mac_tile   a507a35  final, GDS      +12.1   0       +5.0     0         0    7,244     57,259
-A1   mac_array  c948e2c  detailed place  -140.5  -2,973  +9.7     --        --   7,940     37,261
-A2   mac_array  cf9f0f7  detailed place  -211.6  -270.5  +9.6     --        --   5,352     27,861
-A3   mac_array  140afab  detailed place  +0.2    0       +9.8     --        --   5,386     28,186
-A4   mac_array  140afab  clock tree      -1,319  -14,781 -433     --        --   6,061     32,198
-A5   mac_array  a507a35  global route    -389.2  -6,739  -650.1   1,489     --   6,324     36,322
-T7   mac_tile   020aa76  final, GDS      -7.9    -14.1   +0.6     0         0    7,120     56,126
-A6   mac_array  020aa76  clock tree      -406.3  --      --       --        --   --        --
-A7   mac_array  020aa76  global route    -567.1  -9,965  -6.6     0         --   6,246     34,230
-T8   mac_tile   a959daf  final, GDS      -6.2    -10.5   +7.1     0         0    7,120     56,126
-A8   mac_array  a959daf  final, GDS      -71.7   -1,302  -28.3    0         0    6,257     33,972
-A9   mac_array  c2c72ff  final, GDS      -70.1   -923.4  -24.1    0         0    6,273     34,135
-T9   mac_tile   cbfab19  final, GDS      +14.1   0       +19.6    0         0    7,271     57,918
-A10  mac_array  cbfab19  global route    -180.4  -6,905  -0.2     --        --   6,396     35,801
-A11  mac_array  576e016  final, GDS      -346.9  -21,503 -14.4    0         0    6,953     40,333
-A12  mac_array  52ca927  final, GDS      -152.7  -10,549 -13.6    0         0    6,806     38,687
-A14  mac_array  ac776f6  final, GDS      -22.3   -150.6  -10.3    0         0    7,217     44,716
-A15  mac_array  c23738d  final, GDS      -6.7    -33.3   +5.0     0         0    7,260     45,259
-A16  mac_array  29ec465  final, GDS      -32.2   -387.3  -27.8    0         0    7,196     45,475
-A17  mac_array  683b06d  final, GDS      +18.7   0       +4.0     0         0    7,244     46,106
-A18  mac_array  ac8bf7f  final, GDS      +17.2   0       +4.0     0         0    7,244     46,103
-A19  mac_array  e4fa94c  final, GDS      +17.2   0       +3.7     0         0    7,244     46,105
-T10  mac_tile   a49cadc  final, GDS      +29.1   0       +7.6     0         0    7,203     57,199
-T11  mac_tile   a49cadc  final, GDS      +29.6   0       +17.3    0         0    7,203     57,198
-A20  mac_array  a49cadc  ECO, round 1    -5.1    -5.1    -7.3     0         0    --        --
-A21  mac_array  a49cadc  ECO, round 1    +6.0    0       -9.3     0         0    --        --
-A22  mac_array  a49cadc  ECO, round 3    +8.0    0       +5.0     0         0    --        --
-A23  mac_array  a49cadc  detailed route  -23.7   -95.7   -7.4     0         0    7,323     46,771
-===  =========  =======  ==============  ======  ======  =======  ========  ===  ========  ======
+===  =========  =======  ==============  ======  =======  =======  ========  ===  ========  ======
+Run  Level      RTL      Stage reached   WNS ps  TNS ps   Hold ps  Overflow  DRC  Area um2  Cells
+===  =========  =======  ==============  ======  =======  =======  ========  ===  ========  ======
+T1   mac_tile   5083691  detailed place  +114.4  0        -2.2     --        --   6,320     47,242
+T2   mac_tile   cf9f0f7  detailed place  +6.8    0        -11.4    --        --   6,245     46,704
+T3   mac_tile   5083691  clock tree      +18.2   0        +19.9    --        --   7,074     56,251
+T4   mac_tile   cf9f0f7  global route    -28.0   -67.5    +20.0    0         --   7,230     57,461
+T5   mac_tile   cf9f0f7  final, GDS      +14.0   0        +6.3     0         0    7,230     57,461
+T6   mac_tile   a507a35  final, GDS      +12.1   0        +5.0     0         0    7,244     57,259
+A1   mac_array  c948e2c  detailed place  -140.5  -2,973   +9.7     --        --   7,940     37,261
+A2   mac_array  cf9f0f7  detailed place  -211.6  -270.5   +9.6     --        --   5,352     27,861
+A3   mac_array  140afab  detailed place  +0.2    0        +9.8     --        --   5,386     28,186
+A4   mac_array  140afab  clock tree      -1,319  -14,781  -433     --        --   6,061     32,198
+A5   mac_array  a507a35  global route    -389.2  -6,739   -650.1   1,489     --   6,324     36,322
+T7   mac_tile   020aa76  final, GDS      -7.9    -14.1    +0.6     0         0    7,120     56,126
+A6   mac_array  020aa76  clock tree      -406.3  --       --       --        --   --        --
+A7   mac_array  020aa76  global route    -567.1  -9,965   -6.6     0         --   6,246     34,230
+T8   mac_tile   a959daf  final, GDS      -6.2    -10.5    +7.1     0         0    7,120     56,126
+A8   mac_array  a959daf  final, GDS      -71.7   -1,302   -28.3    0         0    6,257     33,972
+A9   mac_array  c2c72ff  final, GDS      -70.1   -923.4   -24.1    0         0    6,273     34,135
+T9   mac_tile   cbfab19  final, GDS      +14.1   0        +19.6    0         0    7,271     57,918
+A10  mac_array  cbfab19  global route    -180.4  -6,905   -0.2     --        --   6,396     35,801
+A11  mac_array  576e016  final, GDS      -346.9  -21,503  -14.4    0         0    6,953     40,333
+A12  mac_array  52ca927  final, GDS      -152.7  -10,549  -13.6    0         0    6,806     38,687
+A14  mac_array  ac776f6  final, GDS      -22.3   -150.6   -10.3    0         0    7,217     44,716
+A15  mac_array  c23738d  final, GDS      -6.7    -33.3    +5.0     0         0    7,260     45,259
+A16  mac_array  29ec465  final, GDS      -32.2   -387.3   -27.8    0         0    7,196     45,475
+A17  mac_array  683b06d  final, GDS      +18.7   0        +4.0     0         0    7,244     46,106
+A18  mac_array  ac8bf7f  final, GDS      +17.2   0        +4.0     0         0    7,244     46,103
+A19  mac_array  e4fa94c  final, GDS      +17.2   0        +3.7     0         0    7,244     46,105
+T10  mac_tile   a49cadc  final, GDS      +29.1   0        +7.6     0         0    7,203     57,199
+T11  mac_tile   a49cadc  final, GDS      +29.6   0        +17.3    0         0    7,203     57,198
+A20  mac_array  a49cadc  ECO, round 1    -5.1    -5.1     -7.3     0         0    --        --
+A21  mac_array  a49cadc  ECO, round 1    +6.0    0        -9.3     0         0    --        --
+A22  mac_array  a49cadc  ECO, round 3    +8.0    0        +5.0     0         0    --        --
+A23  mac_array  a49cadc  detailed route  -23.7   -95.7    -7.4     0         0    7,323     46,771
+A24  mac_array  a49cadc  final, GDS      +6.8    0        +5.0     0         0    7,364     47,328
+===  =========  =======  ==============  ======  =======  =======  ========  ===  ========  ======
 
 Records of the runs that decided something:
 
@@ -97,6 +98,9 @@ Records of the runs that decided something:
 * 2026-12-25_array_eco_closure.rst: the port budgets' reference in the
   ECO stage, the west pin strip and the register clock gate's tie cell
   (A21's ECO, A22, A23).
+* 2026-12-25_array_signoff.rst: the ECO route in a new session after
+  DRT-1231, the stream and scan inputs' hold in the shift mode, the skew
+  stage and the sign-off of both levels on the RTL batch (A24, T11).
 
 A10's figures are those of its clock stage (it was stopped in global
 routing), and T9's RTL column names the batch; its ECO and view stages ran
@@ -140,7 +144,10 @@ wires; its row gives the third ECO round, which left the register clock
 gate's test enable at 498 ps of slew (2026-12-25_array_eco_closure.rst). A23
 is A22's placement with the clock stage of 1708d3b, which moves that tie
 cell, built through detailed routing; its first ECO round's route had not
-converged when the record was written.
+converged when the record was written. A24 is A23's routed database with
+the ECO stage of a55dead (two rounds, each routed in a new session after
+DRT-1231) and the skew stage of b5f7517, built by ``make signoff`` in the
+checkout of that commit; its hold column is the worst at SS and FF.
 
 Run T6 is the tile that the sign-off command first judged
 (2026-12-21_signoff.rst); T8 is the first to pass it. The hold of the

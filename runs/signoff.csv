@@ -8,19 +8,19 @@ mac_array,bench_virus_cycles,3814
 mac_array,bench_virus_end_ns,3904
 mac_array,bench_virus_layer_cycles,2628
 mac_array,bench_virus_start_ns,1277
-mac_array,cell_area_um2,7243.64
+mac_array,cell_area_um2,7363.7
 mac_array,core_area_um2,204828
 mac_array,die_area_um2,207167
 mac_array,excepted_endpoints,12
 mac_array,exceptions,11
-mac_array,hold_slack_ns,0.003663
+mac_array,hold_slack_ns,0.004977
 mac_array,max_delays_ns,0.5
 mac_array,period_ns,1
-mac_array,power_mw,383.702
-mac_array,setup_slack_ns,0.020348
-mac_array,synth_cells,24031
-mac_array,timed_endpoints,57865
-mac_array,wire_length_um,762219
+mac_array,power_mw,377.756
+mac_array,setup_slack_ns,0.006456
+mac_array,synth_cells,24277
+mac_array,timed_endpoints,57867
+mac_array,wire_length_um,766315
 mac_tile,bench_idle_end_ns,3450
 mac_tile,bench_idle_start_ns,442
 mac_tile,bench_job_cycles,31765

@@ -10,87 +10,89 @@ SRAMs in ping-pong and a 32-slot activation window. The top parses the
 them, merges the partial sums onto the 128-bit output stream and holds the
 AXI4-Lite registers on a divided clock.
 
-This commit is not signed off as a whole. It holds a batch of RTL changes
-after run A19 (commit a49cadc, design review rows 60 to 62): the window
-releases the last vector's buffer when a tile's rows all end early (a job
-sequence hung on it), the register clock is the core clock through a clock
-gate that passes every second pulse (the divider flop's clock let the RTL
-sample core values one register clock edge early), and the `mbist_en`
-synchronizer has no reset (a core reset during MBIST opened the stream
-input). The layout is being rebuilt on it (runs/2026-12-25_rtl_batch.rst,
-runs/2026-12-25_array_eco_closure.rst):
+This commit is signed off at both levels, on the RTL batch after run A19
+(commit a49cadc, design review rows 60 to 62): the window releases the
+last vector's buffer when a tile's rows all end early (a job sequence hung
+on it), the register clock is the core clock through a clock gate that
+passes every second pulse (the divider flop's clock let the RTL sample core
+values one register clock edge early), and the `mbist_en` synchronizer has
+no reset (a core reset during MBIST opened the stream input). The layout
+was rebuilt on it (runs/2026-12-25_rtl_batch.rst,
+runs/2026-12-25_array_eco_closure.rst, runs/2026-12-25_array_signoff.rst):
 
-- `mac_tile` (T11, RTL of a49cadc, flow of 24898e6): SIGNOFF PASS, 28
-  checks passed, built from an empty folder at 10 threads (T10) with its
-  ECO, final and view stages run again on the mended ECO stage. The ECO
-  stage of this commit writes the same tile database.
-- `mac_array`: not signed off. Read as sign-off reads them, A21's ECO
-  rounds had picked the port budgets' reference pin before any wire was
-  read. The ECO stage now reads the constraints again over the extracted
-  wires, the floorplan keeps an 8 um strip along the west pins free of
-  cells, and the clock stage moves the register clock gate's tie cell
-  with the gate. A22 (the strip, from the floorplan) closed setup
-  (+8.0 ps) and hold (+5.0 ps) in three ECO rounds with one slew pin left,
-  the tie cell's. A23 (the tie cell, from the clock tree) reached detailed
-  routing without a violation, and its first ECO round's route stopped
-  converging after DRT-1231. No final stage, skew stage or sign-off has
-  run on the array of this RTL.
+- `mac_tile` (T11, built from an empty folder as T10 and its ECO, final
+  and view stages run again): SIGNOFF PASS, 28 checks passed, in `make
+  signoff THREADS=10 SIGNOFF_JOBS_TILE=4 SIGNOFF_JOBS_TOP=8
+  SIGNOFF_FLAGS=--record` at commit 926c2fc.
+- `mac_array` (A24: A23's routed database with the ECO stage of a55dead
+  and the skew stage of b5f7517): SIGNOFF PASS, 30 checks passed, in
+  `make signoff-top SIGNOFF_JOBS_TOP=8 SIGNOFF_FLAGS=--record` at commit
+  3ae3ada, after the same `make signoff` command's array run had failed
+  only its faults check on a stale bench item name in the configuration.
+  Every own check passes on it (check-ir-sum run again after that run).
+  Its ECO stage routes a round again in a new session where the route
+  stops on a pin without an access point (DRT-1231), which both of its
+  rounds met at the same scan enable pin, and gives the stream and scan
+  inputs' captures the shift mode's hold budget, 10 ps tighter there than
+  in the functional mode that the flow times.
 
-The last design signed off at both levels is A19 (commit e4fa94c, RTL
-before the batch): `mac_tile` T9 SIGNOFF PASS (28), `mac_array` A19
-SIGNOFF PASS (30), every own check passing, skew through the hierarchy
-89.9 ps at SS (runs/2026-12-24_skew_stage.rst). Release 1.0 is commit
-c823f30 (tag `release-1.0`), the design of 6b9d15d built by `make signoff`
-from an empty folder (runs/2026-12-23_release.rst). The benchmark target
-is missed on five of 24 random draws of the layer (signoff/pending).
+Release 1.0 is commit c823f30 (tag `release-1.0`), the design of 6b9d15d
+built by `make signoff` from an empty folder (runs/2026-12-23_release.rst);
+A19 (commit e4fa94c) signed off the RTL before the batch. `make signoff`
+has not run from an empty folder on this RTL: T11 was built from an empty
+folder; A24's synthesis and scan stages are A21's (24898e6), its floorplan
+and placement A22's (dfef1eb), its clock tree and routing A23's (1708d3b),
+each stage carried over only where its inputs' content is unchanged. The benchmark target is missed on some random draws
+of the layer (signoff/pending).
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
 The picture shows the routed tile (run T11): the six SRAMs along the north
 edge in three pairs, the lanes below the weight SRAMs, the window under the
 activation pair, and the result path along the south edge, where every pin
-faces the spine. The routed array (run A18, release run; A19 adds two cells to it) is in doc/figures/mac_array_route.png:
-eight tiles, the south row mirrored, and the top's logic and wiring in the
-spine. Global-routing congestion maps (doc/figures/*_congestion.png; the
+faces the spine. The routed array (run A24) is in
+doc/figures/mac_array_route.png: eight tiles, the south row mirrored, and
+the top's logic and wiring in the spine. Global-routing congestion maps
+(doc/figures/*_congestion.png, from the global routes of T10 and A23; the
 tiles count as full at the top, which may use only M7 over them) and static
 VDD and VSS drop maps on the virus workload (doc/figures/*_ir_vdd.png,
-*_ir_vss.png, drawn by scripts/ir_map.py from the sign-off runs' pin
-voltages, those of the tile from T9's run) sit beside them.
+*_ir_vss.png, drawn by scripts/ir_map.py from the pin voltages of this
+commit's sign-off runs of T11 and A24) sit beside them.
 
 ## Targets and results
 
 The table lists each target of the specification against the measured
-figure. The tile's column comes from T11's sign-off, on the RTL of this
-commit. The array's column comes from A19's run of commit e4fa94c, whose
-RTL lacks the batch, and stands until the array of this RTL is signed off.
-Throughput comes from `make bench-draws` on this RTL. Every timing, IR and
-power figure rests on the SRAMs' typical-only timing or power view and is
-an estimate.
+figure. Both columns come from the sign-off runs of this RTL recorded in
+runs/signoff.csv: the tile's from T11's (commit 926c2fc), the array's from
+A24's (commit 3ae3ada), with the project's own checks from the same `make
+signoff` command on the same databases. Throughput comes from `make
+bench-draws` on this RTL. Every timing, IR and power figure rests on the
+SRAMs' typical-only timing or power view and is an estimate.
 
-| Target (specification) | Limit | mac_tile (T11, this RTL) | mac_array (A19, RTL of e4fa94c) |
+| Target (specification) | Limit | mac_tile (T11) | mac_array (A24) |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +29.6 ps | +20.3 ps at SS, +130.1 ps at TT, +186.5 ps at FF |
-| Hold at SS, TT and FF, every mode | slack >= 0 | +32.4 ps at SS, +21.9 ps at TT, +16.4 ps at FF | +6.5 ps at SS, +9.4 ps at TT, +3.7 ps at FF |
-| Skew within a tile | 80 ps | 45.3 ps (sign-off) | 60.8 ps at SS inside the array (`check-skew`) |
-| Skew through the hierarchy | 100 ps | -- | 89.9 ps at SS, 90.8 ps at TT, 90.7 ps at FF (`check-skew`) |
-| Clock slew at TT | 60 ps | 43.2 ps | 40.3 ps |
-| Port registers from their mean | 50 ps | 28.5 ps at SS over 462 (T10: 57.8 ps, section 3 of the run record) | 32.9 ps at SS over 571 |
-| Signal slew at SS | 0.32 ns | 0.254 ns worst | 0.304 ns worst |
-| SLVT share of cells | 25% | 6.1% (flow report) | 4.9% (2,279 of 46,105) (`check-vt`) |
-| Idle power against full load | 14% | -- | 2.94%: 6.42 mW idle against 218.17 mW at full load, standard cells at TT (`check-idle-power`) |
-| Static IR at 1.25 x virus power, per rail | 3% | 0.304% VDD, 0.300% VSS at virus power (share 0.4%) | 1.523% VDD, 1.529% VSS at virus power (share 2.0%); sum x 1.25: 2.36% and 2.26% (`check-ir-sum`) |
-| Power on the virus at TT | -- | 45.28 mW (SRAMs at their model's power) | 383.7 mW |
+| Core clock, setup at SS, every mode | 1.0 GHz, slack >= 0 | +29.6 ps | +6.5 ps at SS, +128.4 ps at TT, +196.3 ps at FF |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +32.4 ps at SS, +21.9 ps at TT, +16.4 ps at FF | +11.1 ps at SS, +9.3 ps at TT, +5.0 ps at FF |
+| Skew within a tile | 80 ps | 45.3 ps (sign-off) | 47.5 ps at SS inside the array and for the tile alone (`check-skew`) |
+| Skew through the hierarchy | 100 ps | -- | 88.6 ps at SS, 69.6 ps at TT, 68.8 ps at FF (`check-skew`) |
+| Clock slew at TT | 60 ps | 43.2 ps | 44.5 ps |
+| Port registers from their mean | 50 ps | 28.5 ps at SS over 462 (T10: 57.8 ps, section 3 of the run record) | 34.3 ps at SS over 572 |
+| Signal slew at SS | 0.32 ns | 0.254 ns worst | 0.297 ns worst |
+| SLVT share of cells | 25% | 6.1% (flow report) | 4.8% (2,263 of 47,328) (`check-vt`) |
+| Idle power against full load | 14% | -- | 3.06%: 6.51 mW idle against 212.84 mW at full load, standard cells at TT (`check-idle-power`) |
+| Static IR at 1.25 x virus power, per rail | 3% | 0.304% VDD, 0.300% VSS at virus power (share 0.4%) | 1.498% VDD, 1.506% VSS at virus power (share 2.0%); sum x 1.25: 2.25% and 2.26% (`check-ir-sum`) |
+| Power on the virus at TT | -- | 45.28 mW (SRAMs at their model's power) | 377.8 mW |
 | Outline | tile 19,860 um2, array 207,200 um2 | 19,852 um2 (199.26 x 99.63 um) | 207,167 um2 (837.648 x 247.320 um) |
-| Placed cells | -- | 57,198 standard cells, 6 SRAMs | 46,105 standard cells and 8 tiles; 509,465 standard cells flat with 48 SRAMs |
+| Placed cells | -- | 57,198 standard cells, 6 SRAMs | 47,328 standard cells and 8 tiles; 504,960 cells read flat with 48 SRAMs in the flat timing sessions |
 | Throughput, 256 x 384 layer at 25% density | 30,000 cycles | -- | missed: 28,737 to 30,780 cycles over 400 draws, 66 above 30,000 (`make bench-draws`, seeds 1 to 400, this RTL); 31,291 on a further draw simulated at the block's ports, the worst known (about 244 cycles a vector in the pacing tile); 29,880 on the bench's own draw |
 | DRC, LVS, routing | clean | clean | clean (DRC on the 420 windows drawn, LVS as a trace of the metal to the cells' pins) |
 | Scan shift, all chains, final netlist | pass | pass: 2 chains of 2,980 (`check-scan-tile`) | pass: 16 chains of 3,508 to 3,509, 56,143 flops (`check-scan-top`) |
-| Memory BIST, 48 SRAMs, final netlist | pass | pass: `mbist` in the tile's gate-level runs | pass: `mbist` and `mbist_fault` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults); `mbist_repeat` joined the run list after A19 |
+| Memory BIST, 48 SRAMs, final netlist | pass | pass: `mbist` in the tile's gate-level runs | pass: `mbist`, `mbist_fault` and `mbist_repeat` on the final netlist (sign-off gatesim, 24 of 24 runs), planted fault caught (sign-off faults) |
 | Four-state reset, control outputs known | pass | -- | pass: no unknown sample over 257 cycles (`check-xprop`) |
-| Flat timing across the hierarchy | pass | -- | pass: setup +20.3 ps at SS, hold +3.7 ps at FF in every mode (`check-flat-timing`) |
-| Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% in A19; 93.3%, 95% on this RTL (survivors below) |
-| Line and branch coverage | sign-off | 98.8%, 99.1% | 98.1%, 96.7% |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS for A19; the array of this RTL is not signed off |
+| Flat timing across the hierarchy | pass | -- | pass: setup +8.6 ps at SS, hold +5.0 ps at FF in every mode (`check-flat-timing`) |
+| Mutants caught, all and control | sign-off | 100%, 90% | 93.3%, 95% (survivors below) |
+| Line and branch coverage | sign-off | 98.8%, 99.1% | 98.1%, 96.8% |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ## What is closed and what is open
 
@@ -102,7 +104,7 @@ before the batch), constraints for the functional, shift and memory-BIST
 modes, the Tcl flow from synthesis through the ECO stage (and at the array
 the skew stage) to GDS and timing views, the hand-off views (`make
 handoff`), and the project's own checks, each with the bad case that it
-rejects. The tile of this RTL (T11) is signed off.
+rejects. Both levels of this RTL (T11, A24) are signed off.
 
 Open:
 
@@ -115,20 +117,15 @@ Open:
   window. On 17 of the 400 draws the bench runs 117 to 546 cycles above the
   reference model, against 29 to 75 on the others, and that gap is not
   explained.
-- The array of this RTL (A23) has no ECO database: its first round's
-  route stood at 1,059 violations after DRT-1231 on an untouched scan
-  enable pin, whose cause is not known. The same round's database, routed
-  whole from its stored global routes in a session of its own, ended with
-  no violation in 12 minutes, and every wire routed again in the same
-  session held 1,059; the ECO stage does not yet route in a new session
-  after DRT-1231. The skew plan
-  (flow/mac_array/skew_changes.tcl) is that of A18's ECO database, whose
-  checksum it keeps, so the skew stage stops until `make skew-plan
-  top_FINAL_FROM=5_3_eco` reads the plan from the new ECO database, and
-  flow/mac_array/skew_leaves.tcl holds no leaf change until they are
-  chosen again from it. `make signoff` from an empty folder has therefore
-  not run on this RTL, and the own checks' figures in the array column are
-  A19's.
+- `make signoff` has not run from an empty folder on this RTL (see the
+  top of this file); the cause of the DRT-1231 that every ECO round on
+  A23 met at one untouched scan enable pin is not known.
+- The flow times the functional mode alone. The shift mode's 10 ps tighter
+  hold on the stream and scan inputs is given to the array's ECO as a fixed
+  extra hold uncertainty on their captures, read from A23's database.
+- Layout changes that the layout of this commit no longer uses (A19's skew
+  plan and leaf changes) are kept in flow/retired/, outside the build and
+  CI, with the commit at which they run.
 - A20, the array on T10 (the tile before the ECO stage's leaf change),
   was built for the clock stage's register clock gate and the ECO stage's
   retry on ODB-0372; it is not a result.
