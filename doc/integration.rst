@@ -63,7 +63,9 @@ around the array is specified for the chip.
 
 Tile and array figures in these notes come from the release 1.0 run, one
 ``make signoff`` from an empty build folder at commit 6b9d15d, unless a
-figure names another run. That run rebuilt tile run T9 (with its final stage
+figure names another run. The RTL batch after run A19 is signed off as tile
+run T11 and array run A24, whose figures are listed in the README's targets
+table and in the run record of the array's sign-off on that RTL. That run rebuilt tile run T9 (with its final stage
 run again) and array run A18 bit for bit, so T9 and A18 name its two levels
 where a run name is needed. A18 takes the routed database of array run A16,
 which was built from synthesis on T9's views, through the ECO stage of

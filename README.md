@@ -27,14 +27,8 @@ runs/2026-12-25_array_eco_closure.rst, runs/2026-12-25_array_signoff.rst):
 - `mac_array` (A24: A23's routed database with the ECO stage of a55dead
   and the skew stage of b5f7517): SIGNOFF PASS, 30 checks passed, in
   `make signoff-top SIGNOFF_JOBS_TOP=8 SIGNOFF_FLAGS=--record` at commit
-  3ae3ada, after the same `make signoff` command's array run had failed
-  only its faults check on a stale bench item name in the configuration.
-  Every own check passes on it (check-ir-sum run again after that run).
-  Its ECO stage routes a round again in a new session where the route
-  stops on a pin without an access point (DRT-1231), which both of its
-  rounds met at the same scan enable pin, and gives the stream and scan
-  inputs' captures the shift mode's hold budget, 10 ps tighter there than
-  in the functional mode that the flow times.
+  3ae3ada, on the databases of the `make signoff` run above. Every own
+  check passes on it (`check-ir-sum` run after it).
 
 Release 1.0 is commit c823f30 (tag `release-1.0`), the design of 6b9d15d
 built by `make signoff` from an empty folder (runs/2026-12-23_release.rst);
@@ -42,8 +36,9 @@ A19 (commit e4fa94c) signed off the RTL before the batch. `make signoff`
 has not run from an empty folder on this RTL: T11 was built from an empty
 folder; A24's synthesis and scan stages are A21's (24898e6), its floorplan
 and placement A22's (dfef1eb), its clock tree and routing A23's (1708d3b),
-each stage carried over only where its inputs' content is unchanged. The benchmark target is missed on some random draws
-of the layer (signoff/pending).
+each stage carried over only where its inputs' content is unchanged. The
+benchmark target is missed on some random draws of the layer
+(signoff/pending).
 
 ![Routed tile](doc/figures/mac_tile_route.png)
 
